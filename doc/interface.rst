@@ -150,13 +150,16 @@ The ingress stage then compares the frame's capture time C with the port time Q
 of its destination, both 64 bits, as the signed difference ``D = C - Q``.
 
 * A frame with the immediate flag has C replaced by Q.
-* Otherwise, while D is above ``LEAD_PS`` = 131,072 ps (2^17), the frame is
-  held at its sop beat, and its stream sends nothing else.
+* Otherwise, while D is above ``LEAD_PS`` = 180,750 ps (150 cycles), the
+  frame is held at its sop beat, and its stream sends nothing else.
 * Otherwise, if D is below -2^46 ps, C is replaced by ``Q - 2^46``, so that the
   lane sends the frame at once and counts it late.
 
-The hold bounds the FIFO space that a frame can take before it is due, so one
-early frame cannot block the other streams that feed its lane.
+The hold bounds the time for which a frame can take FIFO space before it is
+due, so one early frame cannot block the other streams that feed its lane for
+long. The lead covers the longest frame (128 beats at one beat a cycle), the
+stages from ingress to the lane's window and the 5 cycles from release to the
+pins.
 
 A frame longer than 128 beats is cut at its 128th beat. That beat is sent with
 eop, empty 0 and the error flag set, the rest of the frame is accepted and

@@ -1,0 +1,61 @@
+{
+  "top": "replay_lane",
+  "files": [
+    "rtl/common/rpd_sram_64x64.v",
+    "rtl/common/rpd_clock_gate.v",
+    "rtl/lane/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.205,
+      "target_ns": 1.205
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "replay_tb",
+    "files": [
+      "rtl/common/rpd_sync_bit.v",
+      "rtl/common/rpd_reset_sync.v",
+      "rtl/top/*.v",
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tb",
+      "tests/cases"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/replay_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/replay_lane/setup.tcl",
+    "sdc": [
+      "constraints/replay_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

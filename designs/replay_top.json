@@ -1,0 +1,27 @@
+{
+  "top": "replay_top",
+  "files": ["rtl/common/*.v", "rtl/lane/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.205, "target_ns": 1.205},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "replay_tb",
+    "files": ["tb/*.sv"],
+    "inc": ["tb", "tests/cases"],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload +seed=1"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/replay_model.sv",
+  "macros": ["fakeregfile_64x64", "replay_lane"],
+  "platform": "asap7",
+  "flow": {"config": "flow/replay_top/setup.tcl", "sdc": ["constraints/replay_top/func.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

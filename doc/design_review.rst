@@ -1,0 +1,230 @@
+.. ==========================================================================
+.. design_review.rst  Faults found in the architecture and their fixes
+.. ==========================================================================
+
+=====================================
+Design Review
+=====================================
+
+1 Architecture review
+=====================
+
+The architecture of the replay distributor was reviewed before any design
+work by readers who had no part in it and were given only the requirements and
+the architecture. They worked concrete cases through it, recomputed its
+budgets, and reported only faults that they could show with a failing case.
+The architecture was then fixed. No requirement was eased. The following table
+gives the faults, the fix now in the design and the test or run that covers
+each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - With the FIFO read one beat a cycle, a 65-byte frame takes 3,615 ps to
+       read but holds the line for 3,400 ps. Back-to-back frames of 65 to 70,
+       97 to 100 and 129 to 130 bytes fall 215 ps a frame behind (188 Gb/s),
+       and release-to-pin grows past 6 cycles. The first line-rate figure used
+       only frame sizes that hid this.
+     - high
+     - The FIFO is banked on address bit 0 and read two beats a cycle, one
+       from each bank. The line-rate burst mixes 64, 65, 70, 97, 100, 129 and
+       1,518-byte frames.
+     - workload run, ``line_rate_gbps`` and ``release_latency_cycles``. The
+       Memory Rebank Note records the bank map.
+   * - R2
+     - A frame over 128 beats (4,200 bytes, for example) takes the lane's
+       credit to 0 before its eop. No descriptor is written, nothing is read,
+       no credit returns, and the lane and its stream stop.
+     - high
+     - Frames are at most 4,096 bytes. Ingress ends a longer frame at its
+       128th beat with the error flag, discards the rest and counts it.
+     - long_frames run, 4,097 and 9,000-byte frames in mid-traffic
+   * - R3
+     - A late or immediate frame kept its past scheduled start, so the next
+       line-free time had already passed. 64 late 64-byte frames left one every
+       2 cycles, 18 more than the line carries in 154 ns.
+     - high
+     - A frame sent after its start takes the port time at which it is sent as
+       its start. On-time frames keep the exact schedule. The rule was refined
+       by C4.
+     - late_immediate run, an offset stepped forward by 1 us and immediate
+       frames, with frame starts on a lane no closer than the line time
+   * - R4
+     - Two interfaces on different streams map to one port. Frame B, captured
+       50 ns before frame A (1,518 bytes), queues behind A and leaves 111 ns
+       late, because release looked only at the head.
+     - high
+     - The window is sorted by release time and releases from its head. The
+       allocator stays round-robin. Frames more than ``WINDOW_DEPTH`` out of
+       order are sent late and counted.
+     - reorder run, four streams merged on one port, and one frame past
+       ``WINDOW_DEPTH`` counted late
+   * - R5
+     - Configuration kept in both clock domains diverged under one reset, a
+       cut handshake could tear a word, and an AHB read of lane status during
+       a core reset held ``hreadyout`` low for the whole reset.
+     - medium
+     - One copy of configuration on ``core_clk``, reached by handshake. Either
+       reset clears both ends of each handshake. Core-domain addresses get
+       ERROR at once while the core domain is in reset.
+     - core_reset, fab_reset and registers runs, each reset alone in
+       mid-traffic, at minimum length and in each cycle of a transfer
+   * - R6
+     - 48-bit times wrap every 281 s. An unsigned compare sent a frame 5.3 ns
+       early at the wrap or held a lane for 281 s, and a frame over 140 s
+       ahead looked late.
+     - medium
+     - Times are compared modulo 2^48 (due when the difference is below
+       2^47), in the due test, the line-free test and the window order.
+       Ingress holds frames that are far ahead (now by ``LEAD_PS``, see C2).
+     - wrap run, ``time_now`` started 1 us before a 2^48 ps boundary and a
+       frame 100 s ahead
+   * - R7
+     - ``ingress_beats_per_cycle`` of 4.0 cannot be reached when lanes contend
+       or drain fewer than 4 beats a cycle in all. One stream a lane at
+       1,518 bytes gives 3.76.
+     - medium
+     - The workload is fixed so that stream i feeds lanes i and i + 4, and each
+       lane drains at least 0.5 beats a cycle.
+     - workload run, ``ingress_beats_per_cycle``
+   * - R8
+     - The grid was sized for the average of 3 W/mm2, but a lane draws
+       4.1 W/mm2, its macro group 6.4 and the lane column 3.7. Shares sized on
+       the average give 1.37% + 2.47% = 3.85%.
+     - medium
+     - Each grid is sized for the local density under it.
+     - static IR drop at sign-off, lane at 1% and top at 2%, with the sum
+       given for each rail
+   * - R9
+     - The top's named registers come to about 7,000 flops. Three core chains
+       would hold about 2,360 flops each against 1,000 in a lane chain, 2.4
+       times the shift time, and the top will likely exceed its 18,000-cell
+       estimate.
+     - medium
+     - ``scan_in`` and ``scan_out`` are 40 bits, and the top has 8 chains
+       (7 core, 1 fabric). The planned size is corrected at the first
+       synthesis, with nothing added or cut.
+     - scan shift simulation of each chain with its length, and the cell
+       count of the first synthesis in the run records
+
+2 Second review
+===============
+
+The fixed architecture was reviewed again. The following table gives the
+faults found and their fixes, which the Replay Distributor Interface now
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The line-free time, kept as an absolute time, goes stale. After an idle
+       period of more than 2^47 ps (141 s) it looks ahead of port time, and
+       after a replay with the offset moved back it is far ahead. Either way
+       the lane is blocked for minutes.
+     - high
+     - The line-free time is kept as a countdown of the time left until the
+       line is free, which falls by 1,205 ps a cycle. Neither wrap nor an
+       offset step moves it.
+     - wrap run, a lane idle for 150 s and an offset moved back by 60 s
+   * - C2
+     - One early frame from a sparse stream takes FIFO space far ahead of its
+       time. Space is reclaimed in order, so the other streams into its lane
+       are blocked until it is due.
+     - high
+     - Ingress holds a frame at sop until its capture time is within
+       ``LEAD_PS`` (150 cycles, 180,750 ps) of its port time, which bounds the
+       time for which an early frame holds FIFO space. See also C8.
+     - sparse_early run, a frame due 1 ms ahead on one stream and frames
+       every 1 us on another
+   * - C3
+     - A frame more than 2^47 ps late looks like a future frame under the
+       modulo compare and blocks its lane.
+     - medium
+     - Lateness is clamped at ingress. The capture time is replaced by the
+       port time less 2^46 ps.
+     - late_immediate run, a frame 180 s late sent at once and counted
+   * - C4
+     - The late-start rule of R3, read as "the port time of the release
+       cycle" for all queued frames, rounds each start to a cycle. A queued
+       burst of 64-byte frames then leaves at 186 Gb/s.
+     - high
+     - The start is the later of the release time and the line-free time. The
+       port time of the release cycle is used only for a frame sent a whole
+       cycle or more after that start.
+     - late_immediate run, a burst of 64-byte frames with one capture time,
+       and ``line_rate_gbps``
+   * - C5
+     - Immediate frames wait behind timed frames in the window, and one with
+       a capture time far ahead can push the line-free time far ahead.
+     - medium
+     - Immediate frames are exempt from the ingress hold and take the current
+       port time as their capture time. They sort ahead of frames not yet due,
+       take their start from the release cycle and are not counted late.
+     - late_immediate run, an immediate frame with a capture time far
+       ahead
+   * - C6
+     - An offset written in two 32-bit halves moves the port time by 4.29 ms
+       between the two writes.
+     - medium
+     - A write of the low word only stores it. A write of the high word
+       applies all 64 bits in one core cycle.
+     - offset_halves run, low word then high word, one step of port time
+
+3 Faults found while specifying
+===============================
+
+Deriving the sizes and margins of the Replay Distributor Specification,
+section 14.6, showed two faults that follow from a FIFO one longest frame
+deep. Neither has a fix in the design yet. The following table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C7
+     - With the lead of the first fix of C2 at 2^17 ps, a 4,096-byte frame
+       presented early to an idle lane waits at the ingress hold. From the
+       hold to its release it has at most 103.8 cycles, but its last beat
+       passes ingress 127 cycles after its first, and the descriptor is
+       written only then. It is sent at least 28 ns late and counted late.
+       Any frame of 105 beats or more that waits at the hold is late, in the
+       normal case of a source that runs ahead.
+     - high
+     - Fixed. ``LEAD_PS`` is 150 cycles (180,750 ps). It covers the 128
+       beats of the longest frame, up to 17 cycles from ingress to the
+       window and the 5 cycles from release to the pins. The longer lead
+       widens C8, which stays open.
+     - long_frames run (frames held at the lead); the workload run
+   * - C8
+     - The fix of C2 bounds the time that an early frame holds FIFO space,
+       not the space. On a port merged from two streams, a 1,518-byte frame
+       (48 beats) that passes the hold 150 cycles before it is due keeps the
+       space of every beat written after it. Back-to-back 65-byte frames from
+       the other stream, due before it, fill the remaining 80 beats after
+       26 frames (88 ns), and the frames due in the last 93 ns before it are
+       sent late.
+     - medium
+     - Open. The lead cannot be shorter than the longest frame (C7), and a
+       larger FIFO is not available in the macro budget. Reclaiming FIFO
+       space out of order would cure it and changes the read side. The
+       limit stands in the specification.
+     - none yet

@@ -1,0 +1,650 @@
+.. ==========================================================================
+.. spec.rst  Structure, floorplan, clocking and budgets of the block
+.. ==========================================================================
+
+=====================================
+Replay Distributor Specification
+=====================================
+
+1 Design
+========
+
+The replay distributor (``replay_top``) sends recorded frames on eight 200GbE
+egress client interfaces with the timing at which they were captured. Frames
+arrive from the capture-store reader on four 256-bit ingress streams, each
+tagged with its recorded interface and a 64-bit capture time. A 32-entry map
+assigns each interface an egress port. A 4 x 8 crossbar with a round-robin
+allocator steers the frames to eight lanes, one for each port, and each lane
+sends a frame when the port's time reaches the frame's capture time. The
+network test appliance ASIC carries four of these blocks, one for each group
+of eight front-panel ports.
+
+The block is built on ASAP7 under the new memory release, with the core clock
+at 830.08 MHz. What is seen at the ports and registers is specified in the
+Replay Distributor Interface, which is the contract for the block's edge.
+
+The following table gives the planned size of each level. The cell figures are
+estimates until the first synthesis, and the ceilings are the specification's
+limits.
+
+============ ====== ==================== =========== ===================
+Level        Copies Own cells (estimate) SRAM macros Cell ceiling
+============ ====== ==================== =========== ===================
+replay_top   1      18,000               0           36,000
+replay_lane  8      19,000               10          38,000
+Block               170,000              80
+============ ====== ==================== =========== ===================
+
+The named registers of the top come to about 7,000 flops, so the top may
+synthesize above its estimate. A level that is off its estimate at the first
+synthesis has its planned size corrected. No logic is added or removed to meet
+a size.
+
+2 Levels and partitions
+=======================
+
+The top level holds the common logic as flat cells in a strip along the west
+edge: ingress stages, the interface map, the allocator and crossbar, the time
+base, the register block, and reset and scan distribution. The lane,
+``replay_lane``, is a hardened partition. Eight copies, ``u_lane0`` to
+``u_lane7``, are stacked on the east edge from south to north. Lane K drives the
+egress interface ``egrK_``. Each copy is made by one instantiation statement,
+with no parameter override.
+
+The parameter ``WINDOW_DEPTH`` sets the depth of the lane's sorted window and
+moves the lane size most. It is 12 at the first synthesis, and is then set,
+between 8 and 16, to the value that brings the lane nearest 19,000 cells.
+
+The lane bus from the top to each lane is given one whole cycle of wire. Every
+lane input except ``core_clk`` and ``scan_*`` is registered at the lane's west
+pins, ``core_rst_n`` included as one stage of the reset pipeline, and each lane
+output is driven from a flop. The top launches ``beat_*``, ``port_time`` and
+``reg_*`` from flops, and registers ``credit``, ``reg_rdata`` and
+``late_event`` on arrival. The following table lists the lane's ports.
+
+=============== ===== ===== ==== =====================================================
+Port            Dir   Width Side Description
+=============== ===== ===== ==== =====================================================
+core_clk        in    1     west core clock, at the middle of the west edge
+core_rst_n      in    1     west synchronous reset, active low, from the top's reset pipeline
+beat_valid      in    1     west a lane beat is present, at most one a cycle
+beat_data       in    256   west frame bytes
+beat_time       in    64    west capture time as the ingress stage left it, read at sop
+beat_sop        in    1     west first beat of a frame
+beat_eop        in    1     west last beat of a frame
+beat_empty      in    5     west unused bytes at the top of the eop beat
+beat_flags      in    3     west [0] error, [1] mark, [2] immediate, read at sop
+credit          out   2     west FIFO beats reclaimed in this cycle, 0 to 2
+port_time       in    48    west low 48 bits of ``time_now + OFFSET[K]``
+reg_read        in    1     west one cycle for each AHB read of the lane's registers
+reg_addr        in    2     west 0 FRAMES, 1 LATE, 2 MARK_LO, 3 MARK_HI
+reg_rdata       out   32    west register selected in the previous cycle
+late_event      out   1     west one cycle for each late frame
+egr_valid       out   1     east as ``egrK_valid``
+egr_data        out   256   east as ``egrK_data``
+egr_sop         out   4     east as ``egrK_sop``
+egr_eop         out   4     east as ``egrK_eop``
+egr_empty       out   12    east as ``egrK_empty``
+egr_error       out   4     east as ``egrK_error``
+scan_en         in    1     west scan shift enable
+scan_in         in    4     west chain inputs
+scan_out        out   4     west chain outputs, 0 in the RTL
+=============== ===== ===== ==== =====================================================
+
+A read with ``reg_addr`` 2 also captures the MARK_HI snapshot. The ``egr_*``
+outputs of ``u_laneK`` are wired to the top's ``egrK_*`` ports with no logic
+between them.
+
+3 Clocks, resets and modes
+==========================
+
+The following table lists the clocks.
+
+========== ======== ========================== ==================================
+Port       Period   Relation                   Notes
+========== ======== ========================== ==================================
+core_clk   1.205 ns main clock                 830.08 MHz, 256 bits a cycle is 212.5 Gb/s
+fab_clk    2.5 ns   asynchronous to core_clk   AHB-Lite fabric clock, 400 MHz
+========== ======== ========================== ==================================
+
+Two modes are timed. The following table gives the values that define them.
+
+===== ============== ================ ==============================
+Mode  scan_en        scan_mode        Clocks
+===== ============== ================ ==============================
+func  0              0                as in the table above
+shift 1              1                both clock ports at 10 ns (100 MHz)
+===== ============== ================ ==============================
+
+Clock uncertainty is 36 ps for setup and 8 ps for hold in both modes, with 5%
+OCV on cells and nets. Setup is signed off at SS (0.63 V, 100 C), and hold at
+SS and FF.
+
+``core_rst_n`` and ``fab_rst_n`` are asserted asynchronously and released
+synchronously, each through a reset synchronizer (``rpd_reset_sync``) in the
+top. ``scan_mode`` bypasses both synchronizers in test. The released core reset
+reaches the lanes through the same number of register stages, so all lanes
+leave reset in the same cycle. Inside the lanes and most of the top the reset
+is synchronous, because no ASAP7 scan flop has an asynchronous reset. In the
+lanes only control state is reset, and data registers are not. What each reset
+clears, its minimum length and the behaviour of the ports during reset are
+given in the Replay Distributor Interface, section 5.
+
+4 Top-level units
+=================
+
+The following table lists the top units in data-flow order. The stage column
+gives the register stages that each unit adds on the path of a beat or a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 68 16
+
+   * - Unit
+     - Function
+     - Stages
+   * - ingress (x4)
+     - Registered ready and a two-entry skid buffer. At sop the map gives the
+       destination lane, which is held to eop. The capture-time rules, the
+       drop of unmapped frames and the cut at 128 beats are applied here
+       (Replay Distributor Interface, section 3.2).
+     - 1
+   * - allocator
+     - For each lane an owner lock, a round-robin pointer over the four
+       streams and a credit count of free FIFO beats. At most one grant a cycle
+       for each lane and for each stream. The granted heads are popped.
+     - 1
+   * - crossbar
+     - Granted heads are copied to four stream stage registers. In the next
+       cycle each lane's registered one-hot select picks its 330-bit beat into
+       a launch register.
+     - 1
+   * - lane bus
+     - One whole cycle of wire from the launch register to the lane's input
+       register.
+     - 1
+   * - time base
+     - ``time_now`` is registered at the north pins, one 64-bit bus register
+       runs the strip, and beside each lane an adder adds that port's offset
+       and launches the 48-bit ``port_time``.
+     - 3
+   * - register block
+     - AHB-Lite slave on ``fab_clk``. ID and the interrupt registers live in
+       the fabric domain. Every other register lives once, on ``core_clk``,
+       and is reached through a request and acknowledge handshake.
+     -
+
+The only single-cycle loop in the top is head state, grant, pop and next head.
+The 330-bit data path lies outside it, so the select fan-out does not load the
+allocator. The credit count of each lane starts at 128, falls with each grant
+and rises by the count that the lane returns. The descriptor queue needs no
+credit, because a frame has at least one beat and the queue has as many entries
+as the FIFO has beats.
+
+Either reset clears both ends of each handshake between the clocks. While the
+core domain is in reset the register block answers core-domain addresses with
+an ERROR response at once, so no AHB access waits on a domain that cannot
+answer. The crossings are ``rpd_sync_bit`` synchronizers on the request and
+acknowledge, with the address and data held stable in registers while they
+cross.
+
+5 Lane units
+============
+
+The following table lists the lane units in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - input stage
+     - Registers the beat, the port time, the register port and the reset at
+       the west pins.
+   * - write side
+     - Writes beats to the data FIFO. At sop it keeps the capture time and
+       flags. At eop it writes the descriptor to the descriptor queue.
+   * - descriptor queue
+     - 128 x 64 in two macros. The FIFO start address of a frame is not
+       stored. It is kept as a running pointer at the queue's output.
+   * - window
+     - ``WINDOW_DEPTH`` descriptors in flops, sorted by release time. A
+       descriptor from the queue is inserted in one cycle by comparing it with
+       every entry. The head is always the earliest, and of two equal times the
+       older leads.
+   * - release
+     - Sends the head when the port time has reached its release time and the
+       line is free (section 7).
+   * - read side
+     - Reads a released frame two beats a cycle, one from each bank, with the
+       bank select in the read-data cycle. It marks the beats read and
+       reclaims FIFO space in order.
+   * - packer
+     - Places frames on the four 64-bit segments with a start in any segment,
+       so short frames keep line rate.
+   * - egress register
+     - Drives each ``egr_`` output from a flop.
+   * - credit and status
+     - Returns 0 to 2 credits a cycle as FIFO space is reclaimed. Holds the
+       FRAMES, LATE and MARK registers on ``core_clk``.
+
+The following table gives the layout of a descriptor.
+
+======== ====== =====================================================
+Bits     Field  Meaning
+======== ====== =====================================================
+[63:16]  time   release time, capture time [47:0] less ``PATH_LATENCY_PS``, modulo 2^48
+[15:3]   length frame length in bytes, 1 to 4,096
+[2:0]    flags  [0] error, [1] mark, [2] immediate
+======== ====== =====================================================
+
+The wide data registers of the lane (window entries, packer and egress data)
+are clocked through ``rpd_clock_gate``, whose enable is forced open by
+``scan_en``. The lane has one clock and no synchronizers.
+
+6 Memories
+==========
+
+The memory release withdraws the two-clock 1R1W fakeregfile_128x64 that the
+architecture first assumed. The lanes are rebanked onto the 1R1W
+fakeregfile_64x64 at the same read latency of one cycle. The following table
+gives the old and new bank maps of one lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Store
+     - Old release
+     - New release
+     - Bank select
+   * - data FIFO, 128 x 256
+     - 4 x fakeregfile_128x64, one for each 64-bit slice
+     - 8 x fakeregfile_64x64, 2 banks of 4 slices
+     - address bit 0, even beats in bank 0 and odd beats in bank 1
+   * - descriptor queue, 128 x 64
+     - 1 x fakeregfile_128x64
+     - 2 x fakeregfile_64x64
+     - address bit 0
+
+The data FIFO is written one beat a cycle, into the four slices of one bank.
+It is read two beats a cycle, one from each bank, which keeps line rate for
+all frame sizes (section 14.5). The registered start bit of the read orders
+the two words. The FIFO never reads an entry in the cycle in which it is
+written, because a frame is read only after its descriptor has passed the
+queue and the window.
+
+Each macro sits behind the wrapper ``rpd_sram_64x64``, with both its clocks on
+``core_clk`` and its write mask tied high. The instances are named
+``u_fifo_b<bank>_s<slice>`` (bank 0 to 1, slice 0 to 3) and
+``u_desc_b<bank>``, and the layout flow finds them by these names. The kit's
+Verilog model of fakeregfile_64x64 has other ports than its LEF and Liberty,
+so the project simulates the macro with a model written from its LEF pins. The
+macro is 8.36 x 28.0 um, and its 208 signal pins lie on its west edge on M4.
+
+The flow's set-up step builds the memory views from the installed kit without
+fakeregfile_128x64 and fails if any view that it wrote names it. No view of the
+design may name the withdrawn macro. The Memory Rebank Note gives the
+measured results of the rebank.
+
+7 Lane pipeline
+===============
+
+A frame's scheduled start, its lateness and the segment in which it starts are
+defined in the Replay Distributor Interface, section 3.4. Inside the lane the
+release time is the capture time less ``PATH_LATENCY_PS``, and the line-free
+time is kept as a countdown of the time left. The release comparison in cycle 0 uses the port time that
+the time base launched from the ``time_now`` of cycle -4.
+
+The following table gives the lane's stages from release to pin. The stage
+numbers are those of the Replay Distributor Interface, section 3.6, and no
+stage is added beyond them.
+
+===== ================ =======================================================
+Cycle Unit             Work
+===== ================ =======================================================
+0     release          comparison of the head with port time and line-free time, registered
+1     read side        read address and enable of both banks to the macros
+2     read side        macro read data, bank select by the start bit, registered
+3     packer           alignment to the start segment, registered
+4     packer           merge into the egress register
+5     egress register  first byte at the east pins
+===== ================ =======================================================
+
+The release-to-pin latency is 5 cycles on all lanes. The requirement is at
+most 6 cycles, equal on all lanes. The macro read data arrives about 218 ps
+after the clock in cycle 2 (a typical-corner figure, so an estimate). The bank
+select and the read-data register share that cycle, which makes it the memory
+path to watch at the slow corner.
+
+8 Floorplan
+===========
+
+The lanes are stacked eight high on the east edge, ``u_lane0`` at the south,
+with channels of at most 10 um between them. The top's cells form a strip
+along the west edge. The allocator, crossbar and launch registers sit at the
+strip's mid-height, between ``u_lane3`` and ``u_lane4``, so no lane bus is
+longer than half the stack. The ingress pins are centred at that height. The
+time base input and the register block sit at the north end of the strip,
+near their pins. Each lane's egress pins lie on the east edge beside it.
+
+Each lane has a wide outline of about 2:1, which keeps the stack short. Its
+pins lie on the west edge (lane bus, credit, port time, register port, reset,
+scan and clock) and on the east edge (egress). The ten macros form a group
+near the lane's middle with their pin edges toward the logic that uses them,
+and with pin-access channels along the pin edges.
+
+The following table gives the pin sides of the top. Sizes are derived in
+section 14.
+
+============================ ======= =============================================
+Ports                        Edge    Placement
+============================ ======= =============================================
+``ing0_`` .. ``ing3_``       west    centred at mid-height
+``core_clk``, ``core_rst_n`` west    at mid-height
+``egr0_`` .. ``egr7_``       east    beside the lane that drives them
+``time_``                    north   near the north end of the strip
+``ahb_``                     north   near the north end of the strip
+``fab_clk``, ``fab_rst_n``   north   near the north end of the strip
+``scan_``                    south   under the strip
+============================ ======= =============================================
+
+9 Clock structure
+=================
+
+``core_clk`` enters on the west edge at mid-height. A balanced trunk in the
+strip feeds the strip's registers and the eight lane clock pins, which sit at
+the middle of each lane's west edge. The top's tree is built against the lane
+insertion delay that the lane's timing views give. The clock therefore reaches
+a lane pin earlier than the strip's registers by that delay, and the launch
+register and the lane's input register of each lane bus see the same clock
+arrival. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
+of the period). The cycle of 1,205 ps less 36 ps of uncertainty and the 60 ps
+of skew leaves 1,109 ps for the launch flop, the wire and the capture flop's
+setup.
+
+Inside the lane, clock gates drive the wide data registers and the macros hang
+on the register tree. ``fab_clk`` has a small tree at the north end of the
+strip. The slew at the pins of both trees is measured on the final layout.
+
+10 Scan
+=======
+
+Scan is full, except the flops of the reset synchronizers, which need an
+asynchronous reset. Chains are stitched in the layout flow, so ``scan_out`` is
+0 in the RTL. No chain mixes clock domains, and no chain ends on the first stage
+of a synchronizer. The following table gives the chains. Chain j of
+``u_laneK`` uses index 4K + j.
+
+============ ====== ============== ==========
+Level        Chains Scan indices   Clock
+============ ====== ============== ==========
+``u_laneK``  4      4K to 4K + 3   core_clk
+replay_top   7      32 to 38       core_clk
+replay_top   1      39             fab_clk
+============ ====== ============== ==========
+
+Each chain runs from ``scan_in`` to ``scan_out`` at the same index.
+
+11 Power grid and IR drop
+=========================
+
+The lane has M1 and M2 rails and M5 and M6 straps over its whole area, macros
+included, and its supply pins are on M6. The top adds M7 straps over the strip
+and the lanes, which land on the lane pins, and an M8 and M9 mesh that carries
+power only. Power enters the top at bump sites on M9, one VDD and one VSS site
+in each 50 x 50 um tile.
+
+The static drop limit of 3% of the supply on each rail is split as 1% in the
+lane and 2% in the top, because the drops of the two levels add. Each SRAM is
+taken at 1.5 mW. Each grid is sized for the local density under it, not for
+the block average (section 14.8).
+
+12 Routing layers
+=================
+
+The following table gives the layers of each level.
+
+=========== ============= ======================================
+Level       Signal layers Power layers
+=========== ============= ======================================
+replay_lane M1 to M6      M1, M2 rails, M5 and M6 straps, pins on M6
+replay_top  M1 to M7      M7 straps, M8 and M9 mesh, pins on M9
+=========== ============= ======================================
+
+M8 and M9 carry no signal.
+
+13 Verification
+===============
+
+The specification and a reference model come before the RTL. The self-checking
+testbench of ``replay_top`` is written from the Replay Distributor Interface by
+an author other than the RTL's. Its reference model predicts, for each frame,
+the lane, the scheduled start, the first egress cycle and segment, the bytes
+and flags, and whether the frame is late. A late frame's exact cycle depends on
+when it reached the lane, so for it the testbench checks the rules instead
+(sent at once, counted, spaced by line time).
+
+The following table lists the testbench runs. The last column names the rows
+of the Design Review that each run covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - workload
+     - All four streams busy, stream i feeding lanes i and i + 4. Prints the
+       figures below and gives the activity for power.
+     - R1, R7
+   * - long_frames
+     - Frames of 4,097 and 9,000 bytes in mid-traffic are cut at 128 beats
+       with error and counted, and the stream goes on.
+     - R2
+   * - late_immediate
+     - A port offset stepped forward by 1 us, immediate frames, a frame 180 s
+       late, and a queued burst of 64-byte frames with one capture time.
+     - R3, C3, C4, C5
+   * - reorder
+     - Four interfaces on four streams merged on one port, and one frame past
+       ``WINDOW_DEPTH``, which is counted late.
+     - R4
+   * - wrap
+     - ``time_now`` started 1 us before a 2^48 ps boundary, a frame 100 s
+       ahead, a lane idle for 150 s and an offset moved back by 60 s.
+     - R6, C1
+   * - sparse_early
+     - A frame due 1 ms ahead on one stream and frames due every 1 us on
+       another, into one lane.
+     - C2
+   * - offset_halves
+     - An offset written low word then high word steps the port time once.
+     - C6
+   * - registers
+     - Map, offsets, counters, interrupts and error responses over AHB.
+     - R5
+   * - core_reset
+     - The core reset alone in mid-traffic with readback, an AHB access
+       during it, and an access and a beat in the first cycle after it, at
+       minimum length.
+     - R5
+   * - fab_reset
+     - The fabric reset alone in mid-traffic, both resets together at
+       minimum length, from a random start state and in each cycle of a
+       register transfer.
+     - R5
+   * - random
+     - A random mix of the cases above, for further seeds.
+     -
+
+The following table gives the figures that the workload run prints, with the
+goals that the limits hold.
+
+=========================== ======= ======================================================
+Figure                      Goal    Meaning
+=========================== ======= ======================================================
+ingress_beats_per_cycle     >= 4.0  beats accepted by the four streams together, steady part of the run
+line_rate_gbps              >= 200  slowest lane in a back-to-back burst of 64, 65, 70, 97, 100, 129 and 1,518-byte frames
+release_latency_cycles      <= 6    release to first byte at the east pins, worst lane
+release_latency_spread      0       largest minus smallest release latency over the eight lanes
+=========================== ======= ======================================================
+
+The line-rate burst has a total line time of a whole number of cycles, and in
+the workload each lane drains at least 0.5 beats a cycle. The run also prints
+the release latency of each lane (``release_latency_lane0`` to
+``release_latency_lane7``) for the Memory Rebank Note. The testbench also
+runs on the netlists, from random start states. A short four-state simulation
+checks that no control output is unknown after reset, and a scan shift
+simulation passes a pattern through each chain and reports its length. The
+equivalence checker proves the last netlist of the flow equal to the RTL.
+Timing is checked at both levels and flat across the hierarchy.
+
+14 Sizes and margins
+====================
+
+14.1 Lane outline
+-----------------
+
+The lane outline is fixed at RTL freeze at 52% utilization:
+
+   outline area = (synthesized cell area with scan flops + macro area) / 0.52
+
+The netlist from synthesis holds plain flops, so each flop adds the difference
+between its scan twin and itself (SDFHx1 is 1.35 um wide against 1.08 um for
+DFFHQNx1, so 0.073 um2 at the 0.27 um row height). The ten macros take
+10 x 8.36 x 28.0 = 2,340.8 um2. With the first estimate of about 2,700 um2 of
+cells, the outline is (2,700 + 2,340.8) / 0.52 = 9,694 um2, about 9,700 um2
+(estimate). At 2:1 this is about 139 x 70 um (estimate), and the macros take
+24% of it.
+
+14.2 Block outline
+------------------
+
+Eight lanes of about 69.6 um make 557 um, and seven channels of at most 10 um
+add at most 70 um, so the stack is between 557 and 627 um tall. With channels
+of about 8 um and the core margins the block is about 620 um tall (estimate).
+
+The strip's width is set by its vertical wiring, not by its cells. Above or
+below mid-height the strip carries the lane buses of four lanes with their
+credits (4 x 332), the register ports of the four lanes on the far side of the
+register block (4 x 36) and the 64-bit time bus, about 1,540 wires. A strip
+about 55 um wide offers about 3,500 vertical tracks on M3, M5 and M7 (pitches
+36, 48 and 64 nm), so the buses take about 43% of them. The strip's cells,
+about 4,000 um2 with 7,000 scan flops among them (estimate), fill a small part
+of its 34,000 um2. With the 139 um lane the block is about 200 x 620 um
+(estimate).
+
+14.3 Pins per edge
+------------------
+
+Pins are counted at one pin on every second track, 96 nm apart on M4 (48 nm
+pitch) and M5, which is also the spacing of the macro's pins. The following
+table compares the pins of each edge with the edge length.
+
+================= ===== ============ ========== ==========
+Edge              Pins  Length used  Edge       Share
+================= ===== ============ ========== ==========
+lane west         428   41.1 um      69.6 um    59%
+lane east         281   27.0 um      69.6 um    39%
+top west          1,350 129.6 um     620 um     21%
+top east          2,248 215.8 um     620 um     35%
+top north         153   14.7 um      55 um      27%
+top south         82    7.9 um       55 um      14%
+================= ===== ============ ========== ==========
+
+The top's north and south pins are counted against the strip's width alone.
+Each group of 281 egress pins fits beside its 69.6 um lane. The lane's west
+pins can also use M6 (64 nm pitch) between the supply pins if the M4 share
+proves too dense.
+
+14.4 Release-time constants
+---------------------------
+
+The following table derives the constants of the release path.
+
+================= =========== ===========================================================
+Constant          Value       Derivation
+================= =========== ===========================================================
+PERIOD_PS         1,205 ps    830.08 MHz is 1,204.7 ps, and ``time_now`` advances 1,205 ps a cycle
+PATH_LATENCY_PS   10,845 ps   4 time-base cycles and 5 release-to-pin cycles, 9 x 1,205 ps
+LEAD_PS           180,750 ps  150 cycles: 128 beats, 17 cycles from ingress to window, 5 to the pins
+Late clamp        2^46 ps     70.4 s, a quarter of the 2^48 ps (281.5 s) wrap of the lane's times
+================= =========== ===========================================================
+
+The lane compares times modulo 2^48, so a time is ahead when it leads by less
+than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within
+``LEAD_PS`` ahead of port time, and the clamp keeps it within 2^46 ps behind.
+All times in a lane therefore lie within one half of the modulo range, and
+the window order and the due test agree.
+
+14.5 Line rate
+--------------
+
+A beat of 32 bytes holds the line for 32 x 40 = 1,280 ps, which is 1.06 cycles.
+A frame of a full beats therefore holds the line for at least 1.06 a cycles,
+and two beats a cycle read it in a/2 cycles, rounded up. Its reads end long
+before the next frame is released. One beat a cycle would not do. A 65-byte
+frame fills 3 beats, which take 3,615 ps to read at one a cycle, but it holds
+the line for (65 + 20) x 40 = 3,400 ps. At two beats a cycle the same frame
+reads in 2,410 ps. The worst case is a frame of a beats with one byte in its
+last beat, which holds the line for 1,280 a - 440 ps against at most
+602.5 (a + 1) ps of reads, so reads keep up for all a of 2 or more. A
+one-beat frame holds the line as a 64-byte frame, 3,360 ps.
+
+On the pins a beat a cycle is 212.5 Gb/s, 6% above the line, so the packer
+always has room for the next frame in the segment stream.
+
+14.6 FIFO depth
+---------------
+
+Each lane takes at most one beat a cycle, 212.5 Gb/s, and drains at most at
+the line rate of 200 Gb/s, so a lane's FIFO refills faster than it drains. The
+four streams together refill four beats a cycle.
+
+The lead sets how early a frame may enter its lane. A frame passes the hold
+at most 150 cycles before its first byte is due, and is released 5 cycles
+before that. Its beats pass ingress at one a cycle, so the longest frame (128
+beats) is in the FIFO, and its descriptor in the window, with up to 17 cycles
+to spare for the stages between them. A shorter lead makes long frames late
+(Design Review, row C7).
+
+On one port the FIFO, not the lead, then limits how far ahead data is held.
+Short frames put the most beats into a given line time. A 65-byte frame puts 3
+beats into 3,400 ps, so within the lead up to 53 such frames, 159 beats, can
+be due. The 128 beats of the FIFO hold the first 42 of them, and the stream
+waits for space as the lane sends. Space is reclaimed in order, so on a port
+merged from several streams a frame written early keeps the space of every
+beat written after it until it is read. An early long frame can then make
+frames of the other streams late (Design Review, row C8, open).
+
+14.7 Scan chains and shift time
+-------------------------------
+
+A lane has about 4,000 flops in 4 chains of about 1,000 (estimate). The top
+has at least 7,000 flops, which give 7 core chains of about 1,000, and a
+fabric chain of a few hundred (estimate). The longest chain sets the shift
+time. At 100 MHz a load of 1,000 flops takes 10 us. Scan ports have 3 ns of
+the 10 ns shift period for input and output delay.
+
+14.8 IR drop shares
+-------------------
+
+The first estimate is about 15 mW of SRAM (10 x 1.5 mW) and 25 mW of logic in
+each lane and 30 mW in the top, 350 mW in all (estimate). The following table
+gives the densities for which the grids are sized.
+
+================ ======== ============= ===========
+Region           Power    Area          Density
+================ ======== ============= ===========
+macro group      15 mW    2,341 um2     6.4 W/mm2
+lane             40 mW    9,700 um2     4.1 W/mm2
+lane column      320 mW   139 x 620 um  3.7 W/mm2
+block average    350 mW   200 x 620 um  2.8 W/mm2
+================ ======== ============= ===========
+
+A grid sized for the block average would drop about 1.37% in the lane and
+2.47% in the top, 3.85% in all. Sized for its local density, the lane's grid
+keeps to 1% and the top's to 2%, which is the 3% limit.
