@@ -174,7 +174,7 @@ its eop beat. When more than one stream has a frame for a free lane, the lane
 takes them in round-robin order, starting with the stream after the one that it
 served last. The frames of one stream keep their order. Frames from different
 streams reach a lane in grant order, and the lane restores release-time order
-over ``WINDOW_DEPTH`` (12) frames (3.5).
+over ``WINDOW_DEPTH`` (16) frames (3.5).
 
 Each lane holds 128 beats of frame data. A stream that has a beat for a lane
 whose buffer is full waits, and so do the beats behind it.
