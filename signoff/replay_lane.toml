@@ -27,3 +27,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ==========================================================================
+# Port budgets from the top's floorplan
+# ==========================================================================
+# The lane bus is one whole cycle: the top's launch flops and up to 340 um of
+# repeated wire take 70% of the period, and the lane keeps the rest from its
+# west pins to its input flops. Egress adds 40 ps of top wire and port buffer
+# to the top's 480 ps.
+
+[[timing.port]]
+name      = "egr_*"
+modes     = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.845]
+output_ns = [0.0, 0.845]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "egr_*"
+modes     = ["shift"]
+output_ns = [0.0, 3.04]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.845]
+output_ns = [0.0, 0.845]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10

@@ -1,0 +1,133 @@
+# ==========================================================================
+# Makefile  Build targets of the replay distributor
+# ==========================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# A stage is redone only when the content of a listed input has changed.
+BUILD     := build
+REDO      := scripts/redo-if-changed
+VERILATOR ?= verilator
+SIGNOFF   ?= signoff
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+LANE_RTL  := rtl/common/rpd_sram_64x64.v rtl/common/rpd_clock_gate.v $(sort $(wildcard rtl/lane/*.v))
+TOP_RTL   := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/lane/*.v)) $(sort $(wildcard rtl/top/*.v))
+MODELS    := $(sort $(wildcard sim/*.v))
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+KIT_DIR    := $(BUILD)/kit
+KIT_MK     := $(KIT_DIR)/kit.mk
+KIT_TCL    := $(KIT_DIR)/kit.tcl
+KIT_VIEWS  := $(KIT_TCL) $(KIT_DIR)/lib $(KIT_DIR)/lef $(KIT_DIR)/macros
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+export KIT_MK
+
+.PHONY: kit
+kit:
+	@mkdir -p $(KIT_DIR)/stamps
+	$(REDO) $(KIT_DIR)/stamps/kit.stamp scripts/setup_kit.sh $(KIT_SOURCE)/lef $(KIT_SOURCE)/lib $(KIT_SOURCE)/gds -- \
+	    scripts/setup_kit.sh $(KIT_DIR)
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+LANE_DIR := $(BUILD)/replay_lane
+TOP_DIR  := $(BUILD)/replay_top
+SYNTH_INPUTS := $(KIT_VIEWS) tools/tools.mk $(SYNTH_SCRIPT)
+
+.PHONY: synth-lane
+synth-lane: kit
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/stamps
+	$(REDO) $(LANE_DIR)/stamps/synth.stamp $(SYNTH_INPUTS) constraints/replay_lane/func.sdc $(LANE_RTL) -- \
+	    bash -o pipefail -c '$(SYNTH) $(SYNTH_SCRIPT) replay_lane $(KIT_TCL) $(LANE_DIR)/synth $(SYNTH_THREADS) \
+	    $(LANE_RTL) 2>&1 | tee $(LANE_DIR)/logs/synth.log'
+
+# The lane's abstract views are read when the layout flow has written them.
+.PHONY: synth-top
+synth-top: kit
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/stamps
+	@views=$$(ls $(LANE_DIR)/abstract/replay_lane_ss.lib $(LANE_DIR)/abstract/replay_lane.lef 2>/dev/null || true); \
+	$(REDO) $(TOP_DIR)/stamps/synth.stamp $(SYNTH_INPUTS) constraints/replay_top/func.sdc $(TOP_RTL) $$views -- \
+	    bash -o pipefail -c '$(SYNTH) $(SYNTH_SCRIPT) replay_top $(KIT_TCL) $(TOP_DIR)/synth $(SYNTH_THREADS) \
+	    $(TOP_RTL) 2>&1 | tee $(TOP_DIR)/logs/synth.log'
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+# The proof takes the lane's last netlist from the layout flow, or the
+# synthesized one until the flow has written one.
+.PHONY: eqcheck-lane
+eqcheck-lane: synth-lane
+	@mkdir -p $(LANE_DIR)/logs
+	@netlist=$$(ls $(LANE_DIR)/pnr/*.v 2>/dev/null | sort -V | tail -n 1); \
+	netlist=$${netlist:-$(LANE_DIR)/synth/replay_lane.v}; \
+	echo "eqcheck-lane: $$netlist"; \
+	$(REDO) $(LANE_DIR)/stamps/eqcheck.stamp $$netlist $(LANE_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
+	    scripts/drop_port.py $(LANE_RTL) -- \
+	    bash -o pipefail -c "$(EQUIV_SCRIPT) replay_lane $$netlist $(LANE_DIR)/synth/stages $(LANE_DIR)/eqcheck \
+	    $(LANE_RTL) 2>&1 | tee $(LANE_DIR)/logs/eqcheck.log"
+
+# --------------------------------------------------------------------------
+# Lint and bench
+# --------------------------------------------------------------------------
+# The clock gate wrapper instantiates the kit's ICG cell, so the kit's
+# sequential cell models are read as a library.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_FLAGS  := --lint-only --timescale 1ns/1ps -Wno-SPECIFYIGN
+
+.PHONY: lint
+lint:
+	$(VERILATOR) $(LINT_FLAGS) --top-module replay_lane $(LANE_RTL) $(MODELS) -v $(CELL_MODELS)
+	$(VERILATOR) $(LINT_FLAGS) --top-module replay_top $(TOP_RTL) $(MODELS) -v $(CELL_MODELS)
+
+.PHONY: bench
+bench:
+	$(SIGNOFF) run signoff/replay_top.toml --only lock,design,bench
+
+# --------------------------------------------------------------------------
+# Early sign-off
+# --------------------------------------------------------------------------
+# Constraints and taps of each level, on the lane's last layout or else its
+# netlist, and on the top's netlist.
+.PHONY: early-lane
+early-lane:
+	@layout=$$(ls $(LANE_DIR)/pnr/*.def 2>/dev/null | sort -V | tail -n 1); \
+	layout=$${layout:-$(LANE_DIR)/synth/replay_lane.v}; \
+	echo "early-lane: $$layout"; \
+	$(SIGNOFF) run signoff/replay_lane.toml --early $$layout
+
+.PHONY: early-top
+early-top:
+	$(SIGNOFF) run signoff/replay_top.toml --early $(TOP_DIR)/synth/replay_top.v
+
+# --------------------------------------------------------------------------
+# Layout stages
+# --------------------------------------------------------------------------
+-include flow/flow.mk
+
+# --------------------------------------------------------------------------
+# Everything through placement
+# --------------------------------------------------------------------------
+# Stages run in this order, so each finds the files of the one before.
+LAYOUT_STAGES := $(if $(wildcard flow/flow.mk),place-lane abstract-lane)
+TOP_LAYOUT    := $(if $(wildcard flow/flow.mk),place-top)
+
+.NOTPARALLEL: all ci
+.PHONY: all
+all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) eqcheck-lane
+
+# --------------------------------------------------------------------------
+# Landing checks
+# --------------------------------------------------------------------------
+CI_LAYOUT := $(if $(wildcard flow/flow.mk),place-lane)
+
+.PHONY: ci
+ci: lint bench kit synth-lane $(CI_LAYOUT) eqcheck-lane synth-top early-lane early-top

@@ -1,0 +1,67 @@
+# ==========================================================================
+# shift.sdc  Top level, scan shift mode
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+# The tester drives both clock ports from its one shift clock, so the two
+# clocks are timed together.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk  -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 36 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# shift mode holds scan shift and the reset bypass on
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+# --------------------------------------------------------------------------
+# Variation
+# --------------------------------------------------------------------------
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# The register file's Liberty is typical only, so it gets twice the margin.
+# Its cells are seen here only when the lanes are read flat.
+set regfile_cells [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $regfile_cells]} {
+    set_timing_derate -early -cell_delay 0.90 $regfile_cells
+    set_timing_derate -late  -cell_delay 1.10 $regfile_cells
+}
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fab_outside  [at_mean_arrival fab_clk]
+
+# --------------------------------------------------------------------------
+# fab_clk ports
+# --------------------------------------------------------------------------
+set fab_in  [get_ports -filter "direction == input" {ahb_* fab_rst_n}]
+set fab_out [get_ports -filter "direction == output" ahb_*]
+set_input_delay  {*}$fab_outside -max 3000 $fab_in
+set_input_delay  {*}$fab_outside -min 0    $fab_in
+set_output_delay {*}$fab_outside -max 3000 $fab_out
+set_output_delay {*}$fab_outside -min 0    $fab_out
+
+# --------------------------------------------------------------------------
+# core_clk ports
+# --------------------------------------------------------------------------
+set core_in [get_ports -filter "direction == input" {ing* time_* scan_* core_rst_n}]
+set core_out [get_ports -filter "direction == output" {ing* egr* scan_*}]
+set_input_delay  {*}$core_outside -max 3000 $core_in
+set_input_delay  {*}$core_outside -min 0    $core_in
+set_output_delay {*}$core_outside -max 3000 $core_out
+set_output_delay {*}$core_outside -min 0    $core_out
