@@ -1,0 +1,89 @@
+# ==========================================================================
+# flow.mk  Layout stages of the lane and the top
+# ==========================================================================
+
+KIT_TCL            ?= build/kit/kit.tcl
+PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD           ?= openroad
+PNR_RUN            ?= $(PNR) -exit -threads $(PNR_THREADS)
+PNR_HOOK           ?=
+FLOW_LIB           := $(sort $(wildcard flow/lib/*.tcl))
+REDO               := scripts/redo-if-changed
+
+LANE_DIR           := build/replay_lane
+LANE_NETLIST       ?= $(LANE_DIR)/synth/replay_lane.v
+LANE_SDC           ?= constraints/replay_lane/func.sdc
+LANE_ABSTRACT_FROM ?= 3_place
+
+TOP_DIR            := build/replay_top
+TOP_NETLIST        ?= $(TOP_DIR)/synth/replay_top.v
+TOP_SDC            ?= constraints/replay_top/func.sdc
+
+LANE_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) NETLIST=$(LANE_NETLIST) \
+           SDC_FILE=$(LANE_SDC) RESULTS_DIR=$(LANE_DIR)/pnr REPORTS_DIR=$(LANE_DIR)/reports \
+           ABSTRACT_DIR=$(LANE_DIR)/abstract ABSTRACT_FROM=$(LANE_ABSTRACT_FROM)
+TOP_ENV  = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) NETLIST=$(TOP_NETLIST) \
+           SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_DIR)/pnr REPORTS_DIR=$(TOP_DIR)/reports \
+           ABSTRACT_DIR=$(LANE_DIR)/abstract
+
+# $(call layout_stage,LEVEL_DIR,STAGE,SCRIPT,ENVIRONMENT,INPUTS)
+define layout_stage
+	@mkdir -p $(1)/pnr $(1)/reports $(1)/logs $(1)/stamps $(1)/abstract
+	$(REDO) $(1)/stamps/$(2).stamp $(3) $(dir $(3))setup.tcl $(FLOW_LIB) $(PNR_HOOK) $(5) -- \
+	  env $(4) $(PNR_RUN) -no_init -log $(1)/logs/$(2).log $(3)
+endef
+
+# $(call layout_picture,LEVEL_DIR,STAGE,EXTRA_LEFS)
+define layout_picture
+	$(REDO) $(1)/stamps/$(2)_picture.stamp $(1)/pnr/$(2).def scripts/picture.tcl $(3) -- \
+	  env QT_QPA_PLATFORM=offscreen KIT_TCL=$(KIT_TCL) PICTURE_DEF=$(1)/pnr/$(2).def \
+	  PICTURE_LEFS="$(3)" PICTURE_PNG=$(1)/reports/$(2).png \
+	  $(OPENROAD) -no_init -exit scripts/picture.tcl
+endef
+
+# $(call floorplan_check,LEVEL,LEVEL_DIR,STAGE,EXTRA_LEFS)
+define floorplan_check
+	$(REDO) $(2)/stamps/$(3)_check.stamp $(2)/pnr/$(3).def scripts/check_floorplan.tcl \
+	  flow/$(1)/setup.tcl $(FLOW_LIB) $(4) -- \
+	  env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(LANE_DIR)/abstract \
+	  CHECK_LEVEL=$(1) CHECK_DEF=$(2)/pnr/$(3).def CHECK_LEFS="$(4)" CHECK_REPORT=$(2)/reports/$(3)_check.rpt \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+endef
+
+.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top
+
+# ------------------------------------------------------------------------
+# Lane partition
+# ------------------------------------------------------------------------
+
+floorplan-lane: kit synth-lane
+	$(call layout_stage,$(LANE_DIR),1_floorplan,flow/replay_lane/floorplan.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_NETLIST))
+	$(call layout_stage,$(LANE_DIR),2_pdn,flow/replay_lane/pdn.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_DIR)/pnr/1_floorplan.odb)
+
+place-lane: floorplan-lane
+	$(call layout_stage,$(LANE_DIR),3_place,flow/replay_lane/place.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/2_pdn.odb)
+	$(call layout_picture,$(LANE_DIR),3_place,)
+	$(call floorplan_check,replay_lane,$(LANE_DIR),3_place,)
+
+# One session a corner, so that no view takes another corner's delays.
+ABSTRACT_INPUTS = $(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/$(LANE_ABSTRACT_FROM).odb
+
+abstract-lane: place-lane
+	$(call layout_stage,$(LANE_DIR),abstract_ss,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=ss,$(ABSTRACT_INPUTS))
+	$(call layout_stage,$(LANE_DIR),abstract_tt,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=tt,$(ABSTRACT_INPUTS))
+	$(call layout_stage,$(LANE_DIR),abstract_ff,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=ff,$(ABSTRACT_INPUTS))
+
+# ------------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------------
+
+LANE_LEF := $(LANE_DIR)/abstract/replay_lane.lef
+
+floorplan-top: kit synth-top abstract-lane
+	$(call layout_stage,$(TOP_DIR),1_floorplan,flow/replay_top/floorplan.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_NETLIST) $(LANE_LEF))
+	$(call layout_stage,$(TOP_DIR),2_pdn,flow/replay_top/pdn.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_DIR)/pnr/1_floorplan.odb)
+
+place-top: floorplan-top
+	$(call layout_stage,$(TOP_DIR),3_place,flow/replay_top/place.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_SDC) $(TOP_DIR)/pnr/2_pdn.odb $(LANE_DIR)/abstract/replay_lane_ss.lib)
+	$(call layout_picture,$(TOP_DIR),3_place,$(LANE_LEF))
+	$(call floorplan_check,replay_top,$(TOP_DIR),3_place,$(LANE_LEF))

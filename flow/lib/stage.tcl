@@ -1,0 +1,90 @@
+# ==========================================================================
+# stage.tcl  Saving and reporting a stage of the layout flow
+# ==========================================================================
+
+proc um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# The netlist leaves out taps and end caps, which have no function.
+proc save_stage {name} {
+  write_db  $::env(RESULTS_DIR)/$name.odb
+  write_def $::env(RESULTS_DIR)/$name.def
+  write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/$name.v
+}
+
+# ------------------------------------------------------------------------
+# Area figures
+# ------------------------------------------------------------------------
+
+proc is_physical_only {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+                || [string match "FILLER*" [$master getName]]
+                || [string match "DECAP*" [$master getName]]}]
+}
+
+# Returns a dict of cell, tap, macro, row and core area in um2.
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set cells 0.0
+  set count 0
+  set taps 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[is_physical_only $master]} {
+      set taps [expr {$taps + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  set rows 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  return [dict create cells $cells count $count taps $taps macros $macros rows $rows core $core_area \
+    utilization [expr {($cells + $taps + $macros) / $core_area}] \
+    row_utilization [expr {($cells + $taps) / $rows}]]
+}
+
+# ------------------------------------------------------------------------
+# Timing and summary
+# ------------------------------------------------------------------------
+
+# Writes the stage's timing report and one summary line of figures.  The
+# flow times scan_en and scan_mode free; the functional figures hold the
+# given mode ports at 0, as sign-off's functional mode does.
+proc report_stage {name {mode_ports {}}} {
+  set file $::env(REPORTS_DIR)/$name.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+  set area [area_figures]
+  set summary [format "%-12s setup_wns %.1f ps  setup_tns %.1f ps  hold_wns %.1f ps" \
+    $name [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  if {[llength $mode_ports] > 0} {
+    set_case_analysis 0 [get_ports $mode_ports]
+    append summary [format "  func_setup_wns %.1f ps  func_setup_tns %.1f ps  func_hold_wns %.1f ps" \
+      [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/${name}_func.rpt
+    unset_case_analysis [get_ports $mode_ports]
+  }
+  append summary [format "  cells %d  cell_area %.1f um2  utilization %.1f%%" \
+    [dict get $area count] [dict get $area cells] [expr {100.0 * [dict get $area utilization]}]]
+  puts $summary
+  set handle [open $::env(REPORTS_DIR)/$name.summary w]
+  puts $handle $summary
+  close $handle
+}

@@ -1,0 +1,48 @@
+# ==========================================================================
+# place.tcl  Lane placement, scan chains and placed timing
+# ==========================================================================
+
+source flow/replay_lane/setup.tcl
+open_stage 2_pdn
+
+# ------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------
+
+# A first placement for wire length gives the flop locations to stitch by.
+global_placement -density $place_density
+
+set chains [chain_order [scan_flops] $scan_chains west]
+set report [open $::env(REPORTS_DIR)/3_place_scan.rpt w]
+foreach order $chains ports $scan_chain_ports {
+  lassign $ports in_port out_port
+  set length [stitch_chain $order $in_port $out_port $scan_buffer]
+  puts $report "$in_port -> $out_port: $length flops"
+}
+close $report
+
+# ------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ------------------------------------------------------------------------
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+estimate_parasitics -placement
+repair_ties
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place $mode_ports
+save_stage 3_place
+
+# ------------------------------------------------------------------------
+# Congestion estimate
+# ------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt

@@ -1,0 +1,55 @@
+# ==========================================================================
+# place.tcl  Top placement, scan chains and placed timing
+# ==========================================================================
+
+source flow/replay_top/setup.tcl
+open_stage 2_pdn
+
+# ------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------
+
+# A first placement for wire length gives the flop locations to stitch by.
+# Each chain keeps to one clock, and its ports are on the south edge.
+global_placement -density $place_density
+
+set report [open $::env(REPORTS_DIR)/3_place_scan.rpt w]
+set chains {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  set count [llength [lsearch -all -exact $scan_chain_clocks $clock]]
+  dict set chains $clock [chain_order [scan_flops $clock] $count south]
+}
+foreach clock $scan_chain_clocks ports $scan_chain_ports {
+  set order [keep_off_chain_end [lindex [dict get $chains $clock] 0] $scan_no_end]
+  dict set chains $clock [lrange [dict get $chains $clock] 1 end]
+  lassign $ports in_port out_port
+  set length [stitch_chain $order $in_port $out_port $scan_buffer]
+  puts $report "$in_port -> $out_port: $length flops on $clock"
+}
+close $report
+
+# ------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ------------------------------------------------------------------------
+
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+estimate_parasitics -placement
+repair_ties
+repair_design
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place $mode_ports
+save_stage 3_place
+
+# ------------------------------------------------------------------------
+# Congestion estimate
+# ------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt
