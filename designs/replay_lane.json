@@ -27,7 +27,6 @@
       "tb/*.sv"
     ],
     "inc": [
-      "tb",
       "tests/cases"
     ],
     "data": [],
@@ -35,7 +34,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=long_frames +seed=1",
+      "+test=late_immediate +seed=1",
+      "+test=reorder +seed=1",
+      "+test=wrap +seed=1",
+      "+test=sparse_early +seed=1",
+      "+test=offset_halves +seed=1",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fab_reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,27 +1,80 @@
 {
   "top": "replay_top",
-  "files": ["rtl/common/*.v", "rtl/lane/*.v", "rtl/top/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/lane/*.v",
+    "rtl/top/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.205, "target_ns": 1.205},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.205,
+      "target_ns": 1.205
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "replay_tb",
-    "files": ["tb/*.sv"],
-    "inc": ["tb", "tests/cases"],
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=long_frames +seed=1",
+      "+test=late_immediate +seed=1",
+      "+test=reorder +seed=1",
+      "+test=wrap +seed=1",
+      "+test=sparse_early +seed=1",
+      "+test=offset_halves +seed=1",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=fab_reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/replay_model.sv",
-  "macros": ["fakeregfile_64x64", "replay_lane"],
+  "macros": [
+    "fakeregfile_64x64",
+    "replay_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/replay_top/setup.tcl", "sdc": ["constraints/replay_top/func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/replay_top/setup.tcl",
+    "sdc": [
+      "constraints/replay_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. runs.rst  Table of layout and synthesis runs
+.. ==========================================================================
+
+===========
+Run Table
+===========
+
+Each row is one run on 2026-12-25 (UTC) at the slow corner (SS, 0.63 V,
+100 C) with 36 ps of setup uncertainty and 5% derates. Slacks before the
+clock tree are with ideal clocks. "Func" slack holds ``scan_en`` and
+``scan_mode`` at 0, as the functional mode of the sign-off does. Overflow is
+the global router's count of overflowing edges. The records beside this table
+give the cause and the fix of each run that decided something.
+
+======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
+Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells    Record
+======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
+18:52   replay_lane synthesis met       0         n/a       n/a      n/a   13,798   first synthesis, depth 12
+19:17   replay_lane synthesis met       0         n/a       n/a      n/a   14,564   first synthesis, depth 16
+19:08   replay_top  synthesis met       0         n/a       n/a      n/a   32,350   first synthesis, lanes black boxes
+19:02   replay_lane placement +67.5     0         -9.3      30       n/a   16,300   2026-12-25-first-placement
+19:18   replay_top  placement -222.1    -10.6     -5.7      163      n/a   43,489   2026-12-25-first-placement
+======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

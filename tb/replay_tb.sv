@@ -1,0 +1,2154 @@
+// ==========================================================================
+// replay_tb.sv  Self-checking testbench of the replay distributor
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module replay_tb;
+
+  import replay_model_pkg::*;
+
+  `include "line_rate_burst.svh"
+  `include "workload_sizes.svh"
+  `include "register_cases.svh"
+  `include "segment_edges.svh"
+
+  // ========================================================================
+  // Clocks
+  // ========================================================================
+
+  localparam real FAB_PERIOD_NS = 2.5;
+  localparam real FAB_PHASE_NS  = 0.37;
+
+  real  core_period_ns;
+  logic core_clk;
+  logic fab_clk;
+
+  initial begin
+    core_period_ns = 1.205;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      ;
+    core_clk = 1'b0;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #(FAB_PHASE_NS);
+    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
+  end
+
+  // ========================================================================
+  // Ports of the design
+  // ========================================================================
+
+  logic         core_rst_n;
+  logic         fab_rst_n;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [39:0]  scan_in;
+  wire  [39:0]  scan_out;
+
+  logic [3:0]   ing_valid;
+  wire  [3:0]   ing_ready;
+  logic [255:0] ing_data [4];
+  logic [3:0]   ing_sop;
+  logic [3:0]   ing_eop;
+  logic [4:0]   ing_empty [4];
+  logic [2:0]   ing_flags [4];
+  logic [4:0]   ing_ifc [4];
+  logic [63:0]  ing_time [4];
+
+  wire  [7:0]   egr_valid;
+  wire  [255:0] egr_data [8];
+  wire  [3:0]   egr_sop [8];
+  wire  [3:0]   egr_eop [8];
+  wire  [11:0]  egr_empty [8];
+  wire  [3:0]   egr_error [8];
+
+  logic [63:0]  time_now;
+
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+  wire          ahb_irq;
+
+  replay_top dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .core_rst_n    (core_rst_n),
+    .fab_rst_n     (fab_rst_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing0_valid    (ing_valid[0]),
+    .ing0_ready    (ing_ready[0]),
+    .ing0_data     (ing_data[0]),
+    .ing0_sop      (ing_sop[0]),
+    .ing0_eop      (ing_eop[0]),
+    .ing0_empty    (ing_empty[0]),
+    .ing0_flags    (ing_flags[0]),
+    .ing0_ifc      (ing_ifc[0]),
+    .ing0_time     (ing_time[0]),
+    .ing1_valid    (ing_valid[1]),
+    .ing1_ready    (ing_ready[1]),
+    .ing1_data     (ing_data[1]),
+    .ing1_sop      (ing_sop[1]),
+    .ing1_eop      (ing_eop[1]),
+    .ing1_empty    (ing_empty[1]),
+    .ing1_flags    (ing_flags[1]),
+    .ing1_ifc      (ing_ifc[1]),
+    .ing1_time     (ing_time[1]),
+    .ing2_valid    (ing_valid[2]),
+    .ing2_ready    (ing_ready[2]),
+    .ing2_data     (ing_data[2]),
+    .ing2_sop      (ing_sop[2]),
+    .ing2_eop      (ing_eop[2]),
+    .ing2_empty    (ing_empty[2]),
+    .ing2_flags    (ing_flags[2]),
+    .ing2_ifc      (ing_ifc[2]),
+    .ing2_time     (ing_time[2]),
+    .ing3_valid    (ing_valid[3]),
+    .ing3_ready    (ing_ready[3]),
+    .ing3_data     (ing_data[3]),
+    .ing3_sop      (ing_sop[3]),
+    .ing3_eop      (ing_eop[3]),
+    .ing3_empty    (ing_empty[3]),
+    .ing3_flags    (ing_flags[3]),
+    .ing3_ifc      (ing_ifc[3]),
+    .ing3_time     (ing_time[3]),
+    .egr0_valid    (egr_valid[0]),
+    .egr0_data     (egr_data[0]),
+    .egr0_sop      (egr_sop[0]),
+    .egr0_eop      (egr_eop[0]),
+    .egr0_empty    (egr_empty[0]),
+    .egr0_error    (egr_error[0]),
+    .egr1_valid    (egr_valid[1]),
+    .egr1_data     (egr_data[1]),
+    .egr1_sop      (egr_sop[1]),
+    .egr1_eop      (egr_eop[1]),
+    .egr1_empty    (egr_empty[1]),
+    .egr1_error    (egr_error[1]),
+    .egr2_valid    (egr_valid[2]),
+    .egr2_data     (egr_data[2]),
+    .egr2_sop      (egr_sop[2]),
+    .egr2_eop      (egr_eop[2]),
+    .egr2_empty    (egr_empty[2]),
+    .egr2_error    (egr_error[2]),
+    .egr3_valid    (egr_valid[3]),
+    .egr3_data     (egr_data[3]),
+    .egr3_sop      (egr_sop[3]),
+    .egr3_eop      (egr_eop[3]),
+    .egr3_empty    (egr_empty[3]),
+    .egr3_error    (egr_error[3]),
+    .egr4_valid    (egr_valid[4]),
+    .egr4_data     (egr_data[4]),
+    .egr4_sop      (egr_sop[4]),
+    .egr4_eop      (egr_eop[4]),
+    .egr4_empty    (egr_empty[4]),
+    .egr4_error    (egr_error[4]),
+    .egr5_valid    (egr_valid[5]),
+    .egr5_data     (egr_data[5]),
+    .egr5_sop      (egr_sop[5]),
+    .egr5_eop      (egr_eop[5]),
+    .egr5_empty    (egr_empty[5]),
+    .egr5_error    (egr_error[5]),
+    .egr6_valid    (egr_valid[6]),
+    .egr6_data     (egr_data[6]),
+    .egr6_sop      (egr_sop[6]),
+    .egr6_eop      (egr_eop[6]),
+    .egr6_empty    (egr_empty[6]),
+    .egr6_error    (egr_error[6]),
+    .egr7_valid    (egr_valid[7]),
+    .egr7_data     (egr_data[7]),
+    .egr7_sop      (egr_sop[7]),
+    .egr7_eop      (egr_eop[7]),
+    .egr7_empty    (egr_empty[7]),
+    .egr7_error    (egr_error[7]),
+    .time_now      (time_now),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq)
+  );
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  replay_model     model;
+  string           test_name;
+  bit              trace;
+  int              seed;
+  longint unsigned random_state;
+  int              error_count;
+  bit              finishing;
+  longint          max_cycles;
+
+  longint          cycle;
+  event            cycle_done;
+  bit              engine_on;
+
+  // Time base
+  longint unsigned time_value;
+  bit              time_jump_pending;
+  longint unsigned time_jump_target;
+
+  // Streams
+  frame_item       stream_queue [4][$];
+  frame_item       stream_frame [4];
+  int              stream_beat [4];
+  bit              stream_pause [4];
+  int              stream_gap_percent;
+  bit [3:0]        ready_seen;
+  longint          accepted_beats;
+  longint          measure_from;
+  longint          measure_to;
+  int unsigned     next_frame_id;
+
+  // Egress monitors
+  frame_item       egress_frame [8];
+  int              egress_word [8];
+  bit              egress_junk [8];
+  bit              egress_bad_data [8];
+
+  // Resets as the bench applied them
+  bit              core_reset_seen;
+  longint          core_assert_cycle;
+  longint          core_release_cycle;
+  bit              core_ready_checked;
+  longint          first_ready_cycle;
+  bit              core_first_reset;
+  bit              fab_reset_seen;
+  realtime         fab_assert_time;
+  realtime         fab_release_time;
+
+  // Register port
+  bit              ahb_data_phase;
+  bit              reads_running;
+  realtime         ahb_settle_time;
+
+  // Interrupt status, per bit: late, unmapped, truncated
+  realtime         irq_first_event [3];
+  realtime         irq_last_event [3];
+  realtime         irq_clear_begin [3];
+  realtime         irq_clear_end [3];
+  realtime         irq_quiet_until;
+
+  // Figures
+  real             line_rate_gbps;
+  bit              line_rate_measured;
+  int              window_late_seen;
+
+  typedef struct {
+    bit [31:0] data;
+    int        response;
+    int        waits;
+    longint    first;
+    longint    last;
+    realtime   first_time;
+    realtime   last_time;
+  } ahb_result_t;
+
+  typedef enum int {CALL_READ, CALL_WRITE, CALL_CHECK, CALL_ERROR, CALL_RAW} call_kind_e;
+
+  call_kind_e      call_kind;
+  bit              call_write;
+  bit [11:0]       call_address;
+  bit [2:0]        call_size;
+  bit [31:0]       call_data;
+  bit              call_keep;
+  bit              call_go;
+  bit              call_busy;
+  ahb_result_t     call_result;
+
+  localparam int RESPONSE_OKAY      = 0;
+  localparam int RESPONSE_ERROR     = 1;
+  localparam int RESPONSE_ABANDONED = 2;
+
+  // ========================================================================
+  // Reporting
+  // ========================================================================
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    if (error_count >= 60 && !finishing) begin
+      finishing = 1;
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic longint unsigned random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  // ========================================================================
+  // Time base
+  // ========================================================================
+
+  function automatic longint unsigned port_time_now(int port);
+    return time_value + model.offset[port];
+  endfunction
+
+  task automatic time_jump(longint delta);
+    time_jump_target  = time_value + PERIOD_PS + delta;
+    time_jump_pending = 1;
+    @(cycle_done);
+  endtask
+
+  // ========================================================================
+  // Frames
+  // ========================================================================
+
+  function automatic frame_item make_frame(int stream, int ifc, int length, bit [2:0] flags,
+                                           capture_mode_e mode, longint unsigned capture,
+                                           expect_e expectation);
+    frame_item frame;
+    frame              = new(next_frame_id);
+    next_frame_id      = next_frame_id + 1;
+    frame.stream       = stream;
+    frame.ifc          = ifc[4:0];
+    frame.length       = length;
+    frame.flags        = flags;
+    frame.capture_mode = mode;
+    frame.capture      = capture;
+    frame.expectation  = expectation;
+    frame.present_cycle = cycle;
+    stream_queue[stream].push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic int port_of_ifc(int ifc);
+    return model.map_valid[ifc] ? int'(model.map_port[ifc]) : 0;
+  endfunction
+
+  // ========================================================================
+  // Core-side engine, run at every falling core edge
+  // ========================================================================
+
+  always @(posedge core_clk)
+    cycle = cycle + 1;
+
+  always @(negedge core_clk) begin
+    if (engine_on) begin
+      engine_time();
+      engine_resets();
+      engine_ingress();
+      engine_egress();
+      if (cycle > max_cycles && !finishing) begin
+        fail($sformatf("watchdog: test still running after %0d cycles", max_cycles));
+        finish_run();
+      end
+      -> cycle_done;
+    end
+  end
+
+  task automatic engine_time();
+    if (time_jump_pending) begin
+      time_value        = time_jump_target;
+      time_jump_pending = 0;
+    end else begin
+      time_value = time_value + PERIOD_PS;
+    end
+    time_now = time_value;
+    model.tick(cycle, time_value);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Reset watch
+  // ------------------------------------------------------------------------
+
+  task automatic engine_resets();
+    longint age;
+
+    // Assertion: frames in flight are lost
+    if (!core_rst_n && core_assert_cycle < core_release_cycle) begin
+      core_first_reset  = (core_release_cycle == 0);
+      core_assert_cycle = cycle;
+      core_reset_seen   = 1;
+      model.core_reset(cycle);
+      for (int s = 0; s < 4; s++) begin
+        if (stream_frame[s] != null)
+          stream_frame[s].lost = 1;
+        stream_frame[s] = null;
+        stream_queue[s].delete();
+        ing_valid[s] = 1'b0;
+      end
+      for (int k = 0; k < 8; k++) begin
+        egress_frame[k] = null;
+        egress_junk[k]  = 0;
+      end
+    end
+    if (core_rst_n && core_assert_cycle >= core_release_cycle) begin
+      core_release_cycle = cycle;
+      core_ready_checked = 0;
+    end
+
+    // Ports held while the core is in reset. From the start state the reset
+    // must first pass the reset pipeline, which the release bound of 8
+    // cycles also limits; later assertions act at the next edge.
+    if (!core_rst_n) begin
+      age = cycle - core_assert_cycle;
+      if (age >= (core_first_reset ? 8 : 1) && ing_ready !== 4'd0)
+        fail($sformatf("ingress ready %b while the core is in reset", ing_ready));
+      if (age >= 8 && egr_valid !== 8'd0)
+        fail($sformatf("egress valid %b while the core is in reset", egr_valid));
+    end else if (core_reset_seen && !core_ready_checked) begin
+      if (ing_ready === 4'hF) begin
+        core_ready_checked = 1;
+    first_ready_cycle  = -1;
+    core_first_reset   = 1;
+        first_ready_cycle  = cycle;
+      end else if (cycle - core_release_cycle >= 10) begin
+        fail($sformatf("ingress ready %b ten cycles after the core reset ended", ing_ready));
+        core_ready_checked = 1;
+    first_ready_cycle  = -1;
+    core_first_reset   = 1;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Ingress streams
+  // ------------------------------------------------------------------------
+
+  task automatic engine_ingress();
+    for (int s = 0; s < 4; s++) begin
+      frame_item frame;
+
+      // Beat taken at the last rising edge
+      if (core_rst_n && ing_valid[s] === 1'b1 && ready_seen[s] && stream_frame[s] != null) begin
+        frame = stream_frame[s];
+        if (stream_beat[s] == 0)
+          model.ingress_sop(frame, cycle - 1);
+        if (model.ingress_beat(frame, stream_beat[s], cycle - 1))
+          irq_event(2, $realtime + 3.0 * core_period_ns);
+        if (stream_beat[s] == 0 && frame.dropped)
+          irq_event(1, $realtime + 3.0 * core_period_ns);
+        if (cycle - 1 >= measure_from && cycle - 1 < measure_to)
+          accepted_beats++;
+        stream_beat[s]++;
+        if (trace && (stream_beat[s] == 1 || stream_beat[s] == frame.beats()))
+          $display("TRACE cycle %0d: stream %0d frame %0d beat %0d taken, port %0d, capture %h, time %h",
+                   cycle - 1, s, frame.id, stream_beat[s] - 1, frame.port, frame.capture, model.time_at(cycle - 1));
+        if (stream_beat[s] == frame.beats()) begin
+          model.ingress_eop(frame, cycle - 1);
+          stream_frame[s] = null;
+        end
+      end
+
+      ready_seen[s] = (ing_ready[s] === 1'b1);
+
+      // Next beat
+      if (stream_frame[s] == null && stream_queue[s].size() > 0 && !stream_pause[s] && core_rst_n)
+        if (stream_queue[s][0].present_cycle <= cycle) begin
+          stream_frame[s] = stream_queue[s].pop_front();
+          stream_beat[s]  = 0;
+        end
+      frame = stream_frame[s];
+      if (frame != null && stream_beat[s] > 0 && stream_gap_percent > 0 && random_below(100) < stream_gap_percent) begin
+        drive_idle(s);
+      end else if (frame != null) begin
+        drive_beat(s, frame, stream_beat[s]);
+      end else begin
+        drive_idle(s);
+      end
+    end
+  endtask
+
+  task automatic drive_beat(int s, frame_item frame, int beat);
+    int beats;
+    beats = frame.beats();
+    if (beat == 0 && !frame.capture_fixed) begin
+      if (frame.capture_mode == CAPTURE_AHEAD)
+        frame.capture = port_time_now(port_of_ifc(frame.ifc)) + frame.capture;
+      frame.capture_fixed = 1;
+    end
+    for (int w = 0; w < 4; w++)
+      ing_data[s][64 * w +: 64] = frame_word(frame.id, 4 * beat + w);
+    ing_valid[s] = 1'b1;
+    ing_sop[s]   = (beat == 0);
+    ing_eop[s]   = (beat == beats - 1);
+    ing_empty[s] = (beat == beats - 1) ? 5'(32 * beats - frame.length) : 5'(random64());
+    ing_flags[s] = (beat == 0) ? frame.flags : 3'(random64());
+    ing_ifc[s]   = (beat == 0) ? frame.ifc : 5'(random64());
+    ing_time[s]  = (beat == 0) ? frame.capture : random64();
+  endtask
+
+  task automatic drive_idle(int s);
+    for (int w = 0; w < 4; w++)
+      ing_data[s][64 * w +: 64] = random64();
+    ing_valid[s] = 1'b0;
+    ing_sop[s]   = 1'(random64());
+    ing_eop[s]   = 1'(random64());
+    ing_empty[s] = 5'(random64());
+    ing_flags[s] = 3'(random64());
+    ing_ifc[s]   = 5'(random64());
+    ing_time[s]  = random64();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Egress monitors
+  // ------------------------------------------------------------------------
+
+  task automatic engine_egress();
+    if (!core_rst_n || !core_reset_seen)
+      return;
+    for (int k = 0; k < 8; k++)
+      monitor_lane(k);
+  endtask
+
+  task automatic monitor_lane(int k);
+    bit any_bytes;
+    any_bytes = 0;
+    if ($isunknown({egr_valid[k], egr_sop[k], egr_eop[k], egr_empty[k], egr_error[k]})) begin
+      fail($sformatf("port %0d: unknown value on the egress control outputs", k));
+      return;
+    end
+    for (int j = 0; j < 4; j++) begin
+      logic [63:0] word;
+      bit          start;
+      bit          finish;
+      bit          error;
+      bit [2:0]    empty;
+      word   = egr_data[k][64 * j +: 64];
+      start  = egr_sop[k][j];
+      finish = egr_eop[k][j];
+      error  = egr_error[k][j];
+      empty  = egr_empty[k][3 * j +: 3];
+
+      // Idle segment, or a frame start
+      if (egress_frame[k] == null && !egress_junk[k]) begin
+        if (!start) begin
+          if (finish || error || empty != 0)
+            fail($sformatf("port %0d segment %0d: eop %b error %b empty %0d outside a frame", k, j, finish, error, empty));
+          continue;
+        end
+        begin
+          int unsigned number;
+          string       complaint;
+          number = word[31:0];
+          if (word[63:32] !== ~word[31:0] || !model.frames_by_id.exists(number)) begin
+            fail($sformatf("port %0d segment %0d: frame start with unknown header %h", k, j, word));
+            egress_junk[k] = 1;
+          end else begin
+            egress_frame[k]    = model.frames_by_id[number];
+            egress_word[k]     = 0;
+            egress_bad_data[k] = 0;
+            complaint = model.frame_start(egress_frame[k], k, cycle, j);
+            if (trace)
+              $display("TRACE cycle %0d: port %0d frame %0d starts in segment %0d, start %h, late %b",
+                       cycle, k, number, j, egress_frame[k].start_time, egress_frame[k].late);
+            if (complaint != "")
+              fail(complaint);
+            if (egress_frame[k].late)
+              irq_event(0, $realtime - 5.0 * core_period_ns);
+          end
+        end
+      end else if (start) begin
+        fail($sformatf("port %0d segment %0d: frame start inside frame %0d", k, j,
+                       (egress_frame[k] == null) ? 0 : egress_frame[k].id));
+      end
+
+      any_bytes = 1;
+
+      // Bytes of an unknown frame
+      if (egress_junk[k]) begin
+        if (finish)
+          egress_junk[k] = 0;
+        continue;
+      end
+
+      // Bytes of the current frame
+      begin
+        frame_item       frame;
+        int              left;
+        int              used;
+        longint unsigned expected;
+        longint unsigned mask;
+        frame    = egress_frame[k];
+        left     = frame.sent_length() - 8 * egress_word[k];
+        used     = (left >= 8) ? 8 : left;
+        expected = frame_word(frame.id, egress_word[k]);
+        mask     = (used == 8) ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'd1 << (8 * used)) - 1);
+        if ((((word ^ expected) & mask) != 0 || $isunknown(word & mask)) && !egress_bad_data[k]) begin
+          fail($sformatf("port %0d frame %0d word %0d: data %h, expected %h (mask %h)",
+                         k, frame.id, egress_word[k], word, expected, mask));
+          egress_bad_data[k] = 1;
+        end
+        egress_word[k]++;
+        if (left <= 8) begin
+          if (!finish)
+            fail($sformatf("port %0d frame %0d: no eop in the segment of its last byte", k, frame.id));
+          if (empty != 3'(8 - used))
+            fail($sformatf("port %0d frame %0d: empty %0d, expected %0d", k, frame.id, empty, (8 - used) % 8));
+          if (error != frame.sent_error())
+            fail($sformatf("port %0d frame %0d: error %b, expected %b", k, frame.id, error, frame.sent_error()));
+          frame.done      = 1;
+          egress_frame[k] = null;
+        end else if (finish) begin
+          fail($sformatf("port %0d frame %0d: eop after %0d of %0d bytes", k, frame.id,
+                         8 * egress_word[k], frame.sent_length()));
+          egress_frame[k] = null;
+        end else if (error || empty != 0) begin
+          fail($sformatf("port %0d frame %0d: error %b empty %0d before the last segment", k, frame.id, error, empty));
+        end
+      end
+    end
+    if (egr_valid[k] != any_bytes)
+      fail($sformatf("port %0d: valid %b but segments with frame bytes %b", k, egr_valid[k], any_bytes));
+  endtask
+
+  // ========================================================================
+  // Interrupt status
+  // ========================================================================
+
+  function automatic realtime irq_window();
+    return 9.0 * FAB_PERIOD_NS;
+  endfunction
+
+  function automatic void irq_event(int index, realtime moment);
+    irq_last_event[index] = moment;
+    if (irq_first_event[index] < 0.0 && moment >= irq_clear_end[index])
+      irq_first_event[index] = moment;
+  endfunction
+
+  function automatic void irq_clear(int index, realtime begin_time, realtime end_time);
+    irq_clear_begin[index] = begin_time;
+    irq_clear_end[index]   = end_time;
+    irq_first_event[index] = -1.0;
+    if (irq_last_event[index] >= end_time)
+      irq_first_event[index] = irq_last_event[index];
+  endfunction
+
+  function automatic bit irq_must_set(int index, realtime moment);
+    return irq_first_event[index] >= 0.0 && irq_first_event[index] + irq_window() <= moment;
+  endfunction
+
+  function automatic bit irq_must_clear(int index, realtime moment);
+    return moment > irq_clear_end[index] && irq_last_event[index] < irq_clear_begin[index] - irq_window();
+  endfunction
+
+  function automatic void irq_status_check(bit [31:0] value, realtime first, realtime last);
+    if (value[31:3] != 0)
+      fail($sformatf("IRQ_STATUS reads %h with bits above 2 set", value));
+    for (int b = 0; b < 3; b++) begin
+      if (irq_must_set(b, first) && !value[b])
+        fail($sformatf("IRQ_STATUS bit %0d clear, event at %0.1f ns", b, irq_first_event[b]));
+      if (irq_must_clear(b, last) && value[b])
+        fail($sformatf("IRQ_STATUS bit %0d set with no event since its clear", b));
+    end
+  endfunction
+
+  // ahb_irq follows IRQ_STATUS & IRQ_ENABLE one fabric cycle late
+  always @(negedge fab_clk) begin
+    #(FAB_PERIOD_NS / 4.0);
+    if (engine_on && fab_reset_seen && fab_rst_n && $realtime > irq_quiet_until) begin
+      realtime moment;
+      bit      must_high;
+      bit      must_low;
+      moment    = $realtime - FAB_PERIOD_NS;
+      must_high = 0;
+      must_low  = 1;
+      for (int b = 0; b < 3; b++) begin
+        if (model.irq_enable[b] && irq_must_set(b, moment))
+          must_high = 1;
+        if (model.irq_enable[b] && !irq_must_clear(b, moment))
+          must_low = 0;
+      end
+      if ($isunknown(ahb_irq))
+        fail("ahb_irq unknown");
+      else if (must_high && !ahb_irq)
+        fail("ahb_irq low while an enabled status bit is set");
+      else if (must_low && ahb_irq)
+        fail($sformatf("ahb_irq high with IRQ_ENABLE %b and no event", model.irq_enable));
+    end
+  end
+
+  // ========================================================================
+  // Register port
+  // ========================================================================
+
+  // hready follows this slave's hreadyout, as the bus would
+  always @(negedge fab_clk) begin
+    #(FAB_PERIOD_NS / 4.0);
+    ahb_hready = ahb_hreadyout;
+  end
+
+  // Idle bus and fabric reset
+  always @(negedge fab_clk) begin
+    #(FAB_PERIOD_NS / 4.0);
+    if (engine_on) begin
+      if (!fab_rst_n) begin
+        if ($realtime - fab_assert_time > FAB_PERIOD_NS && ahb_hreadyout !== 1'b0)
+          fail("hreadyout not 0 while the fabric is in reset");
+      end else if (fab_reset_seen && !ahb_data_phase) begin
+        if ($realtime - fab_release_time > 5.0 * FAB_PERIOD_NS && $realtime > ahb_settle_time)
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+            fail($sformatf("idle bus: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = 12'(random64());
+    ahb_hwrite = 1'(random64());
+    ahb_hsize  = 3'd2;
+  endtask
+
+  // Offset steps are known only to lie inside their transfer
+  function automatic void address_taken(bit write, bit [11:0] address, bit [31:0] data);
+    int port;
+    if (write && address >= 12'h200 && address < 12'h240 && address[2] && address[1:0] == 0 && core_rst_n) begin
+      port = (address - 12'h200) >> 3;
+      model.time_offset_begin(port, {data, model.offset_low_staged[port]}, cycle);
+    end
+  endfunction
+
+  function automatic void transfer_done(bit write, bit [11:0] address, bit [31:0] data,
+                                        ahb_result_t result);
+    int port;
+    bit offset_high;
+    offset_high = write && address >= 12'h200 && address < 12'h240 && address[2] && address[1:0] == 0;
+    if (offset_high) begin
+      port = (address - 12'h200) >> 3;
+      if (result.response == RESPONSE_OKAY) begin
+        model.time_offset_end(port, result.last);
+      end else if (model.offset_change_end[port] > result.last) begin
+        model.offset[port]              = model.offset_previous[port];
+        model.offset_change_begin[port] = -100;
+        model.offset_change_end[port]   = -100;
+      end
+    end
+    if (write && result.response == RESPONSE_OKAY && !offset_high) begin
+      void'(model.register_write(address, data, result.first));
+      if (address == 12'h004)
+        for (int b = 0; b < 3; b++)
+          if (data[b])
+            irq_clear(b, result.last_time, result.last_time + FAB_PERIOD_NS);
+      if (address == 12'h004 || address == 12'h008)
+        irq_quiet_until = $realtime + 2.0 * FAB_PERIOD_NS;
+    end
+  endfunction
+
+  // One transfer: address phase, then data phase with its responses.
+  // Abandoned when the fabric reset is asserted, unless keep_in_reset.
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [2:0] size,
+                              input bit [31:0] wdata, input bit keep_in_reset, output ahb_result_t result);
+    bit error_first;
+    result.data     = 0;
+    result.response = RESPONSE_ABANDONED;
+    result.waits    = 0;
+    @(negedge fab_clk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    ahb_hwdata = random64();
+
+    // Address phase
+    forever begin
+      #(FAB_PERIOD_NS / 4.0);
+      if (!fab_rst_n && !keep_in_reset) begin
+        ahb_idle();
+        return;
+      end
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge fab_clk);
+    end
+    result.first      = cycle;
+    result.first_time = $realtime;
+    address_taken(write, address, wdata);
+
+    // Data phase
+    @(negedge fab_clk);
+    ahb_idle();
+    ahb_hwdata     = write ? wdata : 32'(random64());
+    ahb_data_phase = 1;
+    error_first    = 0;
+    forever begin
+      #(FAB_PERIOD_NS / 4.0);
+      if (!fab_rst_n) begin
+        ahb_data_phase = 0;
+        result.last    = cycle;
+        transfer_done(write, address, wdata, result);
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        result.response = (ahb_hresp === 1'b1) ? RESPONSE_ERROR : RESPONSE_OKAY;
+        result.data     = ahb_hrdata;
+        if (ahb_hresp === 1'b1 && !error_first)
+          fail($sformatf("ERROR response at %h without its first cycle", address));
+        if (ahb_hresp !== 1'b1 && error_first)
+          fail($sformatf("ERROR first cycle at %h ended with OKAY", address));
+        if (ahb_hresp === 1'b0 && !write && $isunknown(ahb_hrdata))
+          fail($sformatf("read of %h returned unknown bits", address));
+        break;
+      end
+      if (ahb_hresp === 1'b1) begin
+        if (error_first)
+          fail($sformatf("ERROR first cycle at %h lasted more than one cycle", address));
+        error_first = 1;
+      end else if (error_first) begin
+        fail($sformatf("ERROR first cycle at %h followed by a wait state", address));
+      end
+      result.waits++;
+      if (result.waits > 400) begin
+        fail($sformatf("transfer at %h never completed", address));
+        break;
+      end
+      @(negedge fab_clk);
+    end
+    ahb_data_phase   = 0;
+    ahb_settle_time  = $realtime + FAB_PERIOD_NS;
+    result.last      = cycle;
+    result.last_time = $realtime;
+    transfer_done(write, address, wdata, result);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register helpers
+  // ------------------------------------------------------------------------
+
+  // Every access goes through one server process, so the transfer and its
+  // checks are built once rather than at each call.
+  task automatic ahb_call(call_kind_e kind, bit write, bit [11:0] address, bit [2:0] size,
+                          bit [31:0] data, bit keep, output ahb_result_t result);
+    while (call_busy)
+      @(negedge fab_clk);
+    call_busy    = 1;
+    call_kind    = kind;
+    call_write   = write;
+    call_address = address;
+    call_size    = size;
+    call_data    = data;
+    call_keep    = keep;
+    call_go      = 1;
+    while (call_go)
+      @(negedge fab_clk);
+    result    = call_result;
+    call_busy = 0;
+  endtask
+
+  initial begin
+    call_go   = 0;
+    call_busy = 0;
+    forever begin
+      @(negedge fab_clk);
+      if (call_go) begin
+        serve_call();
+        call_go = 0;
+      end
+    end
+  end
+
+  task automatic serve_call();
+    ahb_result_t result;
+    bit [31:0]   lowest;
+    bit [31:0]   highest;
+    int          port;
+    bit [11:0]   address;
+    address = call_address;
+    ahb_transfer(call_write, address, call_size, call_data, call_keep, result);
+    call_result = result;
+
+    // Error expected
+    if (call_kind == CALL_ERROR) begin
+      if (result.response != RESPONSE_ERROR)
+        fail($sformatf("%s of %h size %0d: response %0d, expected ERROR",
+                       call_write ? "write" : "read", address, call_size, result.response));
+      return;
+    end
+    if (call_kind == CALL_RAW)
+      return;
+
+    // Plain access
+    if (result.response != RESPONSE_OKAY) begin
+      fail($sformatf("%s of %h: response %0d", call_write ? "write" : "read", address, result.response));
+      return;
+    end
+    if (model.fabric_register(address) && result.waits != 0)
+      fail($sformatf("access to fabric register %h took %0d wait states", address, result.waits));
+    if (call_kind != CALL_CHECK)
+      return;
+
+    // Checked read
+    if (address == 12'h004) begin
+      irq_status_check(result.data, result.first_time, result.last_time);
+      return;
+    end
+    if (!model.volatile_register(address)) begin
+      if (result.data !== model.register_value(address))
+        fail($sformatf("register %h reads %h, expected %h", address, result.data, model.register_value(address)));
+      return;
+    end
+
+    // Values that move with traffic are judged once the pins caught up
+    repeat (8) @(cycle_done);
+    port = (address - 12'h300) >> 4;
+    if (address >= 12'h300 && address[3:2] == 2'd2) begin
+      if (!model.mark_low_read(port, result.data, result.first, result.last))
+        fail($sformatf("MARK_LO[%0d] reads %h, no marked frame has that start (last %h)",
+                       port, result.data, model.last_mark_low(port)));
+      return;
+    end
+    if (address >= 12'h300 && address[3:2] == 2'd3) begin
+      if (result.data !== {16'd0, model.mark_high_snapshot[port]})
+        fail($sformatf("MARK_HI[%0d] reads %h, expected %h", port, result.data, model.mark_high_snapshot[port]));
+      return;
+    end
+    model.counter_bracket(address, result.first, result.last, lowest, highest);
+    if (result.data < lowest || result.data > highest)
+      fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, result.data, lowest, highest));
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    ahb_result_t result;
+    ahb_call(CALL_WRITE, 1, address, 3'd2, data, 0, result);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output ahb_result_t result);
+    ahb_call(CALL_READ, 0, address, 3'd2, 0, 0, result);
+  endtask
+
+  task automatic reg_check(bit [11:0] address);
+    ahb_result_t result;
+    ahb_call(CALL_CHECK, 0, address, 3'd2, 0, 0, result);
+  endtask
+
+  task automatic reg_expect_error(bit write, bit [11:0] address, bit [2:0] size);
+    ahb_result_t result;
+    ahb_call(CALL_ERROR, write, address, size, 32'(random64()), 0, result);
+  endtask
+
+  task automatic reg_raw(bit write, bit [11:0] address, bit [31:0] data, bit keep, output ahb_result_t result);
+    ahb_call(CALL_RAW, write, address, 3'd2, data, keep, result);
+  endtask
+
+  task automatic set_map(int ifc, int port, bit valid);
+    reg_write(12'h100 + 12'(4 * ifc), {28'd0, valid, 3'(port)});
+  endtask
+
+  task automatic set_offset(int port, longint unsigned value);
+    reg_write(12'h200 + 12'(8 * port), value[31:0]);
+    reg_write(12'h204 + 12'(8 * port), value[63:32]);
+  endtask
+
+  task automatic map_identity();
+    for (int k = 0; k < 8; k++)
+      set_map(k, k, 1);
+  endtask
+
+  task automatic check_counters();
+    reg_check(12'h020);
+    reg_check(12'h024);
+    for (int k = 0; k < 8; k++) begin
+      reg_check(12'h300 + 12'(16 * k));
+      reg_check(12'h304 + 12'(16 * k));
+    end
+  endtask
+
+  task automatic check_configuration();
+    for (int i = 0; i < 32; i++)
+      reg_check(12'h100 + 12'(4 * i));
+    for (int k = 0; k < 8; k++) begin
+      reg_check(12'h200 + 12'(8 * k));
+      reg_check(12'h204 + 12'(8 * k));
+    end
+  endtask
+
+  // ========================================================================
+  // Waiting
+  // ========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // Waits until every queued frame has left the pins or been dropped
+  task automatic wait_drain(int limit);
+    int    waited;
+    int    left;
+    string names;
+    waited = 0;
+    forever begin
+      bit busy;
+      busy = 0;
+      for (int s = 0; s < 4; s++)
+        if (stream_queue[s].size() > 0 || stream_frame[s] != null)
+          busy = 1;
+      for (int k = 0; k < 8; k++)
+        if (egress_frame[k] != null)
+          busy = 1;
+      left = model.unsent_frames(names);
+      if (!busy && left == 0)
+        break;
+      if (waited >= limit) begin
+        fail($sformatf("%0d frames never left:%s", left, names));
+        break;
+      end
+      @(cycle_done);
+      waited++;
+    end
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_started(frame_item frame, int limit);
+    int waited;
+    waited = 0;
+    while (!frame.started && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (!frame.started)
+      fail($sformatf("frame %0d did not start within %0d cycles", frame.id, limit));
+  endtask
+
+  // ========================================================================
+  // Resets
+  // ========================================================================
+
+  task automatic core_reset_pulse(int length);
+    @(cycle_done);
+    core_rst_n = 1'b0;
+    wait_cycles(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fab_reset_assert();
+    @(negedge fab_clk);
+    fab_rst_n       = 1'b0;
+    fab_assert_time = $realtime;
+    model.fabric_reset();
+    ahb_idle();
+  endtask
+
+  task automatic fab_reset_release();
+    @(negedge fab_clk);
+    fab_rst_n        = 1'b1;
+    fab_release_time = $realtime;
+    fab_reset_seen   = 1;
+    for (int b = 0; b < 3; b++)
+      irq_clear(b, fab_assert_time, fab_release_time + 5.0 * FAB_PERIOD_NS);
+    irq_quiet_until = fab_release_time + 6.0 * FAB_PERIOD_NS;
+  endtask
+
+  task automatic fab_reset_pulse(int length);
+    fab_reset_assert();
+    repeat (length - 1) @(negedge fab_clk);
+    fab_reset_release();
+  endtask
+
+  // Both resets from the start state; the bench judges nothing before them
+  task automatic power_up(int core_length, int fab_length);
+    core_rst_n = 1'b0;
+    fab_rst_n  = 1'b0;
+    fab_assert_time = $realtime;
+    engine_on  = 1;
+    fork
+      begin
+        wait_cycles(core_length);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (fab_length) @(negedge fab_clk);
+        fab_reset_release();
+      end
+    join
+    wait_cycles(12);
+  endtask
+
+  // ========================================================================
+  // Tests
+  // ========================================================================
+
+  // ------------------------------------------------------------------------
+  // Sustained workload and figures
+  // ------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int        steady;
+    int        side [4];
+    frame_item burst_first [8];
+    frame_item burst_marker [8];
+    longint    burst_bytes;
+    real       slowest;
+
+    steady = 2000;
+    if ($value$plusargs("steady=%d", steady))
+      ;
+    map_identity();
+    for (int k = 0; k < 8; k++)
+      set_offset(k, random64());
+    reg_write(12'h008, 32'h7);
+
+    // Steady traffic: stream i feeds ports i and i+4 in turn
+    measure_from = cycle + 300;
+    measure_to   = cycle + steady;
+    for (int s = 0; s < 4; s++)
+      side[s] = 0;
+    while (cycle < measure_to) begin
+      for (int s = 0; s < 4; s++)
+        while (stream_queue[s].size() < 3) begin
+          bit [2:0] flags;
+          flags = 0;
+          flags[0] = (random_below(16) == 0);
+          flags[1] = (random_below(16) == 0);
+          void'(make_frame(s, s + 4 * side[s], WORKLOAD_SIZES[random_below(WORKLOAD_SIZE_COUNT)],
+                           flags, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+          side[s] = 1 - side[s];
+        end
+      @(cycle_done);
+    end
+    $display("FIGURE ingress_beats_per_cycle %0.3f", real'(accepted_beats) / real'(measure_to - measure_from));
+    wait_drain(600);
+
+    // Back-to-back burst on every port, all frames of a port with one capture time
+    for (int s = 0; s < 4; s++)
+      for (int half = 0; half < 2; half++) begin
+        int              port;
+        longint unsigned capture;
+        port    = s + 4 * half;
+        capture = port_time_now(port) + 126000 + longint'(half) * 92 * PERIOD_PS;
+        for (int i = 0; i < BURST_FRAMES; i++) begin
+          frame_item frame;
+          frame = make_frame(s, port, BURST_SIZES[i], 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME);
+          if (i == 0)
+            burst_first[port] = frame;
+        end
+        burst_marker[port] = make_frame(s, port, 64, 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME);
+      end
+    wait_drain(1200);
+
+    // Line rate: line bytes of the burst over the time from its first start
+    // to the start of the frame queued behind it, both checked at the pins
+    burst_bytes = 0;
+    for (int i = 0; i < BURST_FRAMES; i++)
+      burst_bytes += line_time_ps(BURST_SIZES[i]) / 40;
+    if (burst_bytes * 40 != longint'(BURST_CYCLES) * PERIOD_PS)
+      fail("burst size list does not fill a whole number of cycles");
+    slowest = 1.0e9;
+    for (int k = 0; k < 8; k++) begin
+      longint span;
+      real    rate;
+      if (!burst_first[k].started || !burst_marker[k].started) begin
+        fail($sformatf("port %0d: burst did not complete", k));
+        continue;
+      end
+      span = signed48(burst_marker[k].start_time - burst_first[k].start_time);
+      rate = (span > 0) ? real'(burst_bytes * 8) * 1000.0 / real'(span) : 0.0;
+      $display("FIGURE line_rate_gbps_lane%0d %0.2f", k, rate);
+      if (rate < slowest)
+        slowest = rate;
+    end
+    line_rate_gbps     = slowest;
+    line_rate_measured = 1;
+
+    check_counters();
+    reg_check(12'h004);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Frames over 128 beats in mid-traffic
+  // ------------------------------------------------------------------------
+
+  task automatic test_long_frames();
+    frame_item long_one;
+    frame_item long_two;
+    frame_item after_one;
+    frame_item after_two;
+    frame_item full_size;
+    map_identity();
+    reg_write(12'h008, 32'h4);
+
+    // Background traffic on the other streams
+    for (int s = 1; s < 4; s++)
+      for (int i = 0; i < 14; i++)
+        void'(make_frame(s, s + 4 * (i % 2), 64 + random_below(900), 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+
+    // Stream 0: short frames around a 4,097 and a 9,000-byte frame
+    for (int i = 0; i < 3; i++)
+      void'(make_frame(0, 0, 100 + 50 * i, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+    long_one  = make_frame(0, 0, 4097, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO);
+    after_one = make_frame(0, 4, 200, 3'b010, CAPTURE_AHEAD, 122000, EXPECT_AUTO);
+    for (int i = 0; i < 3; i++)
+      void'(make_frame(0, 4 * (i % 2), 64 + 30 * i, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+    long_two  = make_frame(0, 4, 9000, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO);
+    after_two = make_frame(0, 0, 300, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO);
+    for (int i = 0; i < 3; i++)
+      void'(make_frame(0, 4 * (i % 2), 500, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+    wait_drain(3000);
+
+    // The lead covers a frame of 128 beats offered exactly LEAD_PS ahead
+    full_size = make_frame(2, 6, 4096, 3'b000, CAPTURE_AHEAD, LEAD_PS, EXPECT_ON_TIME);
+    wait_drain(600);
+    if (full_size.truncated)
+      fail("a 4,096-byte frame was cut");
+
+    if (!long_one.truncated || !long_two.truncated)
+      fail("long frames were not taken as truncated");
+    if (!after_one.started || !after_two.started)
+      fail("the stream did not go on after a long frame");
+    check_counters();
+    reg_check(12'h004);
+    if (model.truncated_frames != 2)
+      fail($sformatf("model counted %0d truncated frames", model.truncated_frames));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Late and immediate frames
+  // ------------------------------------------------------------------------
+
+  task automatic test_late_immediate();
+    frame_item far_late;
+    frame_item recent_late;
+    frame_item far_ahead;
+    frame_item queued [$];
+    int        late_before;
+    longint unsigned capture;
+    longint unsigned edge_base;
+    ahb_result_t result;
+
+    map_identity();
+    set_offset(2, 64'h0000_0123_4567_0000);
+    reg_write(12'h008, 32'h1);
+
+    // Offset of port 2 stepped forward by 1 us in mid-traffic
+    for (int i = 0; i < 30; i++)
+      void'(make_frame(2, 2, (i % 3 == 0) ? 64 : 64 + random_below(180), 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+    wait_cycles(50);
+    stream_pause[2] = 1;
+    late_before = model.late_frames[2];
+    set_offset(2, model.offset[2] + 1000000);
+    wait_cycles(6);
+    stream_pause[2] = 0;
+    wait_drain(800);
+    if (model.late_frames[2] == late_before)
+      fail("no frame of port 2 was late after its offset stepped forward by 1 us");
+
+    // A frame 180 s late is sent at once and counted; so is one 5 s late
+    far_late    = make_frame(1, 1, 120, 3'b010, CAPTURE_AHEAD, -64'sd180_000_000_000_000, EXPECT_LATE);
+    wait_drain(400);
+    recent_late = make_frame(1, 1, 90, 3'b000, CAPTURE_AHEAD, -64'sd5_000_000_000_000, EXPECT_LATE);
+    wait_drain(400);
+    if (far_late.kind != KIND_REWRITTEN)
+      fail("the 180 s late frame was not taken as past the late limit");
+    if (far_late.start_cycle - far_late.eop_cycle > 60)
+      fail($sformatf("the 180 s late frame left %0d cycles after its last beat", far_late.start_cycle - far_late.eop_cycle));
+    if (recent_late.start_cycle - recent_late.eop_cycle > 60)
+      fail($sformatf("the 5 s late frame left %0d cycles after its last beat", recent_late.start_cycle - recent_late.eop_cycle));
+    reg_check(12'h308 + 12'(16 * 1));
+    reg_check(12'h30C + 12'(16 * 1));
+    if (model.mark_high_snapshot[1] != far_late.start_time[47:32])
+      fail("MARK_HI snapshot does not hold the late frame's start");
+
+    // A queued burst of 64-byte frames with one capture time keeps line rate
+    capture = port_time_now(5) + 126000;
+    for (int i = 0; i < 36; i++)
+      queued.push_back(make_frame(3, 5, 64, 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME));
+    wait_drain(600);
+    begin
+      longint span;
+      span = signed48(queued[35].start_time - queued[0].start_time) + line_time_ps(64);
+      $display("FIGURE burst64_gbps %0.2f", real'(36 * 84 * 8) * 1000.0 / real'(span));
+      if (span != 36 * line_time_ps(64))
+        fail($sformatf("36 queued 64-byte frames took %0d ps of line, expected %0d", span, 36 * line_time_ps(64)));
+    end
+
+    // An immediate frame with a capture time far ahead is not held and does
+    // not delay the timed frames behind it; short frames hold 64 bytes of line
+    void'(make_frame(0, 0, 200, 3'b000, CAPTURE_AHEAD, 60000, EXPECT_ON_TIME));
+    far_ahead = make_frame(0, 0, 300, 3'b100, CAPTURE_AHEAD, 64'd10_000_000_000_000, EXPECT_AUTO);
+    void'(make_frame(0, 0, 20, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME));
+    void'(make_frame(0, 0, 40, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME));
+    void'(make_frame(0, 0, 64, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME));
+    for (int i = 0; i < 6; i++)
+      void'(make_frame(0, 4, 64 + 40 * i, (i % 2) ? 3'b100 : 3'b000, CAPTURE_AHEAD, 110000, EXPECT_AUTO));
+    wait_drain(600);
+    if (far_ahead.kind != KIND_IMMEDIATE || far_ahead.start_cycle - far_ahead.eop_cycle > 60)
+      fail("the immediate frame with a far capture time was held");
+
+    // Starts on each side of every segment boundary, from the capture time
+    // alone and from the line-free time behind a 64-byte frame
+    edge_base = port_time_now(7) + PATH_LATENCY_PS + 150 * PERIOD_PS;
+    for (int j = 0; j < EDGE_COUNT; j++) begin
+      longint unsigned edge_capture;
+      longint          leading;
+      edge_capture = edge_base + longint'(24 * j) * PERIOD_PS - EDGE_DISTANCES[j];
+      void'(make_frame(3, 7, 64, 3'b000, CAPTURE_ABSOLUTE, edge_capture, EXPECT_ON_TIME));
+      leading = (EDGE_DISTANCES[j] + line_time_ps(64)) % PERIOD_PS;
+      edge_capture = edge_base + longint'(24 * j + 12) * PERIOD_PS - leading;
+      void'(make_frame(3, 7, 64, 3'b000, CAPTURE_ABSOLUTE, edge_capture, EXPECT_ON_TIME));
+      void'(make_frame(3, 7, 64, 3'b000, CAPTURE_ABSOLUTE, edge_capture, EXPECT_ON_TIME));
+    end
+    wait_drain(900);
+
+    check_counters();
+    reg_check(12'h004);
+    reg_read(12'h004, result);
+    if (!result.data[0])
+      fail("IRQ_STATUS.late not set after late frames");
+  endtask
+
+  // Frames in the order of their first byte at the pins
+  function automatic void sort_by_start(ref frame_item frames [$]);
+    for (int i = 1; i < frames.size(); i++)
+      for (int j = i; j > 0; j--) begin
+        frame_item swap;
+        if (frames[j].start_cycle * 4 + frames[j].start_segment >= frames[j - 1].start_cycle * 4 + frames[j - 1].start_segment)
+          break;
+        swap          = frames[j];
+        frames[j]     = frames[j - 1];
+        frames[j - 1] = swap;
+      end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Reorder over four streams, and one frame past the window
+  // ------------------------------------------------------------------------
+
+  task automatic test_reorder();
+    frame_item rounds [$];
+    frame_item deep [WINDOW_DEPTH + 1];
+    string     outcome;
+    longint unsigned base;
+    int        late_before;
+
+    for (int s = 0; s < 4; s++)
+      set_map(8 + s, 6, 1);
+    map_identity();
+
+    // Interleaved capture times from four streams onto port 6
+    base = port_time_now(6) + 126000;
+    for (int g = 0; g < 6; g++) begin
+      int order [4];
+      for (int s = 0; s < 4; s++)
+        order[s] = s;
+      for (int s = 3; s > 0; s--) begin
+        int pick;
+        int keep;
+        pick = random_below(s + 1);
+        keep = order[s];
+        order[s] = order[pick];
+        order[pick] = keep;
+      end
+      for (int s = 0; s < 4; s++)
+        void'(make_frame(s, 8 + s, 64 + random_below(100), 3'b000, CAPTURE_ABSOLUTE,
+                         base + longint'(g) * 60000 + longint'(order[s]) * 700, EXPECT_ON_TIME));
+    end
+    wait_drain(1200);
+
+    // Equal capture times: arrival order, which is round-robin over the streams
+    base = port_time_now(6) + 126000;
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 4; s++)
+        rounds.push_back(make_frame(s, 8 + s, 64, 3'b000, CAPTURE_ABSOLUTE, base, EXPECT_ON_TIME));
+    wait_drain(800);
+    sort_by_start(rounds);
+    for (int i = 1; i < rounds.size(); i++)
+      if (rounds[i].stream != (rounds[i - 1].stream + 1) % 4)
+        fail($sformatf("equal capture times: frame from stream %0d followed stream %0d, not round-robin",
+                       rounds[i].stream, rounds[i - 1].stream));
+
+    // One frame more than the window, in reverse release order from one stream
+    late_before = model.late_frames[6];
+    base = port_time_now(6) + 170000;
+    for (int i = 0; i <= WINDOW_DEPTH; i++) begin
+      longint unsigned capture;
+      if (i < WINDOW_DEPTH - 1)
+        capture = base - longint'(i) * 3600;
+      else if (i == WINDOW_DEPTH - 1)
+        capture = base - longint'(WINDOW_DEPTH - 2) * 3600 - 10000;
+      else
+        capture = base - longint'(WINDOW_DEPTH - 2) * 3600 - 10000 - 3600;
+      deep[i] = make_frame(0, 8, 64, 3'b000, CAPTURE_ABSOLUTE, capture, (i < WINDOW_DEPTH) ? EXPECT_ON_TIME : EXPECT_AUTO);
+    end
+    wait_drain(600);
+    if (!(deep[WINDOW_DEPTH - 1].start_cycle < deep[WINDOW_DEPTH].start_cycle &&
+          deep[WINDOW_DEPTH].start_cycle <= deep[WINDOW_DEPTH - 2].start_cycle))
+      fail($sformatf("frame %0d, earliest and behind a full window, started in cycle %0d; it must follow frame %0d (cycle %0d), whose release makes room, and precede frame %0d (cycle %0d)",
+                     deep[WINDOW_DEPTH].id, deep[WINDOW_DEPTH].start_cycle,
+                     deep[WINDOW_DEPTH - 1].id, deep[WINDOW_DEPTH - 1].start_cycle,
+                     deep[WINDOW_DEPTH - 2].id, deep[WINDOW_DEPTH - 2].start_cycle));
+    window_late_seen = model.late_frames[6] - late_before;
+    outcome = deep[WINDOW_DEPTH].late ? "late" : "on time at the line-free time";
+    note($sformatf("frame past WINDOW_DEPTH left %s (late frames on port 6: %0d)", outcome, window_late_seen));
+    if (window_late_seen > 1)
+      fail($sformatf("%0d late frames in the window case, at most one expected", window_late_seen));
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // 48-bit wrap, a held far frame, a long idle and an offset moved back
+  // ------------------------------------------------------------------------
+
+  task automatic test_wrap();
+    longint unsigned boundary;
+    longint unsigned wrap_point [4];
+    frame_item       far_frame;
+    frame_item       behind;
+
+    map_identity();
+    set_offset(0, 0);
+    set_offset(1, -64'sd300000);
+    set_offset(2, 64'd400000);
+    set_offset(3, (64'd5 << 48) + 123456);
+
+    // time_now 1 us before a 2^48 ps boundary
+    boundary = 64'd3 << 48;
+    time_jump(longint'(boundary - 1000000 - time_value));
+    for (int k = 0; k < 4; k++)
+      wrap_point[k] = ((port_time_now(k) + 1500000) >> 48) << 48;
+
+    // Frames due on both sides of each port's wrap
+    for (int k = 0; k < 4; k++)
+      for (int j = -5; j < 5; j++)
+        void'(make_frame(k, k, 64 + random_below(400), 3'b000, CAPTURE_ABSOLUTE,
+                         wrap_point[k] + longint'(j) * 110000 + 20000 * k, EXPECT_ON_TIME));
+    wait_drain(1800);
+
+    // A frame 100 s ahead is held, and so is the stream behind it
+    far_frame = make_frame(0, 4, 128, 3'b000, CAPTURE_AHEAD, 64'd100_000_000_000_000, EXPECT_HELD);
+    behind    = make_frame(0, 0, 64, 3'b000, CAPTURE_AHEAD, 60000, EXPECT_HELD);
+    wait_cycles(300);
+    if (far_frame.started || behind.started)
+      fail("a frame 100 s ahead, or the frame behind it, was sent");
+    far_frame.expectation = EXPECT_ON_TIME;
+    behind.expectation    = EXPECT_AUTO;
+    time_jump(longint'(far_frame.capture - port_time_now(4)) - 220 * PERIOD_PS);
+    wait_drain(600);
+
+    // Port 2 idle for 150 s, then on time
+    time_jump(64'sd150_000_000_000_000);
+    wait_cycles(20);
+    void'(make_frame(2, 2, 256, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME));
+    void'(make_frame(2, 2, 64, 3'b000, CAPTURE_AHEAD, 104000, EXPECT_ON_TIME));
+    wait_drain(400);
+
+    // Port 3 replays with its offset moved back 60 s
+    for (int i = 0; i < 4; i++)
+      void'(make_frame(3, 3, 300, 3'b000, CAPTURE_AHEAD, 110000 + 2000 * i, EXPECT_ON_TIME));
+    wait_drain(400);
+    set_offset(3, model.offset[3] - 64'd60_000_000_000_000);
+    wait_cycles(10);
+    for (int i = 0; i < 4; i++)
+      void'(make_frame(3, 3, 300, 3'b000, CAPTURE_AHEAD, 100000 + 2000 * i, EXPECT_ON_TIME));
+    wait_drain(400);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // A sparse early frame and a steady stream into one lane
+  // ------------------------------------------------------------------------
+
+  task automatic test_sparse_early();
+    frame_item       early;
+    frame_item       steady [5];
+    longint unsigned start;
+
+    set_map(12, 1, 1);
+    set_map(13, 1, 1);
+    start = port_time_now(1);
+    early = make_frame(0, 12, 512, 3'b000, CAPTURE_ABSOLUTE, start + 64'd1_000_000_000, EXPECT_HELD);
+    for (int i = 0; i < 5; i++)
+      steady[i] = make_frame(1, 13, 256, 3'b010, CAPTURE_ABSOLUTE, start + 200000 + longint'(i) * 1000000, EXPECT_ON_TIME);
+
+    // Skip the idle time between the frames due every 1 us
+    for (int i = 0; i < 5; i++) begin
+      longint lead;
+      lead = signed48(steady[i].capture - port_time_now(1));
+      if (lead > 260 * PERIOD_PS)
+        time_jump(lead - 240 * PERIOD_PS);
+      wait_started(steady[i], 400);
+      reg_check(12'h308 + 12'(16 * 1));
+    end
+    if (early.started)
+      fail("the frame due 1 ms ahead left early");
+
+    // The early frame leaves at its own time
+    early.expectation = EXPECT_ON_TIME;
+    time_jump(signed48(early.capture - port_time_now(1)) - 240 * PERIOD_PS);
+    wait_drain(500);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Offset written in halves during traffic
+  // ------------------------------------------------------------------------
+
+  task automatic test_offset_halves();
+    longint unsigned first_offset;
+    longint unsigned second_offset;
+    ahb_result_t     result;
+
+    first_offset  = 64'h0000_0005_0000_0100;
+    second_offset = first_offset - 50000;
+    map_identity();
+    set_offset(5, first_offset);
+
+    // Traffic on port 5 while the low half is staged
+    for (int i = 0; i < 24; i++)
+      void'(make_frame(1, 5, 64 + random_below(240), 3'b000, CAPTURE_AHEAD, 122000, EXPECT_ON_TIME));
+    wait_cycles(40);
+    reg_write(12'h228, second_offset[31:0]);
+    reg_read(12'h228, result);
+    if (result.data != first_offset[31:0])
+      fail($sformatf("OFFSET_LO[5] reads %h after a low write alone, expected the offset in use %h",
+                     result.data, first_offset[31:0]));
+    wait_cycles(40);
+
+    // The high write steps the port time back once, with frames queued
+    stream_pause[1] = 1;
+    wait_cycles(20);
+    reg_write(12'h22C, second_offset[63:32]);
+    reg_check(12'h228);
+    reg_check(12'h22C);
+    stream_pause[1] = 0;
+    wait_drain(1200);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------------
+
+  task automatic test_registers();
+    ahb_result_t result;
+    frame_item   marked;
+    bit [31:0]   value;
+
+    // Identity and reset values
+    reg_check(12'h000);
+    reg_check(12'h004);
+    reg_check(12'h008);
+    check_configuration();
+    check_counters();
+
+    // Map and offsets
+    for (int i = 0; i < 32; i++)
+      reg_write(12'h100 + 12'(4 * i), 32'(random64()));
+    for (int k = 0; k < 8; k++)
+      set_offset(k, random64());
+    check_configuration();
+
+    // Errors change nothing
+    for (int i = 0; i < UNLISTED_COUNT; i++) begin
+      reg_expect_error(0, UNLISTED_ADDRESSES[i], 3'd2);
+      reg_expect_error(1, UNLISTED_ADDRESSES[i], 3'd2);
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        reg_expect_error(0, 12'h104, 3'(size));
+        reg_expect_error(1, 12'h104, 3'(size));
+        reg_expect_error(1, 12'h008, 3'(size));
+      end
+    for (int low = 1; low < 4; low++) begin
+      reg_expect_error(1, 12'h108 + 12'(low), 3'd2);
+      reg_expect_error(0, 12'h000 + 12'(low), 3'd2);
+      reg_expect_error(1, 12'h008 + 12'(low), 3'd2);
+    end
+    check_configuration();
+    reg_check(12'h008);
+
+    // Writes to read-only registers are taken and ignored
+    reg_write(12'h000, 32'hFFFF_FFFF);
+    reg_write(12'h020, 32'h1234_5678);
+    reg_write(12'h300, 32'h1234_5678);
+    reg_write(12'h308, 32'h1234_5678);
+    reg_check(12'h000);
+    reg_check(12'h020);
+    reg_check(12'h300);
+
+    // Write and read of one register back to back
+    ahb_write_read(12'h11C, 32'h0000_000D);
+    ahb_write_read(12'h008, 32'h0000_0005);
+
+    // Unmapped frames are dropped and counted
+    map_identity();
+    for (int i = 8; i < 32; i++)
+      set_map(i, i % 8, 0);
+    reg_write(12'h008, 32'h0);
+    for (int i = 0; i < 6; i++)
+      void'(make_frame(i % 4, 20 + i, 64 + 64 * i, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO));
+    void'(make_frame(0, 0, 100, 3'b000, CAPTURE_AHEAD, 110000, EXPECT_ON_TIME));
+    wait_drain(300);
+    reg_check(12'h020);
+    reg_check(12'h004);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq set with IRQ_ENABLE 0");
+    reg_write(12'h008, 32'h2);
+    repeat (3) @(negedge fab_clk);
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq not set after enabling a set status bit");
+    reg_write(12'h004, 32'h0);
+    reg_check(12'h004);
+    reg_write(12'h004, 32'h2);
+    reg_check(12'h004);
+    repeat (3) @(negedge fab_clk);
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still set after IRQ_STATUS was cleared");
+
+    // Counter reads while the count moves, and status clears meeting events
+    reg_write(12'h008, 32'h7);
+    for (int i = 0; i < 40; i++)
+      void'(make_frame(i % 4, 24 + (i % 8), 64, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO));
+    for (int i = 0; i < 14; i++) begin
+      reg_check(12'h020);
+      if (i % 3 == 0)
+        reg_write(12'h004, 32'h2);
+    end
+    wait_drain(300);
+    reg_check(12'h020);
+    reg_check(12'h004);
+
+    // Frame counters read while frames leave
+    for (int i = 0; i < 24; i++)
+      void'(make_frame(i % 4, i % 4, 64, 3'b000, CAPTURE_AHEAD, 30000 + 2000 * i, EXPECT_AUTO));
+    for (int i = 0; i < 10; i++)
+      reg_check(12'h300 + 12'(16 * (i % 4)));
+    wait_drain(300);
+    check_counters();
+
+    // MARK_HI holds the snapshot of the last MARK_LO read
+    marked = make_frame(2, 2, 128, 3'b010, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME);
+    wait_drain(300);
+    reg_check(12'h328);
+    reg_check(12'h32C);
+    time_jump(64'sd9_000_000_000);
+    wait_cycles(12);
+    marked = make_frame(2, 2, 128, 3'b010, CAPTURE_AHEAD, 100000, EXPECT_ON_TIME);
+    wait_drain(300);
+    reg_read(12'h32C, result);
+    value = result.data;
+    if (value == {16'd0, marked.start_time[47:32]} && model.mark_high_snapshot[2] != marked.start_time[47:32])
+      fail("MARK_HI followed the new mark without a MARK_LO read");
+    if (value != {16'd0, model.mark_high_snapshot[2]})
+      fail($sformatf("MARK_HI[2] reads %h, expected the snapshot %h", value, model.mark_high_snapshot[2]));
+    reg_check(12'h328);
+    reg_check(12'h32C);
+    if (model.mark_high_snapshot[2] != marked.start_time[47:32])
+      fail("MARK_LO read did not return the newest mark");
+    check_counters();
+  endtask
+
+  // Pipelined write then read of one register
+  task automatic ahb_write_read(bit [11:0] address, bit [31:0] data);
+    ahb_result_t result;
+    @(negedge fab_clk);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    forever begin
+      #(FAB_PERIOD_NS / 4.0);
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge fab_clk);
+    end
+    result.first      = cycle;
+    result.first_time = $realtime;
+    @(negedge fab_clk);
+    ahb_hwrite     = 1'b0;
+    ahb_hwdata     = data;
+    ahb_data_phase = 1;
+    forever begin
+      #(FAB_PERIOD_NS / 4.0);
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge fab_clk);
+    end
+    if (ahb_hresp !== 1'b0)
+      fail($sformatf("pipelined write to %h: ERROR", address));
+    result.response  = RESPONSE_OKAY;
+    result.last      = cycle;
+    result.last_time = $realtime;
+    transfer_done(1, address, data, result);
+    @(negedge fab_clk);
+    ahb_idle();
+    forever begin
+      #(FAB_PERIOD_NS / 4.0);
+      if (ahb_hreadyout === 1'b1)
+        break;
+      @(negedge fab_clk);
+    end
+    ahb_data_phase  = 0;
+    ahb_settle_time = $realtime + FAB_PERIOD_NS;
+    if (ahb_hresp !== 1'b0 || ahb_hrdata !== model.register_value(address))
+      fail($sformatf("read right behind a write to %h: resp %b data %h, expected %h",
+                     address, ahb_hresp, ahb_hrdata, model.register_value(address)));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Core reset
+  // ------------------------------------------------------------------------
+
+  task automatic background_traffic(int frames);
+    for (int i = 0; i < frames; i++)
+      void'(make_frame(i % 4, (i % 4) + 4 * ((i / 4) % 2), 64 + random_below(600), 3'b000,
+                       CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+  endtask
+
+  task automatic wait_core_available(int limit);
+    ahb_result_t result;
+    int          tries;
+    tries = 0;
+    forever begin
+      reg_raw(0, 12'h100, 0, 0, result);
+      if (result.response == RESPONSE_OKAY) begin
+        if (result.data != 0)
+          fail($sformatf("MAP[0] reads %h after a core reset", result.data));
+        break;
+      end
+      tries++;
+      if (tries > limit) begin
+        fail("core registers still answer ERROR long after the core reset ended");
+        break;
+      end
+    end
+    note($sformatf("core registers answered OKAY %0d cycles after the core reset ended", cycle - core_release_cycle));
+  endtask
+
+  task automatic test_core_reset();
+    ahb_result_t result;
+    frame_item   first_after;
+
+    map_identity();
+    for (int k = 0; k < 8; k++)
+      set_offset(k, random64());
+    reg_write(12'h008, 32'h3);
+    void'(make_frame(0, 30, 64, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO));
+    background_traffic(40);
+    wait_cycles(150);
+    reg_check(12'h004);
+
+    // Core reset alone in mid-traffic, with accesses during it and a frame
+    // offered from the cycle it ends
+    fork
+      core_reset_pulse(60);
+      begin
+        wait_cycles(8);
+        first_after = make_frame(1, 1, 96, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO);
+      end
+      begin
+        repeat (6) @(negedge fab_clk);
+        reg_raw(0, 12'h104, 0, 0, result);
+        if (result.response != RESPONSE_ERROR || result.waits != 1)
+          fail($sformatf("read during core reset: response %0d after %0d waits, expected ERROR at once",
+                         result.response, result.waits));
+        reg_raw(1, 12'h104, 32'h9, 0, result);
+        if (result.response != RESPONSE_ERROR || result.waits != 1)
+          fail("write during core reset not answered with ERROR at once");
+        reg_check(12'h000);
+        reg_check(12'h008);
+        reg_check(12'h004);
+      end
+    join
+
+    // A frame and an access in the first cycles after the reset
+    wait_core_available(40);
+    check_configuration();
+    check_counters();
+    reg_check(12'h308);
+    reg_check(12'h30C);
+    reg_check(12'h008);
+    reg_check(12'h004);
+    if (!first_after.accepted || first_after.sop_cycle != first_ready_cycle)
+      fail($sformatf("the beat offered as the core reset ended was taken in cycle %0d, ready first rose in cycle %0d",
+                     first_after.sop_cycle, first_ready_cycle));
+    else if (!first_after.dropped)
+      fail("frame after core reset was not dropped with the map cleared");
+
+    // Traffic again, then a core reset of minimum length
+    map_identity();
+    background_traffic(24);
+    wait_cycles(120);
+    core_reset_pulse(16);
+    wait_core_available(40);
+    check_configuration();
+    map_identity();
+    background_traffic(24);
+    wait_drain(800);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Fabric reset, both resets, and resets inside a transfer
+  // ------------------------------------------------------------------------
+
+  task automatic test_fab_reset();
+    ahb_result_t     result;
+    longint unsigned old_offset;
+
+    map_identity();
+    for (int k = 0; k < 8; k++)
+      set_offset(k, random64());
+    reg_write(12'h008, 32'h3);
+    void'(make_frame(2, 31, 64, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO));
+    background_traffic(40);
+    wait_cycles(150);
+    reg_check(12'h004);
+
+    // Fabric reset alone in mid-traffic; an address phase waits through it
+    fab_reset_assert();
+    repeat (3) @(negedge fab_clk);
+    fork
+      begin
+        repeat (5) @(negedge fab_clk);
+        fab_reset_release();
+      end
+      begin
+        reg_raw(0, 12'h000, 0, 1, result);
+        if (result.response != RESPONSE_OKAY || result.data != ID_VALUE)
+          fail("address phase held through the fabric reset did not complete as an ID read");
+        else if (result.first_time - fab_release_time > 5.0 * FAB_PERIOD_NS)
+          fail("address phase held through the fabric reset was taken late");
+      end
+    join
+    reg_check(12'h004);
+    reg_check(12'h008);
+    check_configuration();
+    wait_drain(1000);
+    check_counters();
+
+    // Both resets at minimum length together
+    background_traffic(16);
+    wait_cycles(60);
+    fork
+      core_reset_pulse(16);
+      begin
+        @(cycle_done);
+        fab_reset_pulse(8);
+      end
+    join
+    wait_core_available(40);
+    check_configuration();
+    reg_check(12'h004);
+    reg_check(12'h008);
+    map_identity();
+
+    // Resets swept over the cycles of a transfer
+    for (int mode = 0; mode < 3; mode++)
+      for (int position = 0; position < 12; position++) begin
+        bit [11:0] address;
+        bit [31:0] previous_value;
+        bit [31:0] written;
+        bit        offset_case;
+        offset_case = (position % 2 == 1);
+        if (offset_case) begin
+          old_offset = random64();
+          set_offset(7, old_offset);
+          address = 12'h23C;
+          written = 32'(random64());
+          previous_value  = old_offset[63:32];
+        end else begin
+          address = 12'h140;
+          reg_write(address, 32'h8 | 32'(position % 8));
+          previous_value  = model.register_value(address);
+          written = 32'h8 | 32'((position + 3) % 8);
+        end
+        fork
+          reg_raw(1, address, written, 0, result);
+          begin
+            repeat (position) @(negedge fab_clk);
+            #(0.1);
+            if (mode == 0) begin
+              fab_reset_pulse(8);
+            end else if (mode == 1) begin
+              core_reset_pulse(16);
+            end else begin
+              fork
+                core_reset_pulse(16);
+                fab_reset_pulse(8);
+              join
+            end
+          end
+        join
+        if (mode != 0)
+          wait_core_available(40);
+        else
+          repeat (8) @(negedge fab_clk);
+        note($sformatf("reset sweep: mode %0d, %0d fabric cycles into the write of %h, response %0d",
+                       mode, position, address, result.response));
+        sweep_check(mode, address, previous_value, written, offset_case, old_offset);
+        if (mode != 0)
+          map_identity();
+      end
+    background_traffic(16);
+    wait_drain(800);
+    check_counters();
+  endtask
+
+  // After a reset inside a transfer: the register holds the old or the new
+  // value whole, or its reset value after a core reset
+  task automatic sweep_check(int mode, bit [11:0] address, bit [31:0] previous_value, bit [31:0] written,
+                             bit offset_case, longint unsigned old_offset);
+    ahb_result_t result;
+    if (offset_case) begin
+      bit [31:0] low;
+      bit [31:0] high;
+      reg_read(12'h238, result);
+      low = result.data;
+      reg_read(12'h23C, result);
+      high = result.data;
+      if (mode != 0) begin
+        if (low != 0 || high != 0)
+          fail($sformatf("OFFSET[7] reads %h_%h after a core reset", high, low));
+      end else if (!(low == old_offset[31:0] && (high == old_offset[63:32] || high == written))) begin
+        fail($sformatf("OFFSET[7] reads %h_%h after a fabric reset inside its write, old %h, written high %h",
+                       high, low, old_offset, written));
+      end
+      model.offset[7]          = {high, low};
+      model.offset_previous[7] = {high, low};
+      model.offset_change_begin[7] = -100;
+      model.offset_change_end[7]   = -100;
+    end else begin
+      reg_read(address, result);
+      if (mode != 0) begin
+        if (result.data != 0)
+          fail($sformatf("MAP[16] reads %h after a core reset", result.data));
+      end else if (result.data != previous_value && result.data != (written & 32'hF)) begin
+        fail($sformatf("MAP[16] reads %h after a fabric reset inside its write, old %h, written %h",
+                       result.data, previous_value, written));
+      end
+      model.map_port[16]  = result.data[2:0];
+      model.map_valid[16] = result.data[3];
+    end
+    reg_check(12'h000);
+    reg_write(12'h144, 32'h9);
+    reg_check(12'h144);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Random mix
+  // ------------------------------------------------------------------------
+
+  task automatic wait_reads();
+    while (reads_running)
+      @(cycle_done);
+  endtask
+
+  task automatic test_random();
+    int rounds;
+    rounds = 6;
+    stream_gap_percent = 10;
+    for (int i = 0; i < 32; i++)
+      set_map(i, random_below(8), random_below(10) != 0);
+    for (int k = 0; k < 8; k++)
+      set_offset(k, random64());
+    reg_write(12'h008, 32'(random_below(8)));
+    for (int r = 0; r < rounds; r++) begin
+      for (int i = 0; i < 24; i++) begin
+        bit [2:0] flags;
+        int       length;
+        longint   lead;
+        int       pick;
+        flags[0] = (random_below(8) == 0);
+        flags[1] = (random_below(8) == 0);
+        flags[2] = (random_below(16) == 0);
+        pick     = random_below(40);
+        length   = (pick == 0) ? 4200 + random_below(800) : (pick < 4) ? 16 + random_below(48) : 64 + random_below(1455);
+        pick     = random_below(20);
+        lead     = (pick == 0) ? -longint'(random_below(1000000)) :
+                   (pick == 1) ? 131072 + random_below(200000) : 20000 + random_below(100000);
+        void'(make_frame(random_below(4), random_below(32), length, flags, CAPTURE_AHEAD, lead, EXPECT_AUTO));
+      end
+      wait_reads();
+      reads_running = 1;
+      fork
+        begin
+          for (int i = 0; i < 4; i++)
+            reg_check(12'h300 + 12'(16 * random_below(8)) + 12'(4 * random_below(2)));
+          reads_running = 0;
+        end
+      join_none
+      wait_cycles(150 + random_below(200));
+      if (random_below(3) == 0) begin
+        int port;
+        wait_reads();
+        wait_drain(2000);
+        port = random_below(8);
+        set_offset(port, model.offset[port] + longint'(random_below(2000000)) - 1000000);
+      end
+    end
+    wait_reads();
+    wait_drain(3000);
+    check_configuration();
+    check_counters();
+    reg_check(12'h004);
+    reg_check(12'h328);
+    reg_check(12'h32C);
+  endtask
+
+  // ========================================================================
+  // Run
+  // ========================================================================
+
+  task automatic finish_run();
+    int worst;
+    int best;
+    int lanes_measured;
+    finishing = 1;
+    worst = -1;
+    best  = 1 << 30;
+    lanes_measured = 0;
+    for (int k = 0; k < 8; k++)
+      if (model.latency_worst[k] >= 0) begin
+        $display("FIGURE release_latency_lane%0d %0d", k, model.latency_worst[k]);
+        lanes_measured++;
+        if (model.latency_worst[k] > worst)
+          worst = model.latency_worst[k];
+        if (model.latency_worst[k] < best)
+          best = model.latency_worst[k];
+      end
+    if (test_name == "workload") begin
+      if (lanes_measured == 8) begin
+        $display("FIGURE release_latency_cycles %0d", worst);
+        $display("FIGURE release_latency_spread %0d", worst - best);
+      end else begin
+        fail($sformatf("release latency measured on %0d lanes only", lanes_measured));
+      end
+      if (line_rate_measured)
+        $display("FIGURE line_rate_gbps %0.2f", line_rate_gbps);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    note($sformatf("%0d frames checked, %0d of them with no on-time demand, %0d late, %0d immediate, %0d dropped, %0d truncated",
+                   model.checked_frames, model.loose_frames, model.late_total, model.immediate_total,
+                   model.drop_unmapped, model.truncated_frames));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    // Bench state
+    model              = new();
+    error_count        = 0;
+    finishing          = 0;
+    cycle              = 0;
+    engine_on          = 0;
+    time_jump_pending  = 0;
+    time_jump_target   = 0;
+    accepted_beats     = 0;
+    measure_from       = 1 << 40;
+    measure_to         = 0;
+    next_frame_id      = 1;
+    stream_gap_percent = 0;
+    core_reset_seen    = 0;
+    core_assert_cycle  = -1;
+    core_release_cycle = 0;
+    core_ready_checked = 1;
+    first_ready_cycle  = -1;
+    core_first_reset   = 1;
+    fab_reset_seen     = 0;
+    fab_assert_time    = 0.0;
+    fab_release_time   = 0.0;
+    ahb_data_phase     = 0;
+    reads_running      = 0;
+    ahb_settle_time    = 0.0;
+    irq_quiet_until    = 0.0;
+    line_rate_gbps     = 0.0;
+    line_rate_measured = 0;
+    window_late_seen   = 0;
+    for (int b = 0; b < 3; b++) begin
+      irq_first_event[b] = -1.0;
+      irq_last_event[b]  = -1.0e9;
+      irq_clear_begin[b] = 0.0;
+      irq_clear_end[b]   = 0.0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      stream_frame[s] = null;
+      stream_beat[s]  = 0;
+      stream_pause[s] = 0;
+    end
+    ready_seen = 0;
+    for (int k = 0; k < 8; k++) begin
+      egress_frame[k]    = null;
+      egress_word[k]     = 0;
+      egress_junk[k]     = 0;
+      egress_bad_data[k] = 0;
+    end
+
+    // Options
+    test_name = "workload";
+    seed      = 1;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    trace = $test$plusargs("trace");
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (random_state == 0)
+      random_state = 1;
+    max_cycles = 40000;
+    time_value = random64() & 64'h0000_0FFF_FFFF_FFFF;
+
+    // Inputs at rest
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    scan_in   = 40'd0;
+    time_now  = time_value;
+    ahb_hready = 1'b1;
+    ahb_hwdata = 32'd0;
+    ahb_idle();
+    for (int s = 0; s < 4; s++)
+      drive_idle(s);
+
+    // Resets: minimum lengths in the reset test, longer elsewhere
+    if (test_name == "fab_reset")
+      power_up(16, 8);
+    else
+      power_up(24, 10);
+
+    case (test_name)
+      "workload":       test_workload();
+      "long_frames":    test_long_frames();
+      "late_immediate": test_late_immediate();
+      "reorder":        test_reorder();
+      "wrap":           test_wrap();
+      "sparse_early":   test_sparse_early();
+      "offset_halves":  test_offset_halves();
+      "registers":      test_registers();
+      "core_reset":     test_core_reset();
+      "fab_reset":      test_fab_reset();
+      "random":         test_random();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
