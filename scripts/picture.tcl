@@ -4,6 +4,7 @@
 
 # Run as: QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 # with KIT_TCL, PICTURE_DEF, PICTURE_PNG and, for a top, PICTURE_LEFS set.
+# PICTURE_WIDTH sets the width in pixels.
 
 source $::env(KIT_TCL)
 read_lef $kit_tech_lef
@@ -23,4 +24,8 @@ set hidden {}
 foreach layer {M1 M2 M3 M5 M8 M9} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE_PNG)
