@@ -127,11 +127,19 @@ module top_registers (
   reg  [31:0]  drop_count;
   reg  [31:0]  truncated_count;
 
+  // Entries are written by a decoded loop, not by a variable part-select,
+  // so that every tool of the flow reads the same register writes.
+  integer entry;
+
   always @(posedge core_clk) begin
     if (!reset_n) begin
       map_table <= 128'd0;
-    end else if (write_map) begin
-      map_table[4*map_index +: 4] <= wdata[3:0];
+    end else begin
+      for (entry = 0; entry < 32; entry = entry + 1) begin
+        if (write_map & (map_index == entry)) begin
+          map_table[4*entry +: 4] <= wdata[3:0];
+        end
+      end
     end
   end
 
@@ -216,6 +224,7 @@ module top_registers (
   // ==========================================================================
 
   reg  [255:0] lane_rdata_arrival;
+  integer      lane;
   wire [7:0]   lane_select = 8'd1 << lane_index;
 
   always @(posedge core_clk) begin
@@ -229,8 +238,12 @@ module top_registers (
   always @(posedge core_clk) begin
     if (!reset_n) begin
       lane_reg_addr <= 16'd0;
-    end else if (read_lane) begin
-      lane_reg_addr[2*lane_index +: 2] <= address[1:0];
+    end else begin
+      for (lane = 0; lane < 8; lane = lane + 1) begin
+        if (read_lane & (lane_index == lane)) begin
+          lane_reg_addr[2*lane +: 2] <= address[1:0];
+        end
+      end
     end
   end
 
@@ -279,25 +292,25 @@ module top_registers (
     end
   end
 
-  genvar kind;
-  generate
-    for (kind = 0; kind < 3; kind = kind + 1) begin : event_stretch
-      reg [2:0] remaining;
+  reg [8:0] event_remaining;
+  integer   kind;
 
-      always @(posedge core_clk) begin
-        if (!reset_n) begin
-          remaining         <= 3'd0;
-          event_level[kind] <= 1'b0;
-        end else if (event_now[kind]) begin
-          remaining         <= STRETCH_LAST;
-          event_level[kind] <= 1'b1;
-        end else if (remaining != 3'd0) begin
-          remaining <= remaining - 3'd1;
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      event_remaining <= 9'd0;
+      event_level     <= 3'd0;
+    end else begin
+      for (kind = 0; kind < 3; kind = kind + 1) begin
+        if (event_now[kind]) begin
+          event_remaining[3*kind +: 3] <= STRETCH_LAST;
+          event_level[kind]            <= 1'b1;
+        end else if (event_remaining[3*kind +: 3] != 3'd0) begin
+          event_remaining[3*kind +: 3] <= event_remaining[3*kind +: 3] - 3'd1;
         end else begin
           event_level[kind] <= 1'b0;
         end
       end
     end
-  endgenerate
+  end
 
 endmodule
