@@ -35,3 +35,29 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ==========================================================================
+# Clock-domain crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-flop reset synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the resets are static pins during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.request", "u_registers.acknowledge", "u_reset.registers_reset_n", "u_registers.event_level"]
+reason = "request and acknowledge levels of the register handshake, the core domain's out-of-reset state and the interrupt event levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata", "u_registers.response_data"]
+reason = "held stable from before the request (or acknowledge) level changes until the other side has taken them, and loaded only after the synchronized level"

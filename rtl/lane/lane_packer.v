@@ -312,8 +312,14 @@ module lane_packer (
 
   // checks
 `ifndef SYNTHESIS
+  // Checks start once reset has been seen, since state is random at power-up
+  reg checks_armed = 1'b0;
+
   always @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (!reset & checks_armed) begin
       assert (!(stage3_start & context_active & ~old_last));
       assert ((new_within & (old_current | old_held)) == 4'b0000);
     end

@@ -156,8 +156,14 @@ module lane_release (
 
   // checks
 `ifndef SYNTHESIS
+  // Checks start once reset has been seen, since state is random at power-up
+  reg checks_armed = 1'b0;
+
   always @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (!reset & checks_armed) begin
       assert (!(fire & release_valid));
       assert (!(head_valid & line_free & ~read_idle & (immediate | due)));
     end

@@ -100,8 +100,14 @@ module lane_window #(
 
   // checks
 `ifndef SYNTHESIS
+  // Checks start once reset has been seen, since state is random at power-up
+  reg checks_armed = 1'b0;
+
   always @(posedge clock) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+    if (!reset & checks_armed) begin
       assert (!(insert & ~pop & valid[WINDOW_DEPTH-1]));
       assert (!(pop & ~valid[0]));
     end
