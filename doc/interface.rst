@@ -148,6 +148,9 @@ is not valid, the whole frame is dropped, ``DROP_UNMAPPED`` counts it and
 
 The ingress stage then compares the frame's capture time C with the port time Q
 of its destination, both 64 bits, as the signed difference ``D = C - Q``.
+Q is the port time from the ``time_now`` of four cycles before the check, which
+is made in the cycle after the sop beat is transferred and repeated while the
+frame is held.
 
 * A frame with the immediate flag has C replaced by Q.
 * Otherwise, while D is above ``LEAD_PS`` = 180,750 ps (150 cycles), the
@@ -338,7 +341,10 @@ No port accepts a transfer while the logic behind it is in reset:
 
 The core domain leaves reset within 8 ``core_clk`` cycles after ``core_rst_n``
 rises, and the fabric domain within 4 ``fab_clk`` cycles after ``fab_rst_n``
-rises. All lanes leave reset in the same cycle.
+rises. All lanes leave reset in the same cycle. Exactly, with the release away
+from a clock edge, ``ingN_ready`` first rises at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises, and ``ahb_hreadyout`` returns to 1
+after the second rising edge of ``fab_clk`` after ``fab_rst_n`` rises.
 
 6 Where requests meet
 =====================

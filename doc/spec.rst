@@ -144,8 +144,10 @@ gives the register stages that each unit adds on the path of a beat or a time.
      - Function
      - Stages
    * - ingress (x4)
-     - Registered ready and a two-entry skid buffer. At sop the map gives the
-       destination lane, which is held to eop. The capture-time rules, the
+     - Registered ready and a three-entry buffer. A sop beat spends one
+       cycle in the 64-bit time check before it can be granted, so two
+       entries behind a registered ready could not take a beat every cycle.
+       At sop the map gives the destination lane, which is held to eop. The capture-time rules, the
        drop of unmapped frames and the cut at 128 beats are applied here
        (Replay Distributor Interface, section 3.2).
      - 1

@@ -37,9 +37,16 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_ties
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement
 improve_placement
+
+# A second setup repair on the legal placement takes back what legalizing
+# and the placement improvement cost the ingress time check.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ set clock_layers        M4-M7
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* ICG*}
 set scan_buffer         BUFx2_ASAP7_75t_R
 set route_adjustment    0.25
+set setup_margin        20
 set mode_ports          {scan_en scan_mode}
 
 # Chains 32 to 38 hold the core_clk flops and chain 39 the fab_clk flops;

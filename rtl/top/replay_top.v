@@ -173,12 +173,14 @@ module replay_top (
 
   wire [511:0] offset;
   wire [511:0] port_time;
+  wire [511:0] ingress_time;
 
   top_time_base u_time_base (
-    .core_clk  (core_clk),
-    .time_now  (time_now),
-    .offset    (offset),
-    .port_time (port_time)
+    .core_clk     (core_clk),
+    .time_now     (time_now),
+    .offset       (offset),
+    .port_time    (port_time),
+    .ingress_time (ingress_time)
   );
 
   // ==========================================================================
@@ -208,7 +210,7 @@ module replay_top (
     .ing_ifc         (ing0_ifc),
     .ing_time        (ing0_time),
     .map             (map),
-    .port_time       (port_time),
+    .port_time       (ingress_time),
     .pop             (pop[0]),
     .head_valid      (head_valid[0]),
     .head_lane       (head_lane[7:0]),
@@ -232,7 +234,7 @@ module replay_top (
     .ing_ifc         (ing1_ifc),
     .ing_time        (ing1_time),
     .map             (map),
-    .port_time       (port_time),
+    .port_time       (ingress_time),
     .pop             (pop[1]),
     .head_valid      (head_valid[1]),
     .head_lane       (head_lane[15:8]),
@@ -256,7 +258,7 @@ module replay_top (
     .ing_ifc         (ing2_ifc),
     .ing_time        (ing2_time),
     .map             (map),
-    .port_time       (port_time),
+    .port_time       (ingress_time),
     .pop             (pop[2]),
     .head_valid      (head_valid[2]),
     .head_lane       (head_lane[23:16]),
@@ -280,7 +282,7 @@ module replay_top (
     .ing_ifc         (ing3_ifc),
     .ing_time        (ing3_time),
     .map             (map),
-    .port_time       (port_time),
+    .port_time       (ingress_time),
     .pop             (pop[3]),
     .head_valid      (head_valid[3]),
     .head_lane       (head_lane[31:24]),

@@ -136,7 +136,7 @@ module top_registers (
       map_table <= 128'd0;
     end else begin
       for (entry = 0; entry < 32; entry = entry + 1) begin
-        if (write_map & (map_index == entry)) begin
+        if (write_map & (map_index == entry[4:0])) begin
           map_table[4*entry +: 4] <= wdata[3:0];
         end
       end
@@ -240,7 +240,7 @@ module top_registers (
       lane_reg_addr <= 16'd0;
     end else begin
       for (lane = 0; lane < 8; lane = lane + 1) begin
-        if (read_lane & (lane_index == lane)) begin
+        if (read_lane & (lane_index == lane[2:0])) begin
           lane_reg_addr[2*lane +: 2] <= address[1:0];
         end
       end
