@@ -65,6 +65,12 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # is built, so the tree's depth must not be charged to port paths.
 set_layout_estimate -figures {latency 0}
 
+# The strip spreads the top's loads over 590 um, where layout lost 30 to
+# 70 ps on paths that left synthesis with 2 ps to spare; aim 5% short.
+if {$level eq "replay_top"} {
+    set_layout_estimate -figures {latency 0 aim 0.95}
+}
+
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
