@@ -88,9 +88,15 @@ lint:
 	$(VERILATOR) $(LINT_FLAGS) --top-module replay_lane $(LANE_RTL) $(MODELS) -v $(CELL_MODELS)
 	$(VERILATOR) $(LINT_FLAGS) --top-module replay_top $(TOP_RTL) $(MODELS) -v $(CELL_MODELS)
 
+# The lane is tested where it stands, by the top's bench.
 .PHONY: bench
 bench:
 	$(SIGNOFF) run signoff/replay_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/replay_lane.toml --only lock,design,bench --out $(BUILD)/signoff/replay_lane.bench
+
+.PHONY: mutants
+mutants:
+	$(SIGNOFF) run signoff/replay_top.toml --only mutants -j 4 --out $(BUILD)/signoff/replay_top.mutants
 
 # --------------------------------------------------------------------------
 # Early sign-off
@@ -130,4 +136,4 @@ all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) eqcheck-lane
 CI_LAYOUT := $(if $(wildcard flow/flow.mk),place-lane)
 
 .PHONY: ci
-ci: lint bench kit synth-lane $(CI_LAYOUT) eqcheck-lane synth-top early-lane early-top
+ci: lint bench mutants kit synth-lane $(CI_LAYOUT) eqcheck-lane synth-top early-lane early-top
