@@ -321,7 +321,7 @@ package replay_model_pkg;
       current_cycle               = cycle;
       for (int i = held.size() - 1; i >= 0; i--) begin
         longint lead;
-        lead = longint'(held[i].capture - (time_now + offset[held[i].port]));
+        lead = longint'(held[i].capture - (time_at(cycle - 4) + offset[held[i].port]));
         if (lead <= LEAD_PS) begin
           held[i].hold_end_cycle = cycle;
           held.delete(i);
@@ -465,8 +465,9 @@ package replay_model_pkg;
       frame.port      = map_port[frame.ifc];
       frame.truncated = frame.beats() > FIFO_BEATS;
 
-      // Capture time rules
-      queue_time = time_at(cycle) + offset[frame.port];
+      // Capture time rules, checked in the cycle after the sop beat with the
+      // time_now of four cycles before that check
+      queue_time = time_at(cycle - 3) + offset[frame.port];
       lead       = longint'(frame.capture - queue_time);
       if (frame.flags[2]) begin
         frame.kind           = KIND_IMMEDIATE;

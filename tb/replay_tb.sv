@@ -12,6 +12,8 @@ module replay_tb;
   `include "workload_sizes.svh"
   `include "register_cases.svh"
   `include "segment_edges.svh"
+  `include "lane_fill.svh"
+  `include "late_cases.svh"
 
   // ========================================================================
   // Clocks
@@ -227,6 +229,12 @@ module replay_tb;
   bit              egress_junk [8];
   bit              egress_bad_data [8];
 
+  // Lane occupancy, from beats taken and beats seen at the pins
+  longint          lane_in_beats [8];
+  longint          lane_out_beats [8];
+  longint          lane_peak [8];
+  int              lane_stalls [8];
+
   // Resets as the bench applied them
   bit              core_reset_seen;
   longint          core_assert_cycle;
@@ -324,6 +332,13 @@ module replay_tb;
     @(cycle_done);
   endtask
 
+  // Returns in the cycle whose time_now is the target
+  task automatic time_set(longint unsigned target);
+    time_jump_target  = target;
+    time_jump_pending = 1;
+    @(cycle_done);
+  endtask
+
   // ========================================================================
   // Frames
   // ========================================================================
@@ -388,6 +403,7 @@ module replay_tb;
 
   task automatic engine_resets();
     longint age;
+    longint since;
 
     // Assertion: frames in flight are lost
     if (!core_rst_n && core_assert_cycle < core_release_cycle) begin
@@ -403,8 +419,10 @@ module replay_tb;
         ing_valid[s] = 1'b0;
       end
       for (int k = 0; k < 8; k++) begin
-        egress_frame[k] = null;
-        egress_junk[k]  = 0;
+        egress_frame[k]   = null;
+        egress_junk[k]    = 0;
+        lane_in_beats[k]  = 0;
+        lane_out_beats[k] = 0;
       end
     end
     if (core_rst_n && core_assert_cycle >= core_release_cycle) begin
@@ -422,16 +440,24 @@ module replay_tb;
       if (age >= 8 && egr_valid !== 8'd0)
         fail($sformatf("egress valid %b while the core is in reset", egr_valid));
     end else if (core_reset_seen && !core_ready_checked) begin
+      // Release at a falling edge: ready rises at the third rising edge
+      since = cycle - core_release_cycle;
       if (ing_ready === 4'hF) begin
+        if (since != 2)
+          fail($sformatf("ingress ready rose at rising edge %0d after the core reset ended, expected the third",
+                         since + 1));
         core_ready_checked = 1;
-    first_ready_cycle  = -1;
-    core_first_reset   = 1;
         first_ready_cycle  = cycle;
-      end else if (cycle - core_release_cycle >= 10) begin
+      end else if (since == 2) begin
+        fail($sformatf("ingress ready %b at the third rising edge after the core reset ended, expected 1111",
+                       ing_ready));
+      end else if (since < 2 && ing_ready !== 4'd0) begin
+        fail($sformatf("ingress ready %b at rising edge %0d after the core reset ended, expected 0000",
+                       ing_ready, since + 1));
+      end else if (since >= 10) begin
         fail($sformatf("ingress ready %b ten cycles after the core reset ended", ing_ready));
         core_ready_checked = 1;
-    first_ready_cycle  = -1;
-    core_first_reset   = 1;
+        first_ready_cycle  = -1;
       end
     end
   endtask
@@ -455,6 +481,8 @@ module replay_tb;
           irq_event(1, $realtime + 3.0 * core_period_ns);
         if (cycle - 1 >= measure_from && cycle - 1 < measure_to)
           accepted_beats++;
+        if (!frame.dropped && frame.port >= 0 && stream_beat[s] < FIFO_BEATS)
+          lane_in_beats[frame.port]++;
         stream_beat[s]++;
         if (trace && (stream_beat[s] == 1 || stream_beat[s] == frame.beats()))
           $display("TRACE cycle %0d: stream %0d frame %0d beat %0d taken, port %0d, capture %h, time %h",
@@ -464,6 +492,12 @@ module replay_tb;
           stream_frame[s] = null;
         end
       end
+
+      // Beat refused inside a frame
+      frame = stream_frame[s];
+      if (core_rst_n && ing_valid[s] === 1'b1 && !ready_seen[s] && frame != null && stream_beat[s] > 0)
+        if (!frame.dropped && frame.port >= 0)
+          lane_stalls[frame.port]++;
 
       ready_seen[s] = (ing_ready[s] === 1'b1);
 
@@ -522,8 +556,11 @@ module replay_tb;
   task automatic engine_egress();
     if (!core_rst_n || !core_reset_seen)
       return;
-    for (int k = 0; k < 8; k++)
+    for (int k = 0; k < 8; k++) begin
       monitor_lane(k);
+      if (lane_in_beats[k] - lane_out_beats[k] > lane_peak[k])
+        lane_peak[k] = lane_in_beats[k] - lane_out_beats[k];
+    end
   endtask
 
   task automatic monitor_lane(int k);
@@ -605,6 +642,8 @@ module replay_tb;
           egress_bad_data[k] = 1;
         end
         egress_word[k]++;
+        if (egress_word[k] % 4 == 0 || left <= 8)
+          lane_out_beats[k]++;
         if (left <= 8) begin
           if (!finish)
             fail($sformatf("port %0d frame %0d: no eop in the segment of its last byte", k, frame.id));
@@ -1063,6 +1102,25 @@ module replay_tb;
     for (int b = 0; b < 3; b++)
       irq_clear(b, fab_assert_time, fab_release_time + 5.0 * FAB_PERIOD_NS);
     irq_quiet_until = fab_release_time + 6.0 * FAB_PERIOD_NS;
+    fork
+      fab_exit_check();
+    join_none
+  endtask
+
+  // Release at a falling edge: hreadyout is 1 after the second rising edge
+  task automatic fab_exit_check();
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge fab_clk);
+      #(FAB_PERIOD_NS / 4.0);
+      if (!fab_rst_n)
+        return;
+      if (edge_count == 1 && ahb_hreadyout !== 1'b0)
+        fail($sformatf("hreadyout %b after the first rising fab_clk edge after the fabric reset ended, expected 0",
+                       ahb_hreadyout));
+      if (edge_count == 2 && ahb_hreadyout !== 1'b1)
+        fail($sformatf("hreadyout %b after the second rising fab_clk edge after the fabric reset ended, expected 1",
+                       ahb_hreadyout));
+    end
   endtask
 
   task automatic fab_reset_pulse(int length);
@@ -1221,10 +1279,44 @@ module replay_tb;
       fail("long frames were not taken as truncated");
     if (!after_one.started || !after_two.started)
       fail("the stream did not go on after a long frame");
+    fill_lanes();
+
     check_counters();
     reg_check(12'h004);
     if (model.truncated_frames != 2)
       fail($sformatf("model counted %0d truncated frames", model.truncated_frames));
+  endtask
+
+  // Each lane's buffer filled until its stream waits, in two groups of four
+  // lanes with each stream on one lane
+  task automatic fill_lanes();
+    for (int group = 0; group < 2; group++) begin
+      int lane_of [4];
+      for (int s = 0; s < 4; s++) begin
+        lane_of[s] = (group == 0) ? s : 4 + (s + 1) % 4;
+        lane_peak[lane_of[s]]   = 0;
+        lane_stalls[lane_of[s]] = 0;
+      end
+      for (int s = 0; s < 4; s++) begin
+        longint unsigned capture;
+        capture = port_time_now(lane_of[s]) + FILL_LEAD_PS;
+        for (int i = 0; i < FILL_COUNT; i++)
+          void'(make_frame(s, lane_of[s], FILL_SIZES[(i + 3 * s) % FILL_COUNT], 3'(i % 2), CAPTURE_ABSOLUTE,
+                           capture, EXPECT_ON_TIME));
+      end
+      wait_drain(1500);
+      for (int s = 0; s < 4; s++) begin
+        int lane;
+        lane = lane_of[s];
+        note($sformatf("lane %0d filled from stream %0d: %0d beats held at most, stream refused %0d times",
+                       lane, s, lane_peak[lane], lane_stalls[lane]));
+        if (lane_peak[lane] < FIFO_BEATS)
+          fail($sformatf("lane %0d held at most %0d beats before its stream had to wait, expected %0d",
+                         lane, lane_peak[lane], FIFO_BEATS));
+        if (lane_stalls[lane] == 0)
+          fail($sformatf("stream %0d was never refused while lane %0d was full", s, lane));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1242,6 +1334,8 @@ module replay_tb;
     ahb_result_t result;
 
     map_identity();
+    immediate_overtake();
+    late_by_powers();
     set_offset(2, 64'h0000_0123_4567_0000);
     reg_write(12'h008, 32'h1);
 
@@ -1320,6 +1414,80 @@ module replay_tb;
     reg_read(12'h004, result);
     if (!result.data[0])
       fail("IRQ_STATUS.late not set after late frames");
+  endtask
+
+  // An immediate frame overtakes timed frames queued in its lane. The port
+  // times take a value and then its complement, so every high bit of the
+  // capture time that the ingress stage gives it is seen both ways.
+  task automatic immediate_overtake();
+    longint unsigned pattern;
+    pattern = 0;
+    for (int round = 0; round < 8; round++) begin
+      frame_item timed [8];
+      frame_item immediate [8];
+      pattern = (round % 2 == 0) ? random64() : ~pattern;
+      time_set(pattern);
+      wait_cycles(8);
+      for (int k = 0; k < 8; k++) begin
+        int              s;
+        longint unsigned capture;
+        s        = (k + round / 2) % 4;
+        capture  = port_time_now(k) + 140000 + random_below(3000);
+        timed[k] = make_frame(s, k, 64 + random_below(100), 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME);
+        void'(make_frame(s, k, 64 + random_below(100), 3'b000, CAPTURE_ABSOLUTE, capture + 3000, EXPECT_ON_TIME));
+        immediate[k] = make_frame(s, k, 64 + random_below(400), 3'b100, CAPTURE_ABSOLUTE, random64(), EXPECT_AUTO);
+      end
+      wait_drain(600);
+      for (int k = 0; k < 8; k++) begin
+        if (!immediate[k].started || !timed[k].started)
+          continue;
+        if (immediate[k].start_cycle >= timed[k].start_cycle)
+          fail($sformatf("port %0d: immediate frame %0d started in cycle %0d, behind timed frame %0d (cycle %0d) that was queued before it and not yet due",
+                         k, immediate[k].id, immediate[k].start_cycle, timed[k].id, timed[k].start_cycle));
+        if (immediate[k].start_cycle - immediate[k].eop_cycle > 60)
+          fail($sformatf("port %0d: immediate frame %0d left %0d cycles after its last beat",
+                         k, immediate[k].id, immediate[k].start_cycle - immediate[k].eop_cycle));
+      end
+    end
+  endtask
+
+  // Frames late by a power of two at ingress, and frames past the late
+  // limit several in a row from every stream. Each lane's frames are
+  // offered further apart than their line time, so the line is free and
+  // every one of them is late.
+  task automatic late_by_powers();
+    frame_item frames [$];
+    longint    first;
+    first = cycle;
+    for (int e = LATE_EXPONENT_FIRST; e <= LATE_EXPONENT_LAST; e++)
+      for (int k = 0; k < 8; k++) begin
+        frame_item frame;
+        frame = make_frame((k + e) % 4, k, 64 + random_below(33), 3'(random_below(4)), CAPTURE_AHEAD,
+                           -(64'sd1 <<< e), EXPECT_LATE);
+        frame.present_cycle = first + 8 * (e - LATE_EXPONENT_FIRST);
+        frames.push_back(frame);
+      end
+    wait_drain(1000);
+    first = cycle;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < FAR_LATE_COUNT; i++) begin
+        frame_item frame;
+        frame = make_frame(s, s + 4 * (i % 2), 64 + random_below(200), 3'b000, CAPTURE_AHEAD,
+                           -(FAR_LATE_PS[i] + random_below(1 << 20)), EXPECT_LATE);
+        frame.present_cycle = first + 12 * i;
+        frames.push_back(frame);
+      end
+    wait_drain(2000);
+    foreach (frames[i]) begin
+      if (!frames[i].started)
+        continue;
+      if (!frames[i].late)
+        fail($sformatf("frame %0d, late at ingress, was not sent late", frames[i].id));
+      if (frames[i].start_cycle - frames[i].eop_cycle > 60)
+        fail($sformatf("late frame %0d left %0d cycles after its last beat", frames[i].id,
+                       frames[i].start_cycle - frames[i].eop_cycle));
+    end
+    check_counters();
   endtask
 
   // Frames in the order of their first byte at the pins
@@ -1407,7 +1575,103 @@ module replay_tb;
     note($sformatf("frame past WINDOW_DEPTH left %s (late frames on port 6: %0d)", outcome, window_late_seen));
     if (window_late_seen > 1)
       fail($sformatf("%0d late frames in the window case, at most one expected", window_late_seen));
+
+    window_lanes();
     check_counters();
+  endtask
+
+  // Every lane's window filled out of order, with four frames more waiting
+  // that enter as the head leaves. The first WINDOW_DEPTH arrivals take
+  // release slots 0 to 7 and 12 to 19 in shuffled order, the last four take
+  // slots 8 to 11, so they sort into the middle of a full window. In the
+  // later groups the first one or two arrivals are long frames in the last
+  // slots, which every other frame passes, behind one-beat frames.
+  task automatic window_lanes();
+    localparam int COUNT = WINDOW_DEPTH + 4;
+    for (int group = 0; group < 6; group++) begin
+      frame_item lane_frames [4][$];
+      for (int s = 0; s < 4; s++) begin
+        int              lane;
+        int              slots [COUNT];
+        int              lengths [COUNT];
+        longint          offset_of_slot [COUNT];
+        longint unsigned base;
+        case (group)
+          0:       lane = (s + 1) % 4;
+          1:       lane = 4 + (s + 2) % 4;
+          2:       lane = (s + 2) % 4;
+          3:       lane = 4 + (s + 3) % 4;
+          4:       lane = (s + 3) % 4;
+          default: lane = 4 + (s + 1) % 4;
+        endcase
+
+        // Release slots
+        for (int i = 0; i < COUNT; i++)
+          slots[i] = (i < 8) ? i : (i < 16) ? i + 4 : i - 8;
+        for (int i = 15; i > 0; i--) begin
+          int pick;
+          int keep;
+          pick        = random_below(i + 1);
+          keep        = slots[i];
+          slots[i]    = slots[pick];
+          slots[pick] = keep;
+        end
+        for (int i = COUNT - 1; i > 16; i--) begin
+          int pick;
+          int keep;
+          pick        = 16 + random_below(i - 15);
+          keep        = slots[i];
+          slots[i]    = slots[pick];
+          slots[pick] = keep;
+        end
+
+        // Lengths
+        for (int i = 0; i < COUNT; i++)
+          lengths[i] = (group < 2) ? 64 + random_below(97) : 1 + random_below(32);
+        if (group >= 2) begin
+          for (int i = 0; i < 16; i++)
+            if (slots[i] == 19 || slots[i] == 18) begin
+              int keep;
+              keep     = slots[i];
+              slots[i] = slots[19 - keep];
+              slots[19 - keep] = keep;
+            end
+          if (group < 4) begin
+            lengths[0] = 2048 + random_below(544);
+          end else begin
+            lengths[0] = 1025 + random_below(256);
+            lengths[1] = 481 + random_below(512);
+          end
+        end
+
+        // Release times
+        offset_of_slot[0] = 0;
+        for (int m = 1; m < COUNT; m++)
+          offset_of_slot[m] = offset_of_slot[m - 1] + 200 + random_below(600);
+        base = port_time_now(lane) + 155000 + random_below(5000);
+        for (int i = 0; i < COUNT; i++)
+          lane_frames[s].push_back(make_frame(s, lane, lengths[i], 3'(random_below(4)), CAPTURE_ABSOLUTE,
+                                              base + offset_of_slot[slots[i]], EXPECT_ON_TIME));
+      end
+      wait_drain(900);
+      for (int s = 0; s < 4; s++) begin
+        frame_item sent [$];
+        longint    last_arrival;
+        last_arrival = 0;
+        for (int i = 0; i < WINDOW_DEPTH; i++)
+          last_arrival = max_cycle(last_arrival, lane_frames[s][i].eop_cycle);
+        sent = lane_frames[s];
+        sort_by_start(sent);
+        if (last_arrival + 12 > sent[0].release_cycle)
+          fail($sformatf("port %0d window case: the first %0d frames took until cycle %0d, too close to the first release in cycle %0d",
+                         sent[0].port, WINDOW_DEPTH, last_arrival, sent[0].release_cycle));
+        for (int i = 1; i < COUNT; i++)
+          if (signed48(sent[i].capture - sent[i - 1].capture) < 0)
+            fail($sformatf("port %0d: frame %0d left after frame %0d, whose capture time is %0d ps later",
+                           sent[i].port, sent[i].id, sent[i - 1].id,
+                           signed48(sent[i - 1].capture - sent[i].capture)));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1466,7 +1730,41 @@ module replay_tb;
     for (int i = 0; i < 4; i++)
       void'(make_frame(3, 3, 300, 3'b000, CAPTURE_AHEAD, 100000 + 2000 * i, EXPECT_ON_TIME));
     wait_drain(400);
+
+    late_by_steps();
     check_counters();
+  endtask
+
+  // A frame waits in every window, not yet due, when time_now steps so that
+  // it is late by 2^e ps plus less than a cycle at its first comparison. It
+  // must be released in that cycle and sent late.
+  task automatic late_by_steps();
+    localparam longint AHEAD_PS = 100000;
+    for (int e = LATE_EXPONENT_FIRST; e <= LATE_EXPONENT_LAST; e++) begin
+      frame_item       frames [8];
+      longint          extra [8];
+      longint unsigned start_value;
+      longint          step_cycle;
+      start_value = time_value;
+      for (int k = 0; k < 8; k++) begin
+        extra[k]  = (k == e % 8) ? 0 : random_below(int'(PERIOD_PS));
+        frames[k] = make_frame(k % 4, k, 64 + random_below(128), 3'(random_below(4)), CAPTURE_ABSOLUTE,
+                               port_time_now(k) + AHEAD_PS - extra[k], EXPECT_LATE);
+      end
+      wait_cycles(45);
+      time_set(start_value + AHEAD_PS - PATH_LATENCY_PS + (64'd1 << e));
+      step_cycle = cycle;
+      wait_cycles(24);
+      for (int k = 0; k < 8; k++) begin
+        if (!frames[k].started)
+          fail($sformatf("port %0d: frame %0d, late by 2^%0d + %0d ps after the time step, was not sent",
+                         k, frames[k].id, e, extra[k]));
+        else if (frames[k].release_cycle != step_cycle + 4 || !frames[k].late)
+          fail($sformatf("port %0d: frame %0d, late by 2^%0d + %0d ps, released in cycle %0d (late %b), expected cycle %0d",
+                         k, frames[k].id, e, extra[k], frames[k].release_cycle, frames[k].late, step_cycle + 4));
+      end
+    end
+    wait_drain(200);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1660,7 +1958,39 @@ module replay_tb;
     reg_check(12'h32C);
     if (model.mark_high_snapshot[2] != marked.start_time[47:32])
       fail("MARK_LO read did not return the newest mark");
+
+    mark_lanes();
     check_counters();
+  endtask
+
+  // A marked frame on every lane, with start times that take a pattern and
+  // then its complement in the bits that the port time and the capture set
+  task automatic mark_lanes();
+    longint unsigned pattern [8];
+    map_identity();
+    for (int round = 0; round < 4; round++) begin
+      frame_item marked [8];
+      for (int k = 0; k < 8; k++) begin
+        pattern[k] = (round % 2 == 0) ? random64() : ~pattern[k];
+        set_offset(k, pattern[k] - time_value);
+      end
+      for (int k = 0; k < 8; k++) begin
+        longint unsigned base;
+        base      = port_time_now(k) + 110000;
+        marked[k] = make_frame(k % 4, k, 64 + random_below(200), 3'b010, CAPTURE_ABSOLUTE,
+                               (base & ~64'h7FFF) | (pattern[k] & 64'h7FFF), EXPECT_ON_TIME);
+      end
+      wait_drain(400);
+      for (int k = 0; k < 8; k++) begin
+        if (marked[k].start_time != (marked[k].capture & MASK48))
+          fail($sformatf("port %0d: marked frame %0d started at %h, expected its capture time %h",
+                         k, marked[k].id, marked[k].start_time, marked[k].capture & MASK48));
+        reg_check(12'h308 + 12'(16 * k));
+        reg_check(12'h30C + 12'(16 * k));
+        if (model.mark_high_snapshot[k] != marked[k].start_time[47:32])
+          fail($sformatf("MARK_LO[%0d] read did not take the mark of frame %0d", k, marked[k].id));
+      end
+    end
   endtask
 
   // Pipelined write then read of one register
@@ -1761,6 +2091,13 @@ module replay_tb;
       begin
         wait_cycles(8);
         first_after = make_frame(1, 1, 96, 3'b000, CAPTURE_AHEAD, 100000, EXPECT_AUTO);
+      end
+      begin
+        // Scan mode passes the asserted reset straight through
+        wait_cycles(20);
+        scan_mode = 1'b1;
+        wait_cycles(12);
+        scan_mode = 1'b0;
       end
       begin
         repeat (6) @(negedge fab_clk);
@@ -2101,6 +2438,10 @@ module replay_tb;
       egress_word[k]     = 0;
       egress_junk[k]     = 0;
       egress_bad_data[k] = 0;
+      lane_in_beats[k]   = 0;
+      lane_out_beats[k]  = 0;
+      lane_peak[k]       = 0;
+      lane_stalls[k]     = 0;
     end
 
     // Options
