@@ -5,15 +5,16 @@
 KIT_TCL            ?= build/kit/kit.tcl
 PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD           ?= openroad
+PYTHON             ?= $(or $(PYTHON_EXE),python3)
 PNR_RUN            ?= $(PNR) -exit -threads $(PNR_THREADS)
-PNR_HOOK           ?=
+PNR_HOOK           ?= tools/pnr_hook.tcl
 FLOW_LIB           := $(sort $(wildcard flow/lib/*.tcl))
 REDO               := scripts/redo-if-changed
 
 LANE_DIR           := build/replay_lane
 LANE_NETLIST       ?= $(LANE_DIR)/synth/replay_lane.v
 LANE_SDC           ?= constraints/replay_lane/func.sdc
-LANE_ABSTRACT_FROM ?= 3_place
+LANE_ABSTRACT_FROM ?= 6_final
 
 TOP_DIR            := build/replay_top
 TOP_NETLIST        ?= $(TOP_DIR)/synth/replay_top.v
@@ -41,6 +42,15 @@ define layout_picture
 	  $(OPENROAD) -no_init -exit scripts/picture.tcl
 endef
 
+# $(call layout_gds,LEVEL_DIR,TOP): the final DEF with the kit's cell
+# layouts. The register files have no layout and stay empty cells.
+define layout_gds
+	@mkdir -p $(1)/final
+	$(REDO) $(1)/stamps/6_gds.stamp $(1)/pnr/6_final.def scripts/stream_gds.py $(KIT_TCL) -- \
+	  $(PYTHON) scripts/stream_gds.py --kit $(KIT_TCL) --def $(1)/pnr/6_final.def \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(2) --out $(1)/final/$(2).gds --empty '^fake'
+endef
+
 # $(call floorplan_check,LEVEL,LEVEL_DIR,STAGE,EXTRA_LEFS)
 define floorplan_check
 	$(REDO) $(2)/stamps/$(3)_check.stamp $(2)/pnr/$(3).def scripts/check_floorplan.tcl \
@@ -50,7 +60,7 @@ define floorplan_check
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 endef
 
-.PHONY: floorplan-lane place-lane abstract-lane floorplan-top place-top
+.PHONY: floorplan-lane place-lane cts-lane route-lane eco-lane final-lane abstract-lane floorplan-top place-top
 
 # ------------------------------------------------------------------------
 # Lane partition
@@ -65,10 +75,24 @@ place-lane: floorplan-lane
 	$(call layout_picture,$(LANE_DIR),3_place,)
 	$(call floorplan_check,replay_lane,$(LANE_DIR),3_place,)
 
+cts-lane: place-lane
+	$(call layout_stage,$(LANE_DIR),4_cts,flow/replay_lane/cts.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/3_place.odb)
+
+route-lane: cts-lane
+	$(call layout_stage,$(LANE_DIR),5_route,flow/replay_lane/route.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/4_cts.odb)
+
+eco-lane: route-lane
+	$(call layout_stage,$(LANE_DIR),5_4_eco,flow/replay_lane/eco.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/5_3_fill.odb)
+
+final-lane: eco-lane
+	$(call layout_stage,$(LANE_DIR),6_final,flow/replay_lane/final.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/5_4_eco.odb)
+	$(call layout_gds,$(LANE_DIR),replay_lane)
+	$(call layout_picture,$(LANE_DIR),6_final,)
+
 # One session a corner, so that no view takes another corner's delays.
 ABSTRACT_INPUTS = $(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/$(LANE_ABSTRACT_FROM).odb
 
-abstract-lane: place-lane
+abstract-lane: final-lane
 	$(call layout_stage,$(LANE_DIR),abstract_ss,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=ss,$(ABSTRACT_INPUTS))
 	$(call layout_stage,$(LANE_DIR),abstract_tt,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=tt,$(ABSTRACT_INPUTS))
 	$(call layout_stage,$(LANE_DIR),abstract_ff,flow/replay_lane/abstract.tcl,$(LANE_ENV) CORNER=ff,$(ABSTRACT_INPUTS))

@@ -285,7 +285,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI"} {
       lappend found $inst
-    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [scan_loads [$output getNet]]]
@@ -304,7 +304,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} {
           return 1
@@ -396,10 +396,10 @@ foreach inst $scan_flops {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
       break
     }
-    if {[string match "INV*" [[$driver getMaster] getName]]} {
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
       incr inversions
     }
     set net [[$driver findITerm A] getNet]

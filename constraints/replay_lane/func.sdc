@@ -86,3 +86,11 @@ set_input_delay  {*}$core_outside -max 600 $scan_in_ports
 set_input_delay  {*}$core_outside -min 0   $scan_in_ports
 set_output_delay {*}$core_outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# In the flow scan_en is left free. It changes only between shift clocks
+# (10 ns), so its paths get eight core cycles for setup (9,640 ps) and keep
+# the hold check on the launch edge.
+if {$::sdc_scan_free} {
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold  7 -from [get_ports scan_en]
+}

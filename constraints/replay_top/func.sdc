@@ -30,9 +30,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
+# scan_mode is a static test select and stays at 0 in the flow too, since a
+# free scan_mode times the reset bypass as data.
+set_case_analysis 0 [get_ports scan_mode]
+
 if {!$::sdc_scan_free} {
-    # functional mode holds scan shift and the reset bypass off
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    # functional mode holds scan shift off
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------
@@ -90,6 +94,14 @@ set_input_delay  {*}$core_outside -max 600 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
 set_output_delay {*}$core_outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# In the flow scan_en is left free. It changes only between shift clocks
+# (10 ns), so its paths get eight core cycles for setup (9,640 ps) and keep
+# the hold check on the launch edge.
+if {$::sdc_scan_free} {
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold  7 -from [get_ports scan_en]
+}
 
 # --------------------------------------------------------------------------
 # fab_clk: AHB-Lite register port, north edge

@@ -10,24 +10,42 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# The netlist leaves out taps and end caps, which have no function.
+# The netlist leaves out taps, fillers and decaps, which have no function.
 proc save_stage {name} {
   write_db  $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
-  write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/$name.v
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$name.v
+}
+
+# Extracts the routed wires into a SPEF file and reads it back for each
+# timing corner, since one read serves only one corner.
+proc load_parasitics {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $::timing_corners] == 0} {
+    read_spef $spef
+  }
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 # ------------------------------------------------------------------------
 # Area figures
 # ------------------------------------------------------------------------
 
-proc is_physical_only {master} {
-  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"
                 || [string match "FILLER*" [$master getName]]
                 || [string match "DECAP*" [$master getName]]}]
 }
 
-# Returns a dict of cell, tap, macro, row and core area in um2.
+proc is_physical_only {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [is_filler $master]}]
+}
+
+# Returns a dict of cell, tap, macro, row and core area in um2.  Fillers
+# and decaps count in none of them.
 proc area_figures {} {
   set block [ord::get_db_block]
   set cells 0.0
@@ -39,6 +57,8 @@ proc area_figures {} {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
+    } elseif {[is_filler $master]} {
+      continue
     } elseif {[is_physical_only $master]} {
       set taps [expr {$taps + $area}]
     } else {
@@ -63,8 +83,8 @@ proc area_figures {} {
 # ------------------------------------------------------------------------
 
 # Writes the stage's timing report and one summary line of figures.  The
-# flow times scan_en and scan_mode free; the functional figures hold the
-# given mode ports at 0, as sign-off's functional mode does.
+# flow times scan_en free; the functional figures hold the given mode ports
+# at 0, as sign-off's functional mode does.
 proc report_stage {name {mode_ports {}}} {
   set file $::env(REPORTS_DIR)/$name.rpt
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $file

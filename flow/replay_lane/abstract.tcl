@@ -7,14 +7,17 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_FROM).odb
 
 # The model leaves out the driving cell, which would be counted into every
 # arc, and keeps scan_en free, so that the top sees the shift arcs too.
+# Views from the clock tree on carry its latency, which the top's tree is
+# balanced against.
 set ::sdc_scan_free 1
 set ::sdc_no_driving_cell 1
+set ::clock_tree_built [expr {[scan $::env(ABSTRACT_FROM) %d] >= 4}]
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  load_parasitics $::env(ABSTRACT_DIR)/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -121,6 +121,32 @@ set column_pitch [expr {ceil($macro_width / $site_width) * $site_width}]
 set group_height [expr {2 * ceil($macro_height / $row_height) * $row_height}]
 set group_y [expr {$core_margin + floor(($core_height - $group_height) / 2 / $row_height) * $row_height}]
 
+# The register-file pins are M4 stubs on the macro edge, and the router
+# reaches them only on an M4 track, so the group moves to the nearest row
+# that puts the pins on tracks. The upper macro of a column stands a whole
+# number of M4 pitches higher and lines up too.
+foreach mterm [[[lindex $columns 0 0] getMaster] getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set track_ys [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridY]
+set centre_y $group_y
+set group_y ""
+for {set step 0} {$step < 16 && $group_y eq ""} {incr step} {
+  foreach candidate [list [expr {$centre_y + $step * $row_height}] [expr {$centre_y - $step * $row_height}]] {
+    if {$group_y eq "" && [lsearch -sorted -integer $track_ys [expr {[dbu $candidate] + $pin_offset}]] >= 0} {
+      set group_y $candidate
+    }
+  }
+}
+if {$group_y eq ""} {
+  error "no row puts the $macro_master pins on $macro_pin_layer tracks"
+}
+puts $report [format "Macro group: y %.3f um, pins on %s tracks" $group_y $macro_pin_layer]
+
 # Macros stand on the placement grid: x on a site, y on a row.
 proc place_column {column x orientation} {
   global group_y macro_height row_height

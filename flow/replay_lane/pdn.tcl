@@ -19,28 +19,41 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # values: M1 and M2 rails together 27.9 ohm/um, M5 0.46 ohm/sq.
 #
 #   rails between M5 straps of one net, pitch P5, row pitch 0.27 um:
-#     J x 0.27 x 27.9 x P5^2 / 8            P5 = 5.4 um -> 0.28 mV
+#     J x 0.27 x 27.9 x P5^2 / 8            P5 = 2.7 um -> 0.07 mV
 #   M5 straps 0.12 um wide (3.86 ohm/um), each feeding a P5 column,
 #   between M6 straps of one net, pitch P6:
-#     J x P5 x 3.86 x P6^2 / 8              P6 = 8.1 um -> 1.74 mV
+#     J x P5 x 3.86 x P6^2 / 8              P6 = 8.1 um -> 0.87 mV
 #
-# 2.0 mV, 0.32% of the supply, leaves room for the via stacks and for the
-# top, which feeds the M6 pins from M7.  Halving either pitch would take
-# 6% more of M5 or M6 from signal routing for under 1 mV.
+# The rows that end at a macro's pin keep-out are fed from one side only,
+# and the macros' clock buffers sit there. At a 5.4 um pitch such a row end
+# was up to 4.1 um from its strap and sign-off read 7.25 mV (1.04%) at a
+# clock buffer; at 2.7 um it is at most 2.7 um away. The straps then take
+# 12% of M5, which carries under a fifth of the signal wire.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.1 -offset 2.025
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The macros' M4 supply stripes join the M5 straps that cross them.
-define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
-  -halo [list $macro_pin_keepout $macro_row_keepout $macro_pin_keepout $macro_row_keepout]
+# ------------------------------------------------------------------------
+# Register files
+# ------------------------------------------------------------------------
+# Each register file is taken at 1.5 mW (2.1 mA at 0.7 V). With the core
+# grid alone its current rose through one or two M5 straps and their 1x2
+# via arrays to M6 (11.8 ohm a cut), and sign-off read a 12.3 mV (1.75%)
+# drop at the macros. M5 straps at 1.35 um over each macro share that
+# current among four times as many M6 crossings as the first grid had. The
+# grid has no halo, so that the core straps still reach the ends of the
+# rails beside the macro. With the keep-outs as its halo, the rows there
+# were fed from one end only and dropped 8 mV.
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -27,9 +27,14 @@ close $report
 
 global_placement -timing_driven -skip_initial_place -density $place_density
 
+# Sign-off wants a buffer between every switching port and the logic, and
+# the top reaches the lane only through these.
+buffer_ports
+
 estimate_parasitics -placement
 repair_ties
 repair_design
+repair_timing -setup
 
 detailed_placement
 improve_placement

@@ -13,10 +13,26 @@ set platform_dir $::env(PLATFORM_DIR)
 # Libraries
 # ------------------------------------------------------------------------
 
+# The flow times the slow and the fast corner together, so that hold is
+# repaired where it is tightest. A timing view is written with its corner
+# alone (CORNER), because with several loaded every view takes the slow
+# corner's delays.
 source $::env(KIT_TCL)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-foreach lib [set kit_libs_$corner] {
-  read_liberty $lib
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  set timing_corners {}
+  foreach lib [set kit_libs_$corner] {
+    read_liberty $lib
+  }
+} else {
+  set corner ss
+  set timing_corners {ss ff}
+  define_corners {*}$timing_corners
+  foreach name $timing_corners {
+    foreach lib [set kit_libs_$name] {
+      read_liberty -corner $name $lib
+    }
+  }
 }
 
 # ------------------------------------------------------------------------
@@ -35,6 +51,7 @@ set west_ports          {scan_in* scan_en scan_out* core_rst_n reg_read reg_addr
 set east_ports          {egr_valid egr_sop* egr_eop* egr_empty* egr_error* egr_data*}
 
 set macro_master        fakeregfile_64x64
+set macro_pin_layer     M4
 set macro_pin_keepout   1.62
 set macro_row_keepout   0.54
 set macro_back_gap      0.216
@@ -63,6 +80,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set scan_buffer         BUFx2_ASAP7_75t_R
 set route_adjustment    0.25
 set mode_ports          {scan_en}
+
+# ------------------------------------------------------------------------
+# Clock tree settings
+# ------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer   BUFx12_ASAP7_75t_R
+set clock_max_skew      30
+set clock_tree_options  {}
+set macro_clock_names   {rclk wclk}
+set hold_margin         10
+
+# ------------------------------------------------------------------------
+# Routing settings
+# ------------------------------------------------------------------------
+
+set layer_adjustments   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10}
+set route_setup_limit   50
+set route_hold_limit    20
+set route_top_layer     M6
+set route_threads       4
+set filler_masters      {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # ------------------------------------------------------------------------
 # Stage start
