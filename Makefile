@@ -118,6 +118,8 @@ early-top:
 # Layout stages
 # --------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/top.mk
+-include scripts/checks.mk
 
 # --------------------------------------------------------------------------
 # Everything through placement

@@ -1,0 +1,105 @@
+# ==========================================================================
+# checks.mk  Own checks beside the sign-off command
+# ==========================================================================
+
+ifndef SIM
+include tools/tools.mk
+endif
+include tools/checks.mk
+
+CHECKS       := build/checks
+CHECK_PYTHON ?= python3
+CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
+CHECK_REDO   := scripts/redo-if-changed
+
+OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing slvt-share \
+              floorplan-targets ir-total no-withdrawn-macro
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# --------------------------------------------------------------------------
+# All checks
+# --------------------------------------------------------------------------
+# Every check runs even after another has failed, so one run lists them all.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# --------------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------------
+SCAN_INPUTS := scripts/scan_shift.py tests/scan_shift_tb.sv sim/fakeregfile_64x64.v tools/checks.mk \
+               build/replay_lane/pnr/6_final.v build/replay_lane/reports/3_place_scan.rpt
+
+scan-shift-lane:
+	$(CHECK_PYTHON) scripts/scan_shift.py replay_lane
+
+# The top with eight lane netlists takes minutes, so it reruns only when
+# an input has changed, and the verdict of the last run is shown.
+scan-shift-top:
+	@mkdir -p $(CHECKS)/stamps
+	@$(CHECK_REDO) $(CHECKS)/stamps/scan_shift_top.stamp $(SCAN_INPUTS) \
+	  build/replay_top/pnr/6_final.v build/replay_top/reports/3_place_scan.rpt -- \
+	  bash -o pipefail -c '$(CHECK_PYTHON) scripts/scan_shift.py replay_top | tee $(CHECKS)/scan_shift_top.txt' \
+	  || { echo "scan_shift replay_top: FAIL, an input is missing or a chain is broken, see above"; exit 1; }
+	@tail -n 1 $(CHECKS)/scan_shift_top.txt
+
+# --------------------------------------------------------------------------
+# Four-state simulation
+# --------------------------------------------------------------------------
+four-state:
+	scripts/four_state.sh
+
+# --------------------------------------------------------------------------
+# Flat timing
+# --------------------------------------------------------------------------
+# One session for each mode and corner, each with its own log.
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECK_PNR) scripts/flat_timing.tcl >$$log 2>&1 || status=1; \
+	    grep "^flat_timing" $$log || { echo "flat_timing $$mode $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Netlist and layout figures
+# --------------------------------------------------------------------------
+slvt-share:
+	$(CHECK_PYTHON) scripts/slvt_share.py
+
+floorplan-targets:
+	$(CHECK_PYTHON) scripts/floorplan_targets.py
+
+ir-total:
+	$(CHECK_PYTHON) scripts/ir_total.py
+
+no-withdrawn-macro:
+	scripts/no_withdrawn_macro.sh
+
+# --------------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------------
+# Each check must fail on a copy that is broken on purpose.
+own-checks-bad:
+	@status=0; \
+	$(CHECK_PYTHON) tests/cut_scan_chain.py; \
+	if $(CHECK_PYTHON) scripts/scan_shift.py replay_lane --netlist $(CHECKS)/cut_chain/replay_lane.v; \
+	  then echo "own-checks-bad: scan shift passed a cut chain"; status=1; fi; \
+	$(CHECK_PYTHON) tests/drop_reset.py; \
+	if scripts/four_state.sh $(CHECKS)/drop_reset/rtl $(CHECKS)/four_state_bad; \
+	  then echo "own-checks-bad: four-state run passed a missing reset"; status=1; fi; \
+	tests/plant_withdrawn_macro.sh $(CHECKS)/withdrawn; \
+	scripts/no_withdrawn_macro.sh $(CHECKS)/withdrawn | tee $(CHECKS)/withdrawn.txt; \
+	if ! grep -q "^named in" $(CHECKS)/withdrawn.txt; \
+	  then echo "own-checks-bad: planted macro not found"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
+	exit $$status
