@@ -522,6 +522,14 @@ cells, the outline is (2,700 + 2,340.8) / 0.52 = 9,694 um2, about 9,700 um2
 (estimate). At 2:1 this is about 139 x 70 um (estimate), and the macros take
 24% of it.
 
+The outline was frozen with the RTL of commit 73c57a5 (section 15). Synthesis
+of that RTL gave 2,336.0 um2 of cells, and the scan swap of its 4,153 flops
+adds 302.8 um2, so the outline is (2,336.0 + 302.8 + 2,340.8) / 0.52 =
+9,576 um2. On the row grid (0.27 um rows, 0.054 um sites) the core is
+138.78 x 69.12 um (9,592 um2), and a 1.08 um margin on each side gives a die
+of 140.94 x 71.28 um, 10,046.2 um2. This die area is a goal of the lane's
+sign-off.
+
 14.2 Block outline
 ------------------
 
@@ -538,6 +546,13 @@ about 55 um wide offers about 3,500 vertical tracks on M3, M5 and M7 (pitches
 about 4,000 um2 with 7,000 scan flops among them (estimate), fill a small part
 of its 34,000 um2. With the 139 um lane the block is about 200 x 620 um
 (estimate).
+
+At RTL freeze the block was laid out as eight lanes of 71.28 um with 2.16 um
+channels and 1.08 um margins, 587.52 um tall. The strip is 66.96 um wide,
+because the lane buses need 1,708 vertical wires at 40% of the 64.2 tracks
+per um that M3, M5 and M7 offer together, while its cells would fill only
+26.4 um at 40%. With the 140.94 um lane the die is 212.22 x 587.52 um,
+124,683.5 um2, which is a goal of the top's sign-off.
 
 14.3 Pins per edge
 ------------------
@@ -650,3 +665,12 @@ block average    350 mW   200 x 620 um  2.8 W/mm2
 A grid sized for the block average would drop about 1.37% in the lane and
 2.47% in the top, 3.85% in all. Sized for its local density, the lane's grid
 keeps to 1% and the top's to 2%, which is the 3% limit.
+
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit 73c57a5. The lane and top outlines of section 14
+are derived from it. A later change of the RTL needs a reason from a report,
+a review or a failing test, and is recorded in the run records with that
+reason.

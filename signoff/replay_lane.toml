@@ -29,6 +29,17 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+
+# The lane bus carries the 64-bit capture time of the plan's 330-bit beat,
+# and the lane keeps every time modulo 2^48, so its top 16 bits are unread.
+[[allow]]
+what   = "unread_input"
+names  = ["beat_time[48]", "beat_time[49]", "beat_time[50]", "beat_time[51]", "beat_time[52]", "beat_time[53]", "beat_time[54]", "beat_time[55]", "beat_time[56]", "beat_time[57]", "beat_time[58]", "beat_time[59]", "beat_time[60]", "beat_time[61]", "beat_time[62]", "beat_time[63]"]
+reason = "the lane compares and stores times modulo 2^48; the top 16 bits of the capture time matter only at ingress"
+
+# ==========================================================================
 # Port budgets from the top's floorplan
 # ==========================================================================
 # The lane bus is one whole cycle: the top's launch flops and up to 340 um of
@@ -73,3 +84,13 @@ input_ns  = [0.0, 0.845]
 output_ns = [0.0, 0.845]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ==========================================================================
+# Outline at RTL freeze
+# ==========================================================================
+# (2,336.0 um2 of cells + 302.8 um2 of scan swap + 2,340.8 um2 of macros)
+# / 0.52 gives the core on the row grid, 138.78 x 69.12 um, and the die
+# adds 1.08 um a side: 140.94 x 71.28 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 10046.21

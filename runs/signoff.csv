@@ -1,0 +1,35 @@
+name,figure,value
+replay_lane,bench_burst64_gbps,200
+replay_lane,bench_cycles,3410
+replay_lane,bench_ingress_beats_per_cycle,4
+replay_lane,bench_line_rate_gbps,200
+replay_lane,bench_line_rate_gbps_lane0,200
+replay_lane,bench_line_rate_gbps_lane1,200
+replay_lane,bench_line_rate_gbps_lane2,200
+replay_lane,bench_line_rate_gbps_lane3,200
+replay_lane,bench_line_rate_gbps_lane4,200
+replay_lane,bench_line_rate_gbps_lane5,200
+replay_lane,bench_line_rate_gbps_lane6,200
+replay_lane,bench_line_rate_gbps_lane7,200
+replay_lane,bench_release_latency_cycles,5
+replay_lane,bench_release_latency_lane0,5
+replay_lane,bench_release_latency_lane1,5
+replay_lane,bench_release_latency_lane2,5
+replay_lane,bench_release_latency_lane3,5
+replay_lane,bench_release_latency_lane4,5
+replay_lane,bench_release_latency_lane5,5
+replay_lane,bench_release_latency_lane6,5
+replay_lane,bench_release_latency_lane7,5
+replay_lane,bench_release_latency_spread,0
+replay_lane,cell_area_um2,3079.94
+replay_lane,core_area_um2,9592.47
+replay_lane,die_area_um2,10046.2
+replay_lane,excepted_endpoints,0
+replay_lane,exceptions,2
+replay_lane,hold_slack_ns,0.00936
+replay_lane,period_ns,1.205
+replay_lane,power_mw,65.4056
+replay_lane,setup_slack_ns,0.070833
+replay_lane,synth_cells,14554
+replay_lane,timed_endpoints,18822
+replay_lane,wire_length_um,161799
