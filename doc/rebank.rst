@@ -95,32 +95,36 @@ pins, with one cycle of read latency.
 
 The following table gives the release-to-pin latency per lane. The design
 value comes from the stage table of the Replay Distributor Specification,
-section 7. The measured values will come from the testbench's workload run,
-which prints them as ``release_latency_lane0`` to ``release_latency_lane7``.
-They are pending until that run passes on the final RTL.
+section 7. The measured values come from the testbench's workload run, which prints
+them as ``release_latency_lane0`` to ``release_latency_lane7``, in the whole
+sign-off run of the lane on 2026-12-25 (started 21:32 UTC) on the frozen RTL.
 
 .. table:: Release-to-pin latency per lane
 
    ===== ============== ================
    Lane  Design         Measured
    ===== ============== ================
-   0     5 cycles       pending
-   1     5 cycles       pending
-   2     5 cycles       pending
-   3     5 cycles       pending
-   4     5 cycles       pending
-   5     5 cycles       pending
-   6     5 cycles       pending
-   7     5 cycles       pending
+   0     5 cycles       5 cycles
+   1     5 cycles       5 cycles
+   2     5 cycles       5 cycles
+   3     5 cycles       5 cycles
+   4     5 cycles       5 cycles
+   5     5 cycles       5 cycles
+   6     5 cycles       5 cycles
+   7     5 cycles       5 cycles
    ===== ============== ================
 
-The following table gives the timing result of the rebank. It will come from
-the routed lane partition at the slow corner (SS, 0.63 V, 100 C) in functional
-mode, on the paths from the macros' read data through the bank select to the
-read-data register.
+The following table gives the timing result of the rebank, from the routed
+lane partition (final stage of 2026-12-25, 20:59 UTC) at the slow corner (SS,
+0.63 V, 100 C) in functional mode with propagated clocks and routed
+parasitics, on the paths from the macros' read data through the bank select
+to the read-data registers (``make bank-select``, 2026-12-25 21:55 UTC). The
+macro's read delay comes from its typical-only Liberty with a 10% derate, so
+the figure is an estimate. The worst path runs from ``u_fifo_b0_s1``
+through one AO32 gate to ``u_read.stream_word[117]``.
 
 =============================================================================== ========
 Figure                                                                          Value
 =============================================================================== ========
-Worst slow-corner setup slack through the bank selects in the routed partition  pending
+Worst slow-corner setup slack through the bank selects in the routed partition  +716.2 ps
 =============================================================================== ========

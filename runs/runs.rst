@@ -21,4 +21,9 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 19:08   replay_top  synthesis met       0         n/a       n/a      n/a   32,350   first synthesis, lanes black boxes
 19:02   replay_lane placement +67.5     0         -9.3      30       n/a   16,300   2026-12-25-first-placement
 19:18   replay_top  placement -222.1    -10.6     -5.7      163      n/a   43,489   2026-12-25-first-placement
+19:45   replay_top  placement -41.1     -0.12     +0.1      256      n/a   43,609   time bus split, port-time copies, two setup repairs
+20:02   replay_top  placement -68.4     -0.58     -0.1      136      n/a   42,947   same RTL, new lane views
+20:59   replay_lane final     +62.5     0         +8.9      0        0     19,820   2026-12-25-lane-route
+21:32   replay_lane sign-off  +70.8     0         +9.4 (FF) 0        0     19,820   2026-12-25-lane-route, SIGNOFF PASS
+21:41   replay_top  placement -47.9     -0.21     0.0       n/a      n/a   42,611   synthesis aimed 5% short
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

@@ -13,7 +13,7 @@ CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing slvt-share \
-              floorplan-targets ir-total no-withdrawn-macro
+              floorplan-targets ir-total no-withdrawn-macro bank-select
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -103,3 +103,13 @@ own-checks-bad:
 	  then echo "own-checks-bad: planted macro not found"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Bank-select slack
+# --------------------------------------------------------------------------
+bank-select:
+	@mkdir -p $(CHECKS)/bank_select
+	@$(CHECK_PNR) scripts/bank_select_slack.tcl > $(CHECKS)/bank_select/bank_select.log 2>&1; status=$$?; \
+	grep "^bank_select_slack" $(CHECKS)/bank_select/bank_select.log || { echo "bank_select_slack: FAIL, no verdict"; status=1; }; \
+	exit $$status
+
