@@ -139,3 +139,20 @@ CI_LAYOUT := $(if $(wildcard flow/flow.mk),place-lane)
 
 .PHONY: ci
 ci: lint bench mutants kit synth-lane $(CI_LAYOUT) eqcheck-lane synth-top early-lane early-top
+
+# --------------------------------------------------------------------------
+# Sign-off of every level
+# --------------------------------------------------------------------------
+# Each level is rebuilt to GDS, then judged whole, one run at a time, and
+# the own checks run on the final views. The verdicts are collected at the
+# end, so one run shows every miss; runs/signoff.csv takes the new figures.
+.NOTPARALLEL: signoff
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-lane abstract-lane || status=1; \
+	$(SIGNOFF) run signoff/replay_lane.toml --record || status=1; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	$(SIGNOFF) run signoff/replay_top.toml --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
