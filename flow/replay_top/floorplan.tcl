@@ -82,7 +82,16 @@ set bus_width [expr {$crossing / ($tracks * $bus_track_share)}]
 set width_step [expr {10 * $site_width}]
 set strip_width [expr {ceil(max($cell_width, $bus_width) / $width_step) * $width_step}]
 set die_width   [expr {$core_margin + $strip_width + $lane_access + $lane_width + $east_margin}]
-set die_height  [expr {$stack_height + 2 * $core_margin}]
+# The lane's pins lie on its own M4 tracks, so each lane must sit a whole
+# M4 pitch from the top's track origin, or the router finds no access point
+# on any of its pins, and a whole row from the core's edge. The stack starts
+# at the first row that is also on an M4 track, and the die grows to match.
+set track_pitch [um [[$tech findLayer $west_layer] getPitch]]
+set stack_base  $core_margin
+while {abs($stack_base / $track_pitch - round($stack_base / $track_pitch)) > 1e-6} {
+  set stack_base [expr {$stack_base + $row_height}]
+}
+set die_height  [expr {$stack_height + 2 * $stack_base}]
 
 set derivation [format "Lane: %.3f x %.3f um, %d stacked with %.2f um channels, stack %.3f um
 Strip by cells: (%.1f um2 + scan swap %.1f um2) / %.2f / %.3f um = %.1f um
@@ -109,7 +118,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set lane_x [expr {$die_width - $east_margin - $lane_width}]
 set index 0
 foreach inst $lanes {
-  set y [expr {$core_margin + $index * ($lane_height + $lane_channel)}]
+  set y [expr {$stack_base + $index * ($lane_height + $lane_channel)}]
   place_macro -macro_name [$inst getName] -location [list $lane_x $y] -orientation R0 -exact
   $inst setPlacementStatus LOCKED
   puts $report [format "Lane: %s at (%.3f, %.3f) um" [$inst getName] $lane_x $y]

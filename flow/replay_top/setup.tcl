@@ -13,15 +13,33 @@ set platform_dir $::env(PLATFORM_DIR)
 # Libraries
 # ------------------------------------------------------------------------
 
+# The flow times the slow and the fast corner together, so that hold is
+# repaired where it is tightest, each with the lane's view of that corner.
 source $::env(KIT_TCL)
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
-foreach lib [set kit_libs_$corner] {
-  read_liberty $lib
-}
 set lane_lef $::env(ABSTRACT_DIR)/replay_lane.lef
-set lane_lib $::env(ABSTRACT_DIR)/replay_lane_$corner.lib
-if {[file exists $lane_lib]} {
-  read_liberty $lane_lib
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  set timing_corners {}
+  foreach lib [set kit_libs_$corner] {
+    read_liberty $lib
+  }
+  set lane_lib $::env(ABSTRACT_DIR)/replay_lane_$corner.lib
+  if {[file exists $lane_lib]} {
+    read_liberty $lane_lib
+  }
+} else {
+  set corner ss
+  set timing_corners {ss ff}
+  define_corners {*}$timing_corners
+  foreach name $timing_corners {
+    foreach lib [set kit_libs_$name] {
+      read_liberty -corner $name $lib
+    }
+    set lane_lib $::env(ABSTRACT_DIR)/replay_lane_$name.lib
+    if {[file exists $lane_lib]} {
+      read_liberty -corner $name $lane_lib
+    }
+  }
 }
 
 # ------------------------------------------------------------------------
@@ -89,13 +107,115 @@ for {set chain 32} {$chain < 40} {incr chain} {
 set scan_no_end         {*_sync.stage1*}
 
 # ------------------------------------------------------------------------
+# Clock tree settings
+# ------------------------------------------------------------------------
+
+# The lane clock pins sit at the middle of each lane's west edge and take
+# the lane's own insertion delay from its timing view, so the trunk reaches
+# them that much earlier than the strip's registers.
+set clock_estimate_layer M5
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer   BUFx12_ASAP7_75t_R
+set clock_max_skew      30
+set clock_tree_options  {}
+set lane_clock_pin      core_clk
+set lane_clock_delay_cell BUFx4_ASAP7_75t_R
+set hold_margin         10
+
+# ------------------------------------------------------------------------
+# Routing settings
+# ------------------------------------------------------------------------
+
+# The lane buses cross the strip upright, so the placed congestion map
+# shows only the vertical layers over capacity (M3 40%, M5 39% used, M2,
+# M4 and M6 under 18%). The vertical layers keep fewer tracks in reserve.
+set route_layer_adjustments {M2 0.30 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
+# The chains of the northern lanes run 520 um from their south edge scan
+# ports, and those port paths miss the functional 600 ps budget by up to
+# 110 ps on wire alone after the tree. Detailed routing may start with
+# them open, and the lane buses and register paths are read in the report.
+set route_setup_limit   150
+set route_hold_limit    20
+set route_top_layer     M7
+set route_threads       4
+set filler_masters      {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+
+# ------------------------------------------------------------------------
+# Functional setup
+# ------------------------------------------------------------------------
+
+# Setup is repaired and judged with scan_en held at 0, as sign-off's
+# functional mode times it. Left free, scan_en is a core_clk input that
+# reaches the fabric registers under the one-cycle bound between the
+# clocks, a path that shift never uses, and its 400 ps miss made the repair
+# give up on the real paths.
+proc repair_functional_setup {args} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup {*}$args
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Worst functional setup slack of the paths of both clocks, read from the
+# endpoint report. The bounded crossings are reported apart, in the stage
+# report.
+proc functional_setup_slack {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set worst ""
+  foreach group {core_clk fab_clk} {
+    with_output_to_variable text [list report_checks -path_group $group -format end -group_path_count 1 -digits 1]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s.*\s([-0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+        puts [format "Functional setup, %s: %.1f ps at %s" $group $slack $endpoint]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return $worst
+}
+
+# ------------------------------------------------------------------------
+# Lane clock report
+# ------------------------------------------------------------------------
+
+# Clock arrival at each lane's clock pin against the mean arrival at the
+# strip's registers, per corner. The lane adds its own insertion delay,
+# which its timing view states, behind the pin.
+proc report_lane_clocks {file} {
+  global lane_master lane_clock_pin timing_corners
+  set handle [open $file a]
+  foreach corner $timing_corners {
+    set mean [mean_clock_arrival core_clk $corner]
+    puts $handle [format "%s: strip register mean arrival %.1f ps" $corner $mean]
+    foreach inst [macros_of_master $lane_master] {
+      set pin [get_pins [$inst getName]/$lane_clock_pin]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts $handle [format "  %-8s pin arrival %.1f to %.1f ps, %.1f ps before the mean" \
+          [$inst getName] $early $late [expr {$mean - ($early + $late) / 2}]]
+      }
+    }
+  }
+  close $handle
+}
+
+# ------------------------------------------------------------------------
 # Stage start
 # ------------------------------------------------------------------------
 
 # Opens an earlier stage with the flow's constraints, wire values and limits,
 # and the router's own settings, if the tools folder names a hook file.
-# The functional constraints leave scan_en and scan_mode free here, so that
-# shift paths are timed and repaired too.
+# The functional constraints leave scan_en free here, so that shift paths
+# are timed and repaired too. The egress nets run 1 um from a lane pin to
+# its die pin, with no row in reach, so repairs must not buffer them: a
+# hold buffer there was placed in the strip, 140 um away.
 proc open_stage {stage} {
   global signal_layers clock_layers dont_use_cells platform_dir
   read_db $::env(RESULTS_DIR)/$stage.odb
@@ -104,6 +224,7 @@ proc open_stage {stage} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+  set_dont_touch [get_nets egr*]
   if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)
   }

@@ -1,0 +1,83 @@
+# ==========================================================================
+# cts.tcl  Top clock trees and post-tree timing repair
+# ==========================================================================
+
+source flow/replay_top/setup.tcl
+open_stage 3_place
+
+set block [ord::get_db_block]
+
+# The platform's clock wire value is that of a thin low layer. The tree is
+# routed on M4 to M7, so it is estimated on M5.
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# ------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------
+
+# One call builds core_clk from the west pin and fab_clk from the north pin.
+# Each lane clock pin is a sink whose insertion delay is taken from the
+# lane's timing view, so the trunk reaches the lanes that much before the
+# strip's registers. The trees pass through the ingress and offset clock
+# gates, so that the gated registers are balanced with the rest.
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  {*}$clock_tree_options
+
+# ------------------------------------------------------------------------
+# Lane clock delay
+# ------------------------------------------------------------------------
+
+# Balanced to the lanes' views alone, the lanes' egress registers launched
+# so early at FF that the egress ports met hold by 1 ps, under the hold
+# margin, and hold repair put a buffer on each egress net in the strip, far from its pins, which
+# overflowed the 1 um east margin. One buffer ahead of each lane clock pin
+# moves the lanes 40 ps later at SS and 15 ps at FF, which leaves the egress
+# ports 15 ps of hold and the lane inputs 2 ps before repair.
+foreach inst [macros_of_master $lane_master] {
+  set name [$inst getName]
+  insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+}
+
+foreach inst [$block getInsts] {
+  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    puts "Clock gate [$inst getName]: [expr {[$gated getITermCount] - 1}] loads on [$gated getName]"
+  }
+}
+
+# ------------------------------------------------------------------------
+# Timing with the built tree
+# ------------------------------------------------------------------------
+
+# Port delays count from the tree's mean arrival once it is built, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
+report_clock_skew -digits 1 > $::env(REPORTS_DIR)/4_cts_clock.rpt
+report_clock_skew -hold -digits 1 >> $::env(REPORTS_DIR)/4_cts_clock.rpt
+report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_cts_clock.rpt
+
+# ------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------
+
+repair_design
+repair_functional_setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_cts $mode_ports
+report_clock_skew -digits 1 >> $::env(REPORTS_DIR)/4_cts.rpt
+report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_cts.rpt
+close [open $::env(REPORTS_DIR)/4_cts_lanes.rpt w]
+report_lane_clocks $::env(REPORTS_DIR)/4_cts_lanes.rpt
+save_stage 4_cts

@@ -1,0 +1,46 @@
+# ==========================================================================
+# eco.tcl  Top timing ECO on the routed database
+# ==========================================================================
+
+source flow/replay_top/setup.tcl
+set ::clock_tree_built 1
+open_stage 5_3_fill
+set_wire_rc -clock -layer $clock_estimate_layer
+set_thread_count $route_threads
+
+load_parasitics $::env(RESULTS_DIR)/5_3_fill.spef
+
+# ------------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------------
+
+# A round runs only where the extracted wires leave setup, hold or a limit
+# broken. Fillers come out so that repair buffers find room, and only the
+# nets that the edits touch are routed again.
+set setup_before [functional_setup_slack]
+set hold_before [sta::worst_slack -min]
+set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $setup_before $hold_before $limit_count]
+
+if {$setup_before < 0 || $hold_before < 0 || $limit_count > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_functional_setup
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $route_top_layer \
+    -verbose 1
+  filler_placement $filler_masters
+  global_connect
+  check_placement -verbose
+}
+save_stage 5_4_eco
+
+# Extraction drops the router's patches, so it follows the save.
+load_parasitics $::env(RESULTS_DIR)/5_4_eco.spef
+report_stage 5_4_eco $mode_ports
