@@ -37,6 +37,23 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are handled alike, so only htrans[1] is read"
+
+# ==========================================================================
+# Power feed: one VDD and one VSS bump site in each 50 x 50 um tile on M9
+# ==========================================================================
+# Written by the top's power-grid stage (reports/power_sources.toml).
+[power]
+sources.VDD = [["M9", 18.680, 25.000], ["M9", 12.280, 25.000], ["M9", 5.880, 25.000], ["M9", 69.880, 25.000], ["M9", 63.480, 25.000], ["M9", 57.080, 25.000], ["M9", 114.680, 25.000], ["M9", 108.280, 25.000], ["M9", 165.880, 25.000], ["M9", 159.480, 25.000], ["M9", 210.680, 25.000], ["M9", 204.280, 25.000], ["M9", 197.880, 25.000], ["M9", 18.680, 75.000], ["M9", 12.280, 75.000], ["M9", 5.880, 75.000], ["M9", 69.880, 75.000], ["M9", 63.480, 75.000], ["M9", 57.080, 75.000], ["M9", 114.680, 75.000], ["M9", 108.280, 75.000], ["M9", 165.880, 75.000], ["M9", 159.480, 75.000], ["M9", 210.680, 75.000], ["M9", 204.280, 75.000], ["M9", 197.880, 75.000], ["M9", 18.680, 125.000], ["M9", 12.280, 125.000], ["M9", 5.880, 125.000], ["M9", 69.880, 125.000], ["M9", 63.480, 125.000], ["M9", 57.080, 125.000], ["M9", 114.680, 125.000], ["M9", 108.280, 125.000], ["M9", 165.880, 125.000], ["M9", 159.480, 125.000], ["M9", 210.680, 125.000], ["M9", 204.280, 125.000], ["M9", 197.880, 125.000], ["M9", 18.680, 175.000], ["M9", 12.280, 175.000], ["M9", 5.880, 175.000], ["M9", 69.880, 175.000], ["M9", 63.480, 175.000], ["M9", 57.080, 175.000], ["M9", 114.680, 175.000], ["M9", 108.280, 175.000], ["M9", 165.880, 175.000], ["M9", 159.480, 175.000], ["M9", 210.680, 175.000], ["M9", 204.280, 175.000], ["M9", 197.880, 175.000], ["M9", 18.680, 225.000], ["M9", 12.280, 225.000], ["M9", 5.880, 225.000], ["M9", 69.880, 225.000], ["M9", 63.480, 225.000], ["M9", 57.080, 225.000], ["M9", 114.680, 225.000], ["M9", 108.280, 225.000], ["M9", 165.880, 225.000], ["M9", 159.480, 225.000], ["M9", 210.680, 225.000], ["M9", 204.280, 225.000], ["M9", 197.880, 225.000], ["M9", 18.680, 275.000], ["M9", 12.280, 275.000], ["M9", 5.880, 275.000], ["M9", 69.880, 275.000], ["M9", 63.480, 275.000], ["M9", 57.080, 275.000], ["M9", 114.680, 275.000], ["M9", 108.280, 275.000], ["M9", 165.880, 275.000], ["M9", 159.480, 275.000], ["M9", 210.680, 275.000], ["M9", 204.280, 275.000], ["M9", 197.880, 275.000], ["M9", 18.680, 325.000], ["M9", 12.280, 325.000], ["M9", 5.880, 325.000], ["M9", 69.880, 325.000], ["M9", 63.480, 325.000], ["M9", 57.080, 325.000], ["M9", 114.680, 325.000], ["M9", 108.280, 325.000], ["M9", 165.880, 325.000], ["M9", 159.480, 325.000], ["M9", 210.680, 325.000], ["M9", 204.280, 325.000], ["M9", 197.880, 325.000], ["M9", 18.680, 375.000], ["M9", 12.280, 375.000], ["M9", 5.880, 375.000], ["M9", 69.880, 375.000], ["M9", 63.480, 375.000], ["M9", 57.080, 375.000], ["M9", 114.680, 375.000], ["M9", 108.280, 375.000], ["M9", 165.880, 375.000], ["M9", 159.480, 375.000], ["M9", 210.680, 375.000], ["M9", 204.280, 375.000], ["M9", 197.880, 375.000], ["M9", 18.680, 425.000], ["M9", 12.280, 425.000], ["M9", 5.880, 425.000], ["M9", 69.880, 425.000], ["M9", 63.480, 425.000], ["M9", 57.080, 425.000], ["M9", 114.680, 425.000], ["M9", 108.280, 425.000], ["M9", 165.880, 425.000], ["M9", 159.480, 425.000], ["M9", 210.680, 425.000], ["M9", 204.280, 425.000], ["M9", 197.880, 425.000], ["M9", 18.680, 475.000], ["M9", 12.280, 475.000], ["M9", 5.880, 475.000], ["M9", 69.880, 475.000], ["M9", 63.480, 475.000], ["M9", 57.080, 475.000], ["M9", 114.680, 475.000], ["M9", 108.280, 475.000], ["M9", 165.880, 475.000], ["M9", 159.480, 475.000], ["M9", 210.680, 475.000], ["M9", 204.280, 475.000], ["M9", 197.880, 475.000], ["M9", 18.680, 525.000], ["M9", 12.280, 525.000], ["M9", 5.880, 525.000], ["M9", 69.880, 525.000], ["M9", 63.480, 525.000], ["M9", 57.080, 525.000], ["M9", 114.680, 525.000], ["M9", 108.280, 525.000], ["M9", 165.880, 525.000], ["M9", 159.480, 525.000], ["M9", 210.680, 525.000], ["M9", 204.280, 525.000], ["M9", 197.880, 525.000], ["M9", 18.680, 569.840], ["M9", 12.280, 569.840], ["M9", 5.880, 569.840], ["M9", 69.880, 569.840], ["M9", 63.480, 569.840], ["M9", 57.080, 569.840], ["M9", 114.680, 569.840], ["M9", 108.280, 569.840], ["M9", 165.880, 569.840], ["M9", 159.480, 569.840], ["M9", 210.680, 569.840], ["M9", 204.280, 569.840], ["M9", 197.880, 569.840]]
+sources.VSS = [["M9", 41.080, 25.000], ["M9", 34.680, 25.000], ["M9", 92.280, 25.000], ["M9", 85.880, 25.000], ["M9", 143.480, 25.000], ["M9", 137.080, 25.000], ["M9", 130.680, 25.000], ["M9", 194.680, 25.000], ["M9", 188.280, 25.000], ["M9", 181.880, 25.000], ["M9", 207.480, 25.000], ["M9", 41.080, 75.000], ["M9", 34.680, 75.000], ["M9", 92.280, 75.000], ["M9", 85.880, 75.000], ["M9", 143.480, 75.000], ["M9", 137.080, 75.000], ["M9", 130.680, 75.000], ["M9", 194.680, 75.000], ["M9", 188.280, 75.000], ["M9", 181.880, 75.000], ["M9", 207.480, 75.000], ["M9", 41.080, 125.000], ["M9", 34.680, 125.000], ["M9", 92.280, 125.000], ["M9", 85.880, 125.000], ["M9", 143.480, 125.000], ["M9", 137.080, 125.000], ["M9", 130.680, 125.000], ["M9", 194.680, 125.000], ["M9", 188.280, 125.000], ["M9", 181.880, 125.000], ["M9", 207.480, 125.000], ["M9", 41.080, 175.000], ["M9", 34.680, 175.000], ["M9", 92.280, 175.000], ["M9", 85.880, 175.000], ["M9", 143.480, 175.000], ["M9", 137.080, 175.000], ["M9", 130.680, 175.000], ["M9", 194.680, 175.000], ["M9", 188.280, 175.000], ["M9", 181.880, 175.000], ["M9", 207.480, 175.000], ["M9", 41.080, 225.000], ["M9", 34.680, 225.000], ["M9", 92.280, 225.000], ["M9", 85.880, 225.000], ["M9", 143.480, 225.000], ["M9", 137.080, 225.000], ["M9", 130.680, 225.000], ["M9", 194.680, 225.000], ["M9", 188.280, 225.000], ["M9", 181.880, 225.000], ["M9", 207.480, 225.000], ["M9", 41.080, 275.000], ["M9", 34.680, 275.000], ["M9", 92.280, 275.000], ["M9", 85.880, 275.000], ["M9", 143.480, 275.000], ["M9", 137.080, 275.000], ["M9", 130.680, 275.000], ["M9", 194.680, 275.000], ["M9", 188.280, 275.000], ["M9", 181.880, 275.000], ["M9", 207.480, 275.000], ["M9", 41.080, 325.000], ["M9", 34.680, 325.000], ["M9", 92.280, 325.000], ["M9", 85.880, 325.000], ["M9", 143.480, 325.000], ["M9", 137.080, 325.000], ["M9", 130.680, 325.000], ["M9", 194.680, 325.000], ["M9", 188.280, 325.000], ["M9", 181.880, 325.000], ["M9", 207.480, 325.000], ["M9", 41.080, 375.000], ["M9", 34.680, 375.000], ["M9", 92.280, 375.000], ["M9", 85.880, 375.000], ["M9", 143.480, 375.000], ["M9", 137.080, 375.000], ["M9", 130.680, 375.000], ["M9", 194.680, 375.000], ["M9", 188.280, 375.000], ["M9", 181.880, 375.000], ["M9", 207.480, 375.000], ["M9", 41.080, 425.000], ["M9", 34.680, 425.000], ["M9", 92.280, 425.000], ["M9", 85.880, 425.000], ["M9", 143.480, 425.000], ["M9", 137.080, 425.000], ["M9", 130.680, 425.000], ["M9", 194.680, 425.000], ["M9", 188.280, 425.000], ["M9", 181.880, 425.000], ["M9", 207.480, 425.000], ["M9", 41.080, 475.000], ["M9", 34.680, 475.000], ["M9", 92.280, 475.000], ["M9", 85.880, 475.000], ["M9", 143.480, 475.000], ["M9", 137.080, 475.000], ["M9", 130.680, 475.000], ["M9", 194.680, 475.000], ["M9", 188.280, 475.000], ["M9", 181.880, 475.000], ["M9", 207.480, 475.000], ["M9", 41.080, 525.000], ["M9", 34.680, 525.000], ["M9", 92.280, 525.000], ["M9", 85.880, 525.000], ["M9", 143.480, 525.000], ["M9", 137.080, 525.000], ["M9", 130.680, 525.000], ["M9", 194.680, 525.000], ["M9", 188.280, 525.000], ["M9", 181.880, 525.000], ["M9", 207.480, 525.000], ["M9", 41.080, 569.840], ["M9", 34.680, 569.840], ["M9", 92.280, 569.840], ["M9", 85.880, 569.840], ["M9", 143.480, 569.840], ["M9", 137.080, 569.840], ["M9", 130.680, 569.840], ["M9", 194.680, 569.840], ["M9", 188.280, 569.840], ["M9", 181.880, 569.840], ["M9", 207.480, 569.840]]
+
+# ==========================================================================
 # Clock-domain crossings
 # ==========================================================================
 

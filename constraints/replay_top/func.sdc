@@ -89,11 +89,26 @@ set_input_delay {*}$core_outside -min 0   [get_ports time_*]
 # --------------------------------------------------------------------------
 # core_clk: scan ports, south edge
 # --------------------------------------------------------------------------
-set scan_inputs [get_ports {scan_en scan_mode scan_in*}]
+# Chain 39 is the fabric-clock chain, and its ports count from fab_clk.
+set scan_in_core  {}
+set scan_out_core {}
+for {set index 0} {$index < 39} {incr index} {
+    lappend scan_in_core  "scan_in\[$index\]"
+    lappend scan_out_core "scan_out\[$index\]"
+}
+set scan_inputs [get_ports [concat scan_en scan_mode $scan_in_core]]
 set_input_delay  {*}$core_outside -max 600 $scan_inputs
 set_input_delay  {*}$core_outside -min 0   $scan_inputs
-set_output_delay {*}$core_outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 600 [get_ports $scan_out_core]
+set_output_delay {*}$core_outside -min 0   [get_ports $scan_out_core]
+
+# --------------------------------------------------------------------------
+# fab_clk: fabric scan chain, south edge
+# --------------------------------------------------------------------------
+set_input_delay  {*}$fab_outside -max 600 [get_ports {scan_in[39]}]
+set_input_delay  {*}$fab_outside -min 0   [get_ports {scan_in[39]}]
+set_output_delay {*}$fab_outside -max 600 [get_ports {scan_out[39]}]
+set_output_delay {*}$fab_outside -min 0   [get_ports {scan_out[39]}]
 
 # In the flow scan_en is left free. It changes only between shift clocks
 # (10 ns), so its paths get eight core cycles for setup (9,640 ps) and keep
