@@ -282,22 +282,22 @@ count, and the count is not lost.
 The following table lists the registers. R is read-only, RW read and write,
 W1C write 1 to clear. Every register resets to 0 except ID.
 
-======== ================= ===== =========================================================
-Address  Name              Type  Fields
-======== ================= ===== =========================================================
-0x000    ID                R     0x52504401
-0x004    IRQ_STATUS        W1C   [0] late, [1] unmapped, [2] truncated
-0x008    IRQ_ENABLE        RW    [2:0] enables the bits of IRQ_STATUS
-0x020    DROP_UNMAPPED     R     frames dropped because their interface had no map entry
-0x024    TRUNCATED         R     frames cut at 128 beats
-0x100+4i MAP[i], i<32      RW    [2:0] port, [3] valid
-0x200+8K OFFSET_LO[K]      RW    low word of OFFSET[K]
-0x204+8K OFFSET_HI[K]      RW    high word of OFFSET[K]
-0x300+16K FRAMES[K]        R     frames sent on port K
-0x304+16K LATE[K]          R     late frames on port K
-0x308+16K MARK_LO[K]       R     bits 31:0 of the start time S of the last frame sent with the mark flag
-0x30C+16K MARK_HI[K]       R     bits 47:32 of that time, as captured by the last read of MARK_LO[K]
-======== ================= ===== =========================================================
+========= ================= ===== ========================================================================
+Address   Name              Type  Fields
+========= ================= ===== ========================================================================
+0x000     ID                R     0x52504401
+0x004     IRQ_STATUS        W1C   [0] late, [1] unmapped, [2] truncated
+0x008     IRQ_ENABLE        RW    [2:0] enables the bits of IRQ_STATUS
+0x020     DROP_UNMAPPED     R     frames dropped because their interface had no map entry
+0x024     TRUNCATED         R     frames cut at 128 beats
+0x100+4i  MAP[i], i<32      RW    [2:0] port, [3] valid
+0x200+8K  OFFSET_LO[K]      RW    low word of OFFSET[K]
+0x204+8K  OFFSET_HI[K]      RW    high word of OFFSET[K]
+0x300+16K FRAMES[K]         R     frames sent on port K
+0x304+16K LATE[K]           R     late frames on port K
+0x308+16K MARK_LO[K]        R     bits 31:0 of the start time S of the last frame sent with the mark flag
+0x30C+16K MARK_HI[K]        R     bits 47:32 of that time, as captured by the last read of MARK_LO[K]
+========= ================= ===== ========================================================================
 
 Counters are 32 bits and wrap. A write to a read-only register gets an OKAY
 response and changes nothing.

@@ -18,8 +18,8 @@ SS (setup) and FF (hold) on the routed parasitics.
 ====== ================================================= ======== ========= ======== ===== ================
 Time   Change                                            WNS (ps) Hold (ps) Overflow DRC   Cells
 ====== ================================================= ======== ========= ======== ===== ================
-19:35  gated trees built apart (-clk_nets), rejected      +2.8     +14.5     n/a      n/a   2,500 hold bufs
-19:39  first route                                       stopped: 2,080 macro pins without access
+19:35  gated trees built apart, rejected                  +2.8     +14.5     n/a      n/a   2,500 hold bufs
+19:39  first route, stopped at 2,080 unreachable pins    n/a      n/a       n/a      n/a   n/a
 19:51  macros on the M4 track grid, SS only              +75.6    +24.9     0        0     sign-off FF hold -14.8
 20:01  repair at SS and FF together                      +78.8    +8.6      0        0     IR 1.75%
 20:41  M5 straps over each macro, no halo                +70.7    +9.9      0        0     IR 1.04%

@@ -11,7 +11,8 @@ Each row is one run on 2026-12-25 (UTC) at the slow corner (SS, 0.63 V,
 clock tree are with ideal clocks. "Func" slack holds ``scan_en`` and
 ``scan_mode`` at 0, as the functional mode of the sign-off does. Overflow is
 the global router's count of overflowing edges. The records beside this table
-give the cause and the fix of each run that decided something.
+give the cause and the fix of each run that decided something. Sign-off
+hold of the top is its shift-mode figure, the worst.
 
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
 Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells    Record
@@ -26,4 +27,7 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 20:59   replay_lane final     +62.5     0         +8.9      0        0     19,820   2026-12-25-lane-route
 21:32   replay_lane sign-off  +70.8     0         +9.4 (FF) 0        0     19,820   2026-12-25-lane-route, SIGNOFF PASS
 21:41   replay_top  placement -47.9     -0.21     0.0       n/a      n/a   42,611   synthesis aimed 5% short
+22:23   replay_top  final     -194.5    -0.46     +8.8      0        0     76,053   2026-12-25-top-route
+22:27   replay_top  sign-off  -214.1    n/a       -327      0        0     76,053   2026-12-25-top-route, SIGNOFF FAIL
+22:53   replay_top  sign-off  -25.1     n/a       -327      0        0     76,053   fabric chain on fab_clk, --only
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

@@ -33,3 +33,26 @@ replay_lane,setup_slack_ns,0.070833
 replay_lane,synth_cells,14554
 replay_lane,timed_endpoints,18822
 replay_lane,wire_length_um,161799
+replay_top,bench_burst64_gbps,200
+replay_top,bench_cycles,3410
+replay_top,bench_ingress_beats_per_cycle,4
+replay_top,bench_line_rate_gbps,200
+replay_top,bench_line_rate_gbps_lane0,200
+replay_top,bench_line_rate_gbps_lane1,200
+replay_top,bench_line_rate_gbps_lane2,200
+replay_top,bench_line_rate_gbps_lane3,200
+replay_top,bench_line_rate_gbps_lane4,200
+replay_top,bench_line_rate_gbps_lane5,200
+replay_top,bench_line_rate_gbps_lane6,200
+replay_top,bench_line_rate_gbps_lane7,200
+replay_top,bench_release_latency_cycles,5
+replay_top,bench_release_latency_lane0,5
+replay_top,bench_release_latency_lane1,5
+replay_top,bench_release_latency_lane2,5
+replay_top,bench_release_latency_lane3,5
+replay_top,bench_release_latency_lane4,5
+replay_top,bench_release_latency_lane5,5
+replay_top,bench_release_latency_lane6,5
+replay_top,bench_release_latency_lane7,5
+replay_top,bench_release_latency_spread,0
+replay_top,synth_cells,33319
