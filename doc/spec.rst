@@ -548,11 +548,12 @@ of its 34,000 um2. With the 139 um lane the block is about 200 x 620 um
 (estimate).
 
 At RTL freeze the block was laid out as eight lanes of 71.28 um with 2.16 um
-channels and 1.08 um margins, 587.52 um tall. The strip is 66.96 um wide,
+channels, 589.68 um tall, with the stack started on a row that is also an M4
+track so that the lanes' pins line up with the top's routing tracks. The strip is 66.96 um wide,
 because the lane buses need 1,708 vertical wires at 40% of the 64.2 tracks
 per um that M3, M5 and M7 offer together, while its cells would fill only
-26.4 um at 40%. With the 140.94 um lane the die is 212.22 x 587.52 um,
-124,683.5 um2, which is a goal of the top's sign-off.
+26.4 um at 40%. With the 140.94 um lane the die is 212.22 x 589.68 um,
+125,141.9 um2, which is a goal of the top's sign-off.
 
 14.3 Pins per edge
 ------------------

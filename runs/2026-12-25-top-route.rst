@@ -125,3 +125,13 @@ needs buffers on its ports; the lane 7 scan ports need a shorter route or a
 faster lane pin; the reset crossing into the AHB block needs diagnosis.
 These are listed in signoff/pending with their figures.
 
+6 Outline goal
+==============
+
+The whole run also failed its die-area goal (125,142 against 124,683.5 um2):
+the stack had been started on a row that is also an M4 track, which made the
+die 589.68 um tall instead of 587.52 um. The derivation of the outline in
+the specification now includes that alignment, and ``signoff run
+signoff/replay_top.toml --only placement,goals`` (23:27) passed the die-area
+item (the bench goals need a bench run and were not judged there).
+

@@ -55,4 +55,15 @@ replay_top,bench_release_latency_lane5,5
 replay_top,bench_release_latency_lane6,5
 replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
+replay_top,cell_area_um2,10075.1
+replay_top,core_area_um2,39974.9
+replay_top,die_area_um2,125142
+replay_top,excepted_endpoints,289
+replay_top,exceptions,10
+replay_top,hold_slack_ns,-0.360362
+replay_top,max_delays_ns,3.66
+replay_top,period_ns,1.205
+replay_top,setup_slack_ns,-0.214144
 replay_top,synth_cells,33319
+replay_top,timed_endpoints,56583
+replay_top,wire_length_um,1.04889e+06

@@ -82,9 +82,10 @@ reason = "held stable from before the request (or acknowledge) level changes unt
 # ==========================================================================
 # Outline at RTL freeze
 # ==========================================================================
-# Eight lanes of 71.28 um with 2.16 um channels and 1.08 um margins make
-# 587.52 um of height; the 66.96 um strip that the lane buses need and the
-# lane width of 140.94 um make 212.22 um of width.
+# Eight lanes of 71.28 um with 2.16 um channels, started on a row that is
+# also an M4 track so that the lane pins line up with the top's tracks,
+# make 589.68 um of height; the 66.96 um strip that the lane buses need and
+# the lane width of 140.94 um make 212.22 um of width.
 [[goal]]
 figure = "die_area_um2"
-max    = 124683.50
+max    = 125141.89
