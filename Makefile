@@ -64,16 +64,16 @@ synth-top: kit
 # --------------------------------------------------------------------------
 # The proof takes the lane's last netlist from the layout flow, or the
 # synthesized one until the flow has written one.
-.PHONY: eqcheck-lane
-eqcheck-lane: synth-lane
+.PHONY: equiv-lane
+equiv-lane: synth-lane
 	@mkdir -p $(LANE_DIR)/logs
 	@netlist=$$(ls $(LANE_DIR)/pnr/*.v 2>/dev/null | sort -V | tail -n 1); \
 	netlist=$${netlist:-$(LANE_DIR)/synth/replay_lane.v}; \
-	echo "eqcheck-lane: $$netlist"; \
-	$(REDO) $(LANE_DIR)/stamps/eqcheck.stamp $$netlist $(LANE_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
+	echo "equiv-lane: $$netlist"; \
+	$(REDO) $(LANE_DIR)/stamps/equiv.stamp $$netlist $(LANE_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
 	    scripts/drop_port.py $(LANE_RTL) -- \
-	    bash -o pipefail -c "$(EQUIV_SCRIPT) replay_lane $$netlist $(LANE_DIR)/synth/stages $(LANE_DIR)/eqcheck \
-	    $(LANE_RTL) 2>&1 | tee $(LANE_DIR)/logs/eqcheck.log"
+	    bash -o pipefail -c "$(EQUIV_SCRIPT) replay_lane $$netlist $(LANE_DIR)/synth/stages $(LANE_DIR)/equiv \
+	    $(LANE_RTL) 2>&1 | tee $(LANE_DIR)/logs/equiv.log"
 
 # --------------------------------------------------------------------------
 # Lint and bench
@@ -130,7 +130,7 @@ TOP_LAYOUT    := $(if $(wildcard flow/flow.mk),place-top)
 
 .NOTPARALLEL: all ci
 .PHONY: all
-all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) eqcheck-lane
+all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) equiv-lane
 
 # --------------------------------------------------------------------------
 # Landing checks
@@ -138,7 +138,7 @@ all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) eqcheck-lane
 CI_LAYOUT := $(if $(wildcard flow/flow.mk),place-lane)
 
 .PHONY: ci
-ci: lint bench mutants kit synth-lane $(CI_LAYOUT) eqcheck-lane synth-top early-lane early-top
+ci: lint bench mutants kit synth-lane $(CI_LAYOUT) equiv-lane synth-top early-lane early-top
 
 # --------------------------------------------------------------------------
 # Sign-off of every level
