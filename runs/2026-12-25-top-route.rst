@@ -29,7 +29,9 @@ Global routing ended with no overflow, and detailed routing with no
 violation. The core_clk tree has 985 buffers in 12 levels and a mean
 register arrival of 577 ps at SS, about 250 ps after the lane clock pins,
 which matches the lanes' own insertion delay. fab_clk has a latency of about
-214 ps.
+214 ps. The picture doc/images/replay_top_routed.png (scripts/picture.tcl on
+the final DEF) shows the strip's routing, densest on the lane buses, around
+the mid-height region that holds the allocator and crossbar.
 
 2 Causes and fixes during the runs
 ==================================
