@@ -78,15 +78,17 @@ equiv-lane: synth-lane
 # --------------------------------------------------------------------------
 # Lint and bench
 # --------------------------------------------------------------------------
-# The clock gate wrapper instantiates the kit's ICG cell, so the kit's
-# sequential cell models are read as a library.
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate wrapper instantiates the kit's ICG cell and the reset
+# synchronizer its bypass gates, so those cell models are read as libraries.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+               asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 LINT_FLAGS  := --lint-only --timescale 1ns/1ps -Wno-SPECIFYIGN
 
 .PHONY: lint
 lint:
-	$(VERILATOR) $(LINT_FLAGS) --top-module replay_lane $(LANE_RTL) $(MODELS) -v $(CELL_MODELS)
-	$(VERILATOR) $(LINT_FLAGS) --top-module replay_top $(TOP_RTL) $(MODELS) -v $(CELL_MODELS)
+	$(VERILATOR) $(LINT_FLAGS) --top-module replay_lane $(LANE_RTL) $(MODELS) $(addprefix -v ,$(CELL_MODELS))
+	$(VERILATOR) $(LINT_FLAGS) --top-module replay_top $(TOP_RTL) $(MODELS) $(addprefix -v ,$(CELL_MODELS))
 
 # The lane is tested where it stands, by the top's bench.
 .PHONY: bench

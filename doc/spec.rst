@@ -675,3 +675,15 @@ The RTL is frozen at commit 73c57a5. The lane and top outlines of section 14
 are derived from it. A later change of the RTL needs a reason from a report,
 a review or a failing test, and is recorded in the run records with that
 reason.
+
+Changes after the freeze:
+
+- The reset synchronizer's test bypass (``rpd_reset_sync``) is built from two
+  library cells, an inverter and an AND-OR gate, in place of a conditional
+  assignment. Reason: the top's clock-domain crossing check of the sign-off
+  found ``fab_rst_n`` reaching 37 registers of the register port besides its
+  synchronizer in functional mode. Synthesis had merged the bypass into an
+  OA222 gate with a redundant term through which the pin still reached that
+  logic with ``scan_mode`` held at 0. The function is unchanged; the bench
+  passes all 12 runs on the changed RTL. The lane has no reset synchronizer
+  and does not change.

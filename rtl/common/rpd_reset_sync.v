@@ -23,7 +23,24 @@ module rpd_reset_sync (
     end
   end
 
-  // In test the reset comes straight from the pin, so the tester controls it
-  assign reset_out_n = scan_mode ? reset_in_n : stage2_n;
+  // In test the reset comes straight from the pin, so the tester controls it.
+  // The bypass is built from library cells, so that synthesis cannot merge
+  // it into the logic that the reset drives: merged, it kept a redundant
+  // term through which the raw pin still reached that logic with scan_mode
+  // held at 0. As cells, the pin reaches only the two stages in function.
+  wire scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_select_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (scan_mode_n),
+    .B2 (stage2_n),
+    .Y  (reset_out_n)
+  );
 
 endmodule
