@@ -49,8 +49,9 @@ set fab_outside  [at_mean_arrival fab_clk]
 # --------------------------------------------------------------------------
 # fab_clk ports
 # --------------------------------------------------------------------------
-set fab_in  [get_ports -filter "direction == input" {ahb_* fab_rst_n}]
-set fab_out [get_ports -filter "direction == output" ahb_*]
+# Chain 39 is the fabric-clock chain, and its ports count from fab_clk.
+set fab_in  [get_ports -filter "direction == input" {ahb_* fab_rst_n scan_in[39]}]
+set fab_out [get_ports -filter "direction == output" {ahb_* scan_out[39]}]
 set_input_delay  {*}$fab_outside -max 3000 $fab_in
 set_input_delay  {*}$fab_outside -min 0    $fab_in
 set_output_delay {*}$fab_outside -max 3000 $fab_out
@@ -59,9 +60,31 @@ set_output_delay {*}$fab_outside -min 0    $fab_out
 # --------------------------------------------------------------------------
 # core_clk ports
 # --------------------------------------------------------------------------
-set core_in [get_ports -filter "direction == input" {ing* time_* scan_* core_rst_n}]
-set core_out [get_ports -filter "direction == output" {ing* egr* scan_*}]
+set scan_in_core  {}
+set scan_out_core {}
+for {set index 0} {$index < 39} {incr index} {
+    lappend scan_in_core  "scan_in\[$index\]"
+    lappend scan_out_core "scan_out\[$index\]"
+}
+set core_in [get_ports -filter "direction == input" [concat ing* time_* scan_en scan_mode core_rst_n $scan_in_core]]
+set core_out [get_ports -filter "direction == output" [concat ing* egr* $scan_out_core]]
 set_input_delay  {*}$core_outside -max 3000 $core_in
 set_input_delay  {*}$core_outside -min 0    $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out
 set_output_delay {*}$core_outside -min 0    $core_out
+
+# --------------------------------------------------------------------------
+# Paths between the clocks
+# --------------------------------------------------------------------------
+# No chain crosses between the clocks: chains 32 to 38 and the lane chains
+# hold only core_clk flops, and chain 39 only fab_clk flops. With scan_en at
+# 1 every scan flop takes its chain input, so a path from one clock to the
+# other ends either on a scan flop's functional input, which shift does not
+# capture, or on a reset synchronizer's flop, which has an asynchronous reset,
+# stays outside the chains, and whose state shift neither loads nor reads.
+# Such paths keep a bound of one shift period and no hold check, as the
+# crossings do in functional mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
