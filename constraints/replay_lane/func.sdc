@@ -80,12 +80,20 @@ set egress [get_ports egr_*]
 set_output_delay {*}$core_outside -max 520 $egress
 set_output_delay {*}$core_outside -min 0   $egress
 
-# scan ports are static in functional use and take the top's own budget
-set scan_in_ports [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_outside -max 600 $scan_in_ports
-set_input_delay  {*}$core_outside -min 0   $scan_in_ports
-set_output_delay {*}$core_outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# The scan chain ports keep the top's functional budget of 600 ps at its
+# south pins, which lie up to 550 um of wire from a lane's scan pins: at the
+# top's global route, lane 7's scan outputs took 307 ps of repeaters and
+# port buffer to the south edge, and missed by 78 ps while the lane kept
+# only the top's 600 ps. The lane keeps its scan paths 300 ps inside that.
+# scan_en keeps the top's budget, since functional mode holds it at 0.
+set scan_chain_in  [get_ports scan_in*]
+set scan_chain_out [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max 900 $scan_chain_in
+set_input_delay  {*}$core_outside -min 0   $scan_chain_in
+set_output_delay {*}$core_outside -max 900 $scan_chain_out
+set_output_delay {*}$core_outside -min 0   $scan_chain_out
+set_input_delay  {*}$core_outside -max 600 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 
 # In the flow scan_en is left free. It changes only between shift clocks
 # (10 ns), so its paths get eight core cycles for setup (9,640 ps) and keep
