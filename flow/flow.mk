@@ -8,6 +8,7 @@ OPENROAD           ?= openroad
 PYTHON             ?= $(or $(PYTHON_EXE),python3)
 PNR_RUN            ?= $(PNR) -exit -threads $(PNR_THREADS)
 PNR_HOOK           ?= tools/pnr_hook.tcl
+PNR_HOOK_TOP       ?= tools/pnr_hook_top.tcl
 FLOW_LIB           := $(sort $(wildcard flow/lib/*.tcl))
 REDO               := scripts/redo-if-changed
 
@@ -23,7 +24,7 @@ TOP_SDC            ?= constraints/replay_top/func.sdc
 LANE_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) NETLIST=$(LANE_NETLIST) \
            SDC_FILE=$(LANE_SDC) RESULTS_DIR=$(LANE_DIR)/pnr REPORTS_DIR=$(LANE_DIR)/reports \
            ABSTRACT_DIR=$(LANE_DIR)/abstract ABSTRACT_FROM=$(LANE_ABSTRACT_FROM)
-TOP_ENV  = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK) NETLIST=$(TOP_NETLIST) \
+TOP_ENV  = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK_TOP) NETLIST=$(TOP_NETLIST) \
            SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP_DIR)/pnr REPORTS_DIR=$(TOP_DIR)/reports \
            ABSTRACT_DIR=$(LANE_DIR)/abstract
 
@@ -104,10 +105,10 @@ abstract-lane: final-lane
 LANE_LEF := $(LANE_DIR)/abstract/replay_lane.lef
 
 floorplan-top: kit synth-top abstract-lane
-	$(call layout_stage,$(TOP_DIR),1_floorplan,flow/replay_top/floorplan.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_NETLIST) $(LANE_LEF))
-	$(call layout_stage,$(TOP_DIR),2_pdn,flow/replay_top/pdn.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_DIR)/pnr/1_floorplan.odb)
+	$(call layout_stage,$(TOP_DIR),1_floorplan,flow/replay_top/floorplan.tcl,$(TOP_ENV),$(KIT_TCL) $(PNR_HOOK_TOP) $(TOP_NETLIST) $(LANE_LEF))
+	$(call layout_stage,$(TOP_DIR),2_pdn,flow/replay_top/pdn.tcl,$(TOP_ENV),$(KIT_TCL) $(PNR_HOOK_TOP) $(TOP_DIR)/pnr/1_floorplan.odb)
 
 place-top: floorplan-top
-	$(call layout_stage,$(TOP_DIR),3_place,flow/replay_top/place.tcl,$(TOP_ENV),$(KIT_TCL) $(TOP_SDC) $(TOP_DIR)/pnr/2_pdn.odb $(LANE_DIR)/abstract/replay_lane_ss.lib)
+	$(call layout_stage,$(TOP_DIR),3_place,flow/replay_top/place.tcl,$(TOP_ENV),$(KIT_TCL) $(PNR_HOOK_TOP) $(TOP_SDC) $(TOP_DIR)/pnr/2_pdn.odb $(LANE_DIR)/abstract/replay_lane_ss.lib)
 	$(call layout_picture,$(TOP_DIR),3_place,$(LANE_LEF))
 	$(call floorplan_check,replay_top,$(TOP_DIR),3_place,$(LANE_LEF))

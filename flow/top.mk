@@ -3,7 +3,7 @@
 # ==========================================================================
 
 TOP_VIEWS := $(LANE_LEF) $(LANE_DIR)/abstract/replay_lane_ss.lib $(LANE_DIR)/abstract/replay_lane_ff.lib
-TOP_STAGE_INPUTS = $(KIT_TCL) $(TOP_SDC) $(TOP_VIEWS)
+TOP_STAGE_INPUTS = $(KIT_TCL) $(PNR_HOOK_TOP) $(TOP_SDC) $(TOP_VIEWS)
 LANE_GDS  := $(LANE_DIR)/final/replay_lane.gds
 TOP_FINAL := $(TOP_DIR)/final
 

@@ -14,21 +14,30 @@ load_parasitics $::env(RESULTS_DIR)/5_3_fill.spef
 # Repair round
 # ------------------------------------------------------------------------
 
-# A round runs only where the extracted wires leave setup, hold or a limit
-# broken. Fillers come out so that repair buffers find room, and only the
-# nets that the edits touch are routed again.
+# A round runs only where the extracted wires leave setup, hold, a limit or
+# a port buffer broken. Fillers come out so that repair buffers find room,
+# and only the nets that the edits touch are routed again. Hold is repaired
+# only where it fails: padding the ends that meet it narrowly took 2,686
+# buffers in one round and cost setup.
 set setup_before [functional_setup_slack]
 set hold_before [sta::worst_slack -min]
 set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
-  $setup_before $hold_before $limit_count]
+set unbuffered [unbuffered_ports $port_buffer_skip]
+puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, %d ports without a buffer" \
+  $setup_before $hold_before $limit_count [llength $unbuffered]]
 
-if {$setup_before < 0 || $hold_before < 0 || $limit_count > 0} {
+if {$setup_before < 0 || $hold_before < 0 || $limit_count > 0 || [llength $unbuffered] > 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_functional_setup
-  repair_timing -hold -hold_margin $hold_margin
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 0
+  }
+  # Setup repair turned a few port buffers into inverters in the earlier
+  # stages; those ports get a buffer again after the last repair.
+  buffer_input_ports $port_buffer_cell $port_buffer_skip
+  hold_port_buffers $port_buffer_skip
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \

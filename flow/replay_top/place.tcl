@@ -29,6 +29,18 @@ foreach clock $scan_chain_clocks ports $scan_chain_ports {
 close $report
 
 # ------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------
+
+# Placed now, the port buffers take part in timing-driven placement, and the
+# repairs keep them. The egress nets stay unbuffered (setup.tcl).
+buffer_ports -inputs -outputs
+set extra [buffer_input_ports $port_buffer_cell $port_buffer_skip]
+puts "Port buffers: $extra inputs under case analysis buffered one by one"
+puts "Port buffers: [hold_port_buffers $port_buffer_skip] held with dont_touch"
+puts "Port buffers: [place_port_buffers_at_pins $port_buffer_skip] fixed beside their pins"
+
+# ------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ------------------------------------------------------------------------
 
@@ -51,6 +63,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_place $mode_ports
+set missing [unbuffered_ports $port_buffer_skip]
+puts "Ports without a buffer of their own: [llength $missing] [lrange $missing 0 9]"
 save_stage 3_place
 
 # ------------------------------------------------------------------------

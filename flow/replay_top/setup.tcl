@@ -106,6 +106,13 @@ for {set chain 32} {$chain < 40} {incr chain} {
 }
 set scan_no_end         {*_sync.stage1*}
 
+# Every port that switches meets a buffer of its own. The clock ports meet
+# the root buffers of their trees, and the egress ports, which run 1 um
+# from a lane pin to the die edge with no row in reach, are driven by the
+# lanes' own port buffers.
+set port_buffer_cell    BUFx4_ASAP7_75t_R
+set port_buffer_skip    {core_clk fab_clk egr*}
+
 # ------------------------------------------------------------------------
 # Clock tree settings
 # ------------------------------------------------------------------------
@@ -179,6 +186,193 @@ proc functional_setup_slack {} {
   }
   unset_case_analysis [get_ports scan_en]
   return $worst
+}
+
+# ------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------
+
+# True when a net's only load is one buffer.
+proc meets_one_buffer {net} {
+  set loads [$net getITerms]
+  return [expr {[llength $loads] == 1
+                && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+}
+
+# Gives each input port that has loads and does not meet one buffer alone a
+# buffer of its own, and returns how many it gave. buffer_ports passes over
+# inputs under case analysis, such as scan_mode.
+proc buffer_input_ports {buffer_cell skip} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [matches_any $name $skip] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] == 0 || [meets_one_buffer $net]} {
+      continue
+    }
+    set base port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name $base -net_name ${base}_net
+    incr count
+  }
+  return $count
+}
+
+# Sets dont_touch on the buffer that each port meets alone, and returns how
+# many it set. Setup repair otherwise turned the port buffers of long scan
+# paths into inverter pairs, which left those ports with no buffer.
+proc hold_port_buffers {skip} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[matches_any [$bterm getName] $skip] || $net eq "NULL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set inst [[lindex $pins 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells -quiet [$inst getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Moves the buffer that each port meets alone to the core edge beside its
+# pin, legalizes, and fixes the port buffers there with FIRM, so that the
+# placer cannot pull them inwards: at global route an output buffer left
+# 30 um from its pin cost lane 7's scan output 95 ps. Returns the count.
+proc place_port_buffers_at_pins {skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[matches_any [$bterm getName] $skip] || $net eq "NULL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set inst [[lindex $pins 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend buffers $inst
+  }
+  detailed_placement
+  foreach inst $buffers {
+    $inst setPlacementStatus FIRM
+  }
+  return [llength $buffers]
+}
+
+# Ports outside the skip list whose net has loads or a driver in the top
+# but no buffer of its own between the port and them.
+proc unbuffered_ports {skip} {
+  set result {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[matches_any $name $skip] || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffered [meets_one_buffer $net]
+    } else {
+      set pins [$net getITerms]
+      set buffered [expr {[llength $pins] == 1
+                          && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]}]
+    }
+    if {!$buffered} {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
+# ------------------------------------------------------------------------
+# Scan port paths of the lanes
+# ------------------------------------------------------------------------
+
+# The lanes' scan ports sit on the south edge, up to 550 um from the lane
+# pins, and the functional port budget holds those paths too. After the
+# first placement, lane 7's scan outputs missed by 31 ps through 14
+# inverters on M4 and M5, so these nets go on the two highest signal layers.
+set scan_path_layers    M6-M7
+
+# The nets from each scan port through single-load buffers and inverters to
+# the lane pin that it meets; paths that end on a top register are left out.
+proc scan_port_path_nets {} {
+  set result {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set net [$bterm getNet]
+    set path {}
+    set reached 0
+    while {$net ne "NULL" && [llength $path] < 100} {
+      lappend path $net
+      set next "NULL"
+      set loads {}
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set reached 1
+        } elseif {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$reached} {
+        break
+      }
+      set step [expr {$input ? $loads : $drivers}]
+      if {[llength $step] != 1} {
+        break
+      }
+      set inst [[lindex $step 0] getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        break
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}
+            && [$iterm isOutputSignal] == $input && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
+    }
+    if {$reached} {
+      lappend result {*}$path
+    }
+  }
+  return $result
 }
 
 # ------------------------------------------------------------------------
