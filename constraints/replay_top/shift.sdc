@@ -74,6 +74,17 @@ set_output_delay {*}$core_outside -max 3000 $core_out
 set_output_delay {*}$core_outside -min 0    $core_out
 
 # --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+# The raw resets are asynchronous in shift mode too: the tester holds them
+# released while it shifts. As in functional mode, they keep a bound and no
+# hold or removal check; the port buffers at their pins left the core reset
+# 72 ps short of removal at the core synchronizer's first stage.
+set resets [get_ports {core_rst_n fab_rst_n}]
+set_max_delay -ignore_clock_latency 10000 -from $resets
+set_false_path -hold -from $resets
+
+# --------------------------------------------------------------------------
 # Paths between the clocks
 # --------------------------------------------------------------------------
 # No chain crosses between the clocks: chains 32 to 38 and the lane chains
