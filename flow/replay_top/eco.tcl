@@ -29,7 +29,7 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance viola
 if {$setup_before < 0 || $hold_before < 0 || $limit_count > 0 || [llength $unbuffered] > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_functional_setup
   if {[sta::worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0

@@ -93,6 +93,10 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* ICG*}
 set scan_buffer         BUFx2_ASAP7_75t_R
 set route_adjustment    0.25
 set setup_margin        20
+# Slew repair on routes keeps 10% of each limit in hand: the routed top
+# once left one net at 373 ps against the 320 ps limit in sign-off's
+# extraction while the flow's own saw none over.
+set slew_margin         10
 set mode_ports          {scan_en scan_mode}
 
 # Chains 32 to 38 hold the core_clk flops and chain 39 the fab_clk flops;
