@@ -12,8 +12,8 @@ CHECK_PYTHON ?= python3
 CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
-OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing slvt-share \
-              floorplan-targets ir-total no-withdrawn-macro bank-select
+OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing clock-skew slvt-share \
+              floorplan-targets ir-total no-withdrawn-macro egress-buffers bank-select
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -71,6 +71,20 @@ flat-timing:
 	exit $$status
 
 # --------------------------------------------------------------------------
+# Clock insertion delay and skew
+# --------------------------------------------------------------------------
+# Each level and across the levels, one session a corner.
+clock-skew:
+	@mkdir -p $(CHECKS)/clock_skew
+	@status=0; \
+	for corner in ss tt ff; do \
+	  log=$(CHECKS)/clock_skew/$$corner.log; \
+	  CLOCK_CORNER=$$corner $(CHECK_PNR) scripts/clock_skew.tcl >$$log 2>&1 || status=1; \
+	  grep "^clock_skew" $$log || { echo "clock_skew $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
 # Netlist and layout figures
 # --------------------------------------------------------------------------
 slvt-share:
@@ -84,6 +98,9 @@ ir-total:
 
 no-withdrawn-macro:
 	scripts/no_withdrawn_macro.sh
+
+egress-buffers:
+	$(CHECK_PYTHON) scripts/egress_buffers.py
 
 # --------------------------------------------------------------------------
 # Bad inputs
@@ -101,6 +118,13 @@ own-checks-bad:
 	scripts/no_withdrawn_macro.sh $(CHECKS)/withdrawn | tee $(CHECKS)/withdrawn.txt; \
 	if ! grep -q "^named in" $(CHECKS)/withdrawn.txt; \
 	  then echo "own-checks-bad: planted macro not found"; status=1; fi; \
+	$(CHECK_PYTHON) tests/cut_clock.py; \
+	if CLOCK_LANE_NETLIST=$(CHECKS)/cut_clock/replay_lane.v CLOCK_OUT=$(CHECKS)/cut_clock \
+	  $(CHECK_PNR) scripts/clock_skew.tcl 2>&1 | grep "^clock_skew.*PASS"; \
+	  then echo "own-checks-bad: clock skew passed an unclocked register"; status=1; fi; \
+	$(CHECK_PYTHON) tests/unbuffer_egress.py; \
+	if $(CHECK_PYTHON) scripts/egress_buffers.py --lane-netlist $(CHECKS)/unbuffer_egress/replay_lane.v; \
+	  then echo "own-checks-bad: egress buffers passed a lane output without a buffer"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 
