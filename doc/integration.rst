@@ -73,6 +73,12 @@ port K lie beside lane K, with ``egr0_`` at the south. ``core_clk`` and
 ``fab_rst_n`` on the north edge near the ``ahb_`` pins. Signal pins are on M7
 or below.
 
+Every input and output of the top meets a buffer of its own beside its pin,
+except the clock ports, which meet the roots of their clock trees, and the
+egress ports: each ``egrK_`` pin is wired straight to the same pin of lane K,
+about 1 um away, where the lane's own output buffer drives it. In functional
+mode the scan ports are also held to a 600 ps budget in and out.
+
 3 Clocks
 ========
 
@@ -123,8 +129,9 @@ replay_top   1      39             fab_clk
 ============ ====== ============== ==========
 
 ``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode.
-``scan_en`` also opens the clock gates. The flops of the two reset
-synchronizers are not on any chain. Chain lengths are given by the scan shift
+``scan_en`` also opens the clock gates. The flops of the reset
+synchronizers are not on any chain. While it shifts, the tester holds
+``core_rst_n`` and ``fab_rst_n`` released. Chain lengths are given by the scan shift
 simulation in the run records.
 
 6 Power
