@@ -50,7 +50,7 @@ set fab_outside  [at_mean_arrival fab_clk]
 # fab_clk ports
 # --------------------------------------------------------------------------
 # Chain 39 is the fabric-clock chain, and its ports count from fab_clk.
-set fab_in  [get_ports -filter "direction == input" {ahb_* fab_rst_n scan_in[39]}]
+set fab_in  [get_ports -filter "direction == input" {ahb_* scan_in[39]}]
 set fab_out [get_ports -filter "direction == output" {ahb_* scan_out[39]}]
 set_input_delay  {*}$fab_outside -max 3000 $fab_in
 set_input_delay  {*}$fab_outside -min 0    $fab_in
@@ -66,7 +66,7 @@ for {set index 0} {$index < 39} {incr index} {
     lappend scan_in_core  "scan_in\[$index\]"
     lappend scan_out_core "scan_out\[$index\]"
 }
-set core_in [get_ports -filter "direction == input" [concat ing* time_* scan_en scan_mode core_rst_n $scan_in_core]]
+set core_in [get_ports -filter "direction == input" [concat ing* time_* scan_en scan_mode $scan_in_core]]
 set core_out [get_ports -filter "direction == output" [concat ing* egr* $scan_out_core]]
 set_input_delay  {*}$core_outside -max 3000 $core_in
 set_input_delay  {*}$core_outside -min 0    $core_in
@@ -77,9 +77,10 @@ set_output_delay {*}$core_outside -min 0    $core_out
 # Resets
 # --------------------------------------------------------------------------
 # The raw resets are asynchronous in shift mode too: the tester holds them
-# released while it shifts. As in functional mode, they keep a bound and no
-# hold or removal check; the port buffers at their pins left the core reset
-# 72 ps short of removal at the core synchronizer's first stage.
+# released while it shifts. As in functional mode, they have no input delay,
+# and keep a bound and no hold or removal check. Timed against the shift
+# clock, the port buffers at their pins left the core reset 72 ps short of
+# removal at the core synchronizer's first stage.
 set resets [get_ports {core_rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 10000 -from $resets
 set_false_path -hold -from $resets
