@@ -93,8 +93,15 @@ slvt-share:
 floorplan-targets:
 	$(CHECK_PYTHON) scripts/floorplan_targets.py
 
+# The top's own drop cannot come from sign-off at this level, so an own
+# estimate of it is made first, and the sum takes it where sign-off has none.
 ir-total:
-	$(CHECK_PYTHON) scripts/ir_total.py
+	@mkdir -p $(CHECKS)/top_ir
+	@status=0; \
+	$(CHECK_PNR) scripts/top_ir.tcl > $(CHECKS)/top_ir/top_ir.log 2>&1 || status=1; \
+	grep "^top_ir" $(CHECKS)/top_ir/top_ir.log || { echo "top_ir: FAIL, no verdict"; status=1; }; \
+	$(CHECK_PYTHON) scripts/ir_total.py || status=1; \
+	exit $$status
 
 no-withdrawn-macro:
 	scripts/no_withdrawn_macro.sh
@@ -125,6 +132,11 @@ own-checks-bad:
 	$(CHECK_PYTHON) tests/unbuffer_egress.py; \
 	if $(CHECK_PYTHON) scripts/egress_buffers.py --lane-netlist $(CHECKS)/unbuffer_egress/replay_lane.v; \
 	  then echo "own-checks-bad: egress buffers passed a lane output without a buffer"; status=1; fi; \
+	$(CHECK_PYTHON) tests/heavy_lane_report.py; \
+	TOP_IR_LANE_REPORT=$(CHECKS)/heavy_lane/report.json TOP_IR_OUT=$(CHECKS)/heavy_lane/top_ir \
+	  $(CHECK_PNR) scripts/top_ir.tcl 2>&1 | grep "^top_ir"; \
+	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
+	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 

@@ -15,6 +15,9 @@ RAILS = ("VDD", "VSS")
 parser = argparse.ArgumentParser()
 parser.add_argument("--lane", default="build/signoff/replay_lane/report.json")
 parser.add_argument("--top", default="build/signoff/replay_top/report.json")
+parser.add_argument("--top-estimate", default="build/checks/top_ir/drops.json",
+                    help="own estimate of the top's drop (scripts/top_ir.tcl), taken when the "
+                         "top's sign-off ir check gives no drop")
 args = parser.parse_args()
 
 
@@ -45,10 +48,32 @@ def rail_drops(path):
     return drops, None
 
 
+# The own estimate of the top, in percent of the supply per rail.
+def estimate_drops(path):
+    if not Path(path).is_file():
+        return None, f"missing {path}"
+    values = json.loads(Path(path).read_text())
+    absent = [rail for rail in RAILS if not isinstance(values.get(rail), (int, float))]
+    if absent:
+        return None, f"no drop for {' '.join(absent)} in {path}"
+    return {rail: float(values[rail]) for rail in RAILS}, None
+
+
 problems = []
 levels = {}
+estimated = False
 for level, path in (("lane", args.lane), ("top", args.top)):
     drops, problem = rail_drops(path)
+    if problem and level == "top":
+        # The top's sign-off drop cannot run at this level; the own estimate
+        # stands in, and says so.
+        drops, estimate_problem = estimate_drops(args.top_estimate)
+        if estimate_problem:
+            problem = f"{problem}; {estimate_problem}"
+        else:
+            print(f"top: sign-off gives no drop ({problem}); taking the estimate {args.top_estimate}")
+            problem = None
+            estimated = True
     if problem:
         problems.append(problem)
     else:
@@ -63,5 +88,6 @@ totals = {rail: levels["lane"][rail] + levels["top"][rail] for rail in RAILS}
 print("total " + "  ".join(f"{rail} {totals[rail]:.3f}%" for rail in RAILS))
 worst = max(totals, key=totals.get)
 verdict = "PASS" if totals[worst] <= LIMIT_PCT else "FAIL"
-print(f"ir_total: {verdict}, worst rail {worst} {totals[worst]:.2f}% of the supply (lane plus top), limit {LIMIT_PCT:.0f}%")
+source = "lane plus the top's own estimate" if estimated else "lane plus top"
+print(f"ir_total: {verdict}, worst rail {worst} {totals[worst]:.2f}% of the supply ({source}), limit {LIMIT_PCT:.0f}%")
 sys.exit(0 if verdict == "PASS" else 1)
