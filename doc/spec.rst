@@ -389,6 +389,15 @@ replay_top   1      39             fab_clk
 
 Each chain runs from ``scan_in`` to ``scan_out`` at the same index.
 
+In functional mode the scan ports keep the specification's 600 ps budget at
+the top's south pins. A lane's scan pins lie up to 550 um of wire from them,
+so the lane keeps its scan chain paths 300 ps inside that budget (900 ps at
+its own scan pins), and the top routes the lanes' scan port paths on M6 and
+M7. In shift mode no path between ``core_clk`` and ``fab_clk`` is used: every
+scan flop takes its chain input and no chain crosses between the clocks, so
+those paths keep a bound of one shift period and no hold check. The tester
+holds both resets released while it shifts.
+
 11 Power grid and IR drop
 =========================
 

@@ -6,7 +6,8 @@
 Run Table
 ===========
 
-Each row is one run on 2026-12-25 (UTC) at the slow corner (SS, 0.63 V,
+Each row is one run on 2026-12-25 (UTC), or on 2026-12-26 from the row at
+00:33 on, at the slow corner (SS, 0.63 V,
 100 C) with 36 ps of setup uncertainty and 5% derates. Slacks before the
 clock tree are with ideal clocks. "Func" slack holds ``scan_en`` and
 ``scan_mode`` at 0, as the functional mode of the sign-off does. Overflow is
@@ -30,4 +31,11 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 22:23   replay_top  final     -194.5    -0.46     +8.8      0        0     76,053   2026-12-25-top-route
 22:27   replay_top  sign-off  -214.1    n/a       -327      0        0     76,053   2026-12-25-top-route, SIGNOFF FAIL
 22:53   replay_top  sign-off  -25.1     n/a       -327      0        0     76,053   fabric chain on fab_clk, --only
+00:33   replay_top  glob. rt. -78.5     -0.42     +1.4      0        n/a   62,088   2026-12-26-top-closure
+00:36   replay_top  final     -104.4    -0.47     +2.6      0        0     62,088   2026-12-26-top-closure
+00:40   replay_top  sign-off  -26.8     n/a       -72.5     0        0     62,088   same top, new lane views, --only
+00:37   replay_lane final     +60.7     0         +9.8      0        0     20,163   lane scan budget 900 ps
+00:41   replay_lane sign-off  +83.0     0         +10.7 FF  0        0     20,163   2026-12-26-top-closure, SIGNOFF PASS
+00:56   replay_top  final     +7.8      0         +7.3      0        0     60,797   2026-12-26-top-closure
+00:58   replay_top  sign-off  met       n/a       met       0        0     60,797   --only, slack passes
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
