@@ -135,13 +135,12 @@ set resets [get_ports {core_rst_n fab_rst_n}]
 
 # Raw resets are asynchronous. They reach the reset synchronizers and,
 # for the timer, the gates of their scan bypass. Assertion is bounded to
-# one core cycle, and hold is not checked.
+# one core cycle, and hold is not checked. With scan_mode at 0 the bypass
+# gate holds the pin itself off ahb_hreadyout, which then falls through the
+# synchronizer's asynchronous clear, an arc that timing does not follow;
+# the bound from fab_rst_n to that port matched no path and is gone.
 set_max_delay -ignore_clock_latency 1205 -from $resets
 set_false_path -hold -from $resets
-
-# ahb_hreadyout falls with fab_rst_n without waiting for a clock, so that
-# bound carries the port's 1,250 ps outside budget as well.
-set_max_delay -ignore_clock_latency 2455 -from [get_ports fab_rst_n] -to [get_ports ahb_hreadyout]
 
 # --------------------------------------------------------------------------
 # Clock crossings
