@@ -2100,6 +2100,15 @@ module replay_tb;
         scan_mode = 1'b0;
       end
       begin
+        // The core domain is in reset from the assertion on, so an access
+        // presented in the first fabric cycle after it is answered with
+        // ERROR at once too, before the released-reset register of the core
+        // domain has passed the fabric's synchronizer.
+        @(negedge core_rst_n);
+        reg_raw(0, 12'h104, 0, 0, result);
+        if (result.response != RESPONSE_ERROR || result.waits != 1)
+          fail($sformatf("read in the first fabric cycle of a core reset: response %0d after %0d waits, expected ERROR at once",
+                         result.response, result.waits));
         repeat (6) @(negedge fab_clk);
         reg_raw(0, 12'h104, 0, 0, result);
         if (result.response != RESPONSE_ERROR || result.waits != 1)
