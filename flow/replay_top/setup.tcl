@@ -132,6 +132,12 @@ set clock_tree_options  {}
 set lane_clock_pin      core_clk
 set lane_clock_delay_cell BUFx4_ASAP7_75t_R
 set hold_margin         10
+# The routed round pads hold to this margin. Sign-off read the path from
+# scan_in[36] to its first flop 2.6 ps short at FF (the clean run of
+# 2026-12-26, 02:39), where the flow's routed timing gave it +6.2 ps: 4.3 ps
+# of that is a later capture clock and the rest wire and hold time.
+set eco_hold_margin     12
+set eco_hold_options    {}
 
 # ------------------------------------------------------------------------
 # Routing settings
