@@ -38,4 +38,10 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 00:41   replay_lane sign-off  +83.0     0         +10.7 FF  0        0     20,163   2026-12-26-top-closure, SIGNOFF PASS
 00:56   replay_top  final     +7.8      0         +7.3      0        0     60,797   2026-12-26-top-closure
 00:58   replay_top  sign-off  met       n/a       met       0        0     60,797   --only, slack passes
+01:39   replay_top  sign-off  +7.2      n/a       +7.1      0        0     60,797   2026-12-26-clean-signoff, FAIL
+03:05   replay_top  final     +13.3     0         +2.3      0        0     64,149   2026-12-26-clean-signoff
+03:05   replay_top  sign-off  met       n/a       -2.6      0        0     64,149   2026-12-26-clean-signoff, stopped
+03:36   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-clean-signoff, PASS
+03:57   replay_top  final     +13.3     0         +2.3      0        0     64,164   2026-12-26-clean-signoff, ECO
+03:57   replay_top  sign-off  +40.6     n/a       +7.0 FF   0        0     64,164   2026-12-26-clean-signoff, OPEN
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

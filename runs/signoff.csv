@@ -21,18 +21,18 @@ replay_lane,bench_release_latency_lane5,5
 replay_lane,bench_release_latency_lane6,5
 replay_lane,bench_release_latency_lane7,5
 replay_lane,bench_release_latency_spread,0
-replay_lane,cell_area_um2,3079.94
+replay_lane,cell_area_um2,3105.31
 replay_lane,core_area_um2,9592.47
 replay_lane,die_area_um2,10046.2
 replay_lane,excepted_endpoints,0
 replay_lane,exceptions,2
-replay_lane,hold_slack_ns,0.00936
+replay_lane,hold_slack_ns,0.010734
 replay_lane,period_ns,1.205
-replay_lane,power_mw,65.4056
-replay_lane,setup_slack_ns,0.070833
+replay_lane,power_mw,65.4917
+replay_lane,setup_slack_ns,0.082967
 replay_lane,synth_cells,14554
 replay_lane,timed_endpoints,18822
-replay_lane,wire_length_um,161799
+replay_lane,wire_length_um,160909
 replay_top,bench_burst64_gbps,200
 replay_top,bench_cycles,3410
 replay_top,bench_ingress_beats_per_cycle,4
@@ -55,15 +55,15 @@ replay_top,bench_release_latency_lane5,5
 replay_top,bench_release_latency_lane6,5
 replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
-replay_top,cell_area_um2,10075.1
+replay_top,cell_area_um2,9180.02
 replay_top,core_area_um2,39974.9
 replay_top,die_area_um2,125142
-replay_top,excepted_endpoints,289
-replay_top,exceptions,10
-replay_top,hold_slack_ns,-0.360362
-replay_top,max_delays_ns,3.66
+replay_top,excepted_endpoints,716
+replay_top,exceptions,15
+replay_top,hold_slack_ns,0.006964
+replay_top,max_delays_ns,11.205
 replay_top,period_ns,1.205
-replay_top,setup_slack_ns,-0.214144
-replay_top,synth_cells,33319
-replay_top,timed_endpoints,56583
-replay_top,wire_length_um,1.04889e+06
+replay_top,setup_slack_ns,0.040596
+replay_top,synth_cells,33493
+replay_top,timed_endpoints,56582
+replay_top,wire_length_um,1.06372e+06
