@@ -137,6 +137,12 @@ own-checks-bad:
 	  $(CHECK_PNR) scripts/top_ir.tcl 2>&1 | grep "^top_ir"; \
 	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
 	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
+	$(CHECK_PYTHON) tests/slvt_netlist.py; \
+	if $(CHECK_PYTHON) scripts/slvt_share.py --lane $(CHECKS)/slvt_netlist/replay_lane.v; \
+	  then echo "own-checks-bad: SLVT share passed a lane of SLVT cells"; status=1; fi; \
+	$(CHECK_PYTHON) tests/wide_channel.py; \
+	if $(CHECK_PYTHON) scripts/floorplan_targets.py --top-def $(CHECKS)/wide_channel/replay_top.def; \
+	  then echo "own-checks-bad: floorplan targets passed a 14 um channel"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 
