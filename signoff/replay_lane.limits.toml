@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
+
+# outline fixed at RTL freeze by 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10046.21

@@ -84,13 +84,3 @@ input_ns  = [0.0, 0.845]
 output_ns = [0.0, 0.845]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
-
-# ==========================================================================
-# Outline at RTL freeze
-# ==========================================================================
-# (2,336.0 um2 of cells + 302.8 um2 of scan swap + 2,340.8 um2 of macros)
-# / 0.52 gives the core on the row grid, 138.78 x 69.12 um, and the die
-# adds 1.08 um a side: 140.94 x 71.28 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 10046.21

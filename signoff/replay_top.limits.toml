@@ -2,6 +2,8 @@
 kind = "block"
 kit = "asap7"
 cells = 36000                      # twice the 18,000-cell estimate of the top's own logic
+# Each lane's register files are taken at 1.5 mW in the lane's own power run,
+# and the top takes each hardened lane at that run's power.
 
 [limits]
 ir_drop_pct = 2.0                  # top share of the 3% rail budget; each lane holds 1%
@@ -9,9 +11,6 @@ ir_drop_pct = 2.0                  # top share of the 3% rail budget; each lane 
 [routing]
 top_layer = "M7"                   # M8 and M9 carry power only
 top_supply_layer = "M9"
-
-[power]
-macro_mw.fakeregfile_64x64 = 1.5   # each SRAM taken at 1.5 mW
 
 # functional mode: core clock 830.08 MHz, fabric clock 400 MHz, asynchronous
 [[timing.clock]]
@@ -89,3 +88,9 @@ max = 6
 [[goal]]
 figure = "bench_release_latency_spread"    # largest minus smallest over the eight lanes
 max = 0
+
+# outline: eight lanes at 52% utilization stacked on the east edge, the west
+# strip, the channels, and room for a column of egress port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 127500.0

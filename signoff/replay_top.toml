@@ -78,14 +78,3 @@ reason = "request and acknowledge levels of the register handshake, the core dom
 scheme = "qualified"
 from   = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata", "u_registers.response_data"]
 reason = "held stable from before the request (or acknowledge) level changes until the other side has taken them, and loaded only after the synchronized level"
-
-# ==========================================================================
-# Outline at RTL freeze
-# ==========================================================================
-# Eight lanes of 71.28 um with 2.16 um channels, started on a row that is
-# also an M4 track so that the lane pins line up with the top's tracks,
-# make 589.68 um of height; the 66.96 um strip that the lane buses need and
-# the lane width of 140.94 um make 212.22 um of width.
-[[goal]]
-figure = "die_area_um2"
-max    = 125141.89
