@@ -561,8 +561,12 @@ channels, 589.68 um tall, with the stack started on a row that is also an M4
 track so that the lanes' pins line up with the top's routing tracks. The strip is 66.96 um wide,
 because the lane buses need 1,708 vertical wires at 40% of the 64.2 tracks
 per um that M3, M5 and M7 offer together, while its cells would fill only
-26.4 um at 40%. With the 140.94 um lane the die is 212.22 x 589.68 um,
-125,141.9 um2, which is a goal of the top's sign-off.
+26.4 um at 40%. Every egress port is driven by a buffer of the top placed
+beside its pin, in a column of rows between the lane stack and the east edge.
+The column is 3.24 um wide, the lanes' 1.08 um keep-out and 2.16 um of rows,
+which take about one BUFx4 per row beside each lane (281 pins on 264 rows)
+with a tap at either end. With the 140.94 um lane the die is 215.46 x
+589.68 um, 127,052.5 um2, within the top's outline goal of 127,500 um2.
 
 14.3 Pins per edge
 ------------------

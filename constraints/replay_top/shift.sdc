@@ -43,8 +43,18 @@ set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fab_outside  [at_mean_arrival fab_clk]
+
+# Port budgets count from the top register nearest the mean clock arrival
+# of the top's own registers, the lanes being macros at this level. Flat
+# timing, where the lanes' registers are read too, names the same register
+# in sdc_port_reference.
+if {[info exists ::sdc_port_reference]} {
+    set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::sdc_port_reference core_clk]]]
+    set fab_outside  [list -clock fab_clk  -reference_pin [get_pins [dict get $::sdc_port_reference fab_clk]]]
+} else {
+    set core_outside [at_mean_arrival core_clk]
+    set fab_outside  [at_mean_arrival fab_clk]
+}
 
 # --------------------------------------------------------------------------
 # fab_clk ports

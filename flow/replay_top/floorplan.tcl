@@ -81,7 +81,10 @@ set bus_width [expr {$crossing / ($tracks * $bus_track_share)}]
 
 set width_step [expr {10 * $site_width}]
 set strip_width [expr {ceil(max($cell_width, $bus_width) / $width_step) * $width_step}]
-set die_width   [expr {$core_margin + $strip_width + $lane_access + $lane_width + $east_margin}]
+# East of the stack, past the lanes' keep-out, a column of rows holds the
+# egress port buffers.
+set column_width [expr {$lane_keepout + $egress_column}]
+set die_width   [expr {$core_margin + $strip_width + $lane_access + $lane_width + $column_width + $east_margin}]
 # The lane's pins lie on its own M4 tracks, so each lane must sit a whole
 # M4 pitch from the top's track origin, or the router finds no access point
 # on any of its pins, and a whole row from the core's edge. The stack starts
@@ -96,11 +99,11 @@ set die_height  [expr {$stack_height + 2 * $stack_base}]
 set derivation [format "Lane: %.3f x %.3f um, %d stacked with %.2f um channels, stack %.3f um
 Strip by cells: (%.1f um2 + scan swap %.1f um2) / %.2f / %.3f um = %.1f um
 Strip by lane buses: %d pins x %d lanes / 2 = %d upright wires over %.1f tracks/um (%s) at %.0f%% = %.1f um
-Strip %.3f um, lane access %.2f um, die %.3f x %.3f um" \
+Strip %.3f um, lane access %.2f um, egress column %.2f um (keep-out %.2f um and %.2f um of rows), die %.3f x %.3f um" \
   $lane_width $lane_height $lane_count $lane_channel $stack_height \
   $cell_area $scan_growth $strip_utilization $stack_height $cell_width \
   $bus_pins $lane_count $crossing $tracks $vertical_layers [expr {100 * $bus_track_share}] $bus_width \
-  $strip_width $lane_access $die_width $die_height]
+  $strip_width $lane_access $column_width $lane_keepout $egress_column $die_width $die_height]
 puts $derivation
 puts $report $derivation
 
@@ -113,9 +116,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Lanes
 # ------------------------------------------------------------------------
 
-# u_lane0 at the south end to u_lane7 at the north, flush with the core's
-# east edge, so that each lane's egress pins face the die edge.
-set lane_x [expr {$die_width - $east_margin - $lane_width}]
+# u_lane0 at the south end to u_lane7 at the north, against the egress
+# column, so that each lane's egress pins face the die edge.
+set lane_x [expr {$die_width - $east_margin - $column_width - $lane_width}]
 set index 0
 foreach inst $lanes {
   set y [expr {$stack_base + $index * ($lane_height + $lane_channel)}]

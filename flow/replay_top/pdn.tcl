@@ -59,7 +59,11 @@ pdngen
 
 # One VDD and one VSS site in each bump tile, each a 16 um pad over the M9
 # straps of its net, given as one feed point on every strap under the pad.
-# The list is written for the IR analysis.
+# The list is written for the IR analysis. Each pad is centred on the strap
+# of its net nearest to its place in the tile, and kept within the die, so
+# that every site feeds three straps: centred on the tile's quarter points,
+# the VSS pads met only two straps, and the narrow east tile's one. In a
+# tile narrower than it is tall, the two sites lie one above the other.
 set die [[ord::get_db_block] getDieArea]
 set pad 16.0
 set sources [dict create VDD {} VSS {}]
@@ -81,12 +85,27 @@ for {set row 0} {$row < $rows} {incr row} {
     set tile_y [expr {$row * $bump_tile}]
     set tile_width [expr {min($bump_tile, [um [$die dx]] - $tile_x)}]
     set tile_height [expr {min($bump_tile, [um [$die dy]] - $tile_y)}]
-    set y [expr {$tile_y + $tile_height / 2}]
     foreach net {VDD VSS} share {0.25 0.75} {
-      set centre [expr {$tile_x + $share * $tile_width}]
+      if {$tile_width >= $tile_height} {
+        set centre [expr {$tile_x + $share * $tile_width}]
+        set y [expr {$tile_y + $tile_height / 2}]
+      } else {
+        set centre [expr {$tile_x + $tile_width / 2}]
+        set y [expr {$tile_y + $share * $tile_height}]
+      }
+      set nearest ""
       foreach strap [dict get $straps $net] {
         lassign $strap x low high
-        if {abs($x - $centre) <= $pad / 2 && $y >= $low && $y <= $high} {
+        if {$x < $pad / 2 || $x > [um [$die dx]] - $pad / 2 || $y < $low || $y > $high} {
+          continue
+        }
+        if {$nearest eq "" || abs($x - $centre) < abs($nearest - $centre)} {
+          set nearest $x
+        }
+      }
+      foreach strap [dict get $straps $net] {
+        lassign $strap x low high
+        if {abs($x - $nearest) <= $pad / 2 && $y >= $low && $y <= $high} {
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $x $y]
         }
       }

@@ -33,12 +33,14 @@ close $report
 # ------------------------------------------------------------------------
 
 # Placed now, the port buffers take part in timing-driven placement, and the
-# repairs keep them. The egress nets stay unbuffered (setup.tcl).
+# repairs keep them. The egress nets are freed for their buffers alone.
+unset_dont_touch [egress_nets]
 buffer_ports -inputs -outputs
 set extra [buffer_input_ports $port_buffer_cell $port_buffer_skip]
 puts "Port buffers: $extra inputs under case analysis buffered one by one"
 puts "Port buffers: [hold_port_buffers $port_buffer_skip] held with dont_touch"
 puts "Port buffers: [place_port_buffers_at_pins $port_buffer_skip] fixed beside their pins"
+hold_egress_nets
 
 # ------------------------------------------------------------------------
 # Timing-driven placement and repair

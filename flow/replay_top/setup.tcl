@@ -54,6 +54,7 @@ set lane_channel        2.16
 set lane_keepout        1.08
 set lane_access         2.16
 set east_margin         1.08
+set egress_column       2.16
 set strip_utilization   0.40
 set bus_track_share     0.4
 
@@ -71,7 +72,9 @@ set central_density     0.5
 
 set tap_master          TAPCELL_ASAP7_75t_R
 set tap_distance        25
-set row_min_width       14
+# The egress buffer column's rows are 2.16 um long, each with a tap at
+# either end.
+set row_min_width       2
 
 set scan_enable         scan_en
 set scan_exclude        {}
@@ -111,11 +114,10 @@ for {set chain 32} {$chain < 40} {incr chain} {
 set scan_no_end         {*_sync.stage1*}
 
 # Every port that switches meets a buffer of its own. The clock ports meet
-# the root buffers of their trees, and the egress ports, which run 1 um
-# from a lane pin to the die edge with no row in reach, are driven by the
-# lanes' own port buffers.
+# the root buffers of their trees, and the egress ports the buffers of the
+# column between the lane stack and the east edge.
 set port_buffer_cell    BUFx4_ASAP7_75t_R
-set port_buffer_skip    {core_clk fab_clk egr*}
+set port_buffer_skip    {core_clk fab_clk}
 
 # ------------------------------------------------------------------------
 # Clock tree settings
@@ -207,6 +209,20 @@ proc meets_one_buffer {net} {
   set loads [$net getITerms]
   return [expr {[llength $loads] == 1
                 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+}
+
+# The nets of every egress path, from the lane pin to the port buffer and
+# from the buffer to the die pin.
+proc egress_nets {} {
+  return [concat [get_nets -quiet -of_objects [get_ports egr*]] \
+                 [get_nets -quiet -of_objects [get_pins -quiet u_lane*/egr*]]]
+}
+
+proc hold_egress_nets {} {
+  set nets [egress_nets]
+  if {[llength $nets]} {
+    set_dont_touch $nets
+  }
 }
 
 # Gives each input port that has loads and does not meet one buffer alone a
@@ -417,9 +433,10 @@ proc report_lane_clocks {file} {
 # Opens an earlier stage with the flow's constraints, wire values and limits,
 # and the router's own settings, if the tools folder names a hook file.
 # The functional constraints leave scan_en free here, so that shift paths
-# are timed and repaired too. The egress nets run 1 um from a lane pin to
-# its die pin, with no row in reach, so repairs must not buffer them: a
-# hold buffer there was placed in the strip, 140 um away.
+# are timed and repaired too. Each egress path runs from a lane pin through
+# its port buffer in the east column to the die pin, all within 4 um, so
+# repairs must not buffer its nets: a hold buffer there was once placed in
+# the strip, 140 um away.
 proc open_stage {stage} {
   global signal_layers clock_layers dont_use_cells platform_dir
   read_db $::env(RESULTS_DIR)/$stage.odb
@@ -428,7 +445,7 @@ proc open_stage {stage} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
-  set_dont_touch [get_nets egr*]
+  hold_egress_nets
   if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)
   }
