@@ -81,10 +81,66 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # ------------------------------------------------------------------------
+# Port reference
+# ------------------------------------------------------------------------
+
+# The top's timing counts port budgets from the top register nearest the
+# mean clock arrival of the top's own rising-edge registers, the lanes being
+# macros there. Here the lanes are read flat, so the same register is found
+# from the propagated clocks before the constraints are read, and named to
+# them in sdc_port_reference. Clock gates are left out, as at the top.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc top_reference {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_lane* $name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set time [clock_arrival $pin $clock]
+    if {$time ne ""} {
+      dict set arrivals $name $time
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    fail "no top register of $clock has a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set best ""
+  dict for {name time} $arrivals {
+    if {$best eq "" || abs($time - $mean) < abs([dict get $arrivals $best] - $mean)} {
+      set best $name
+    }
+  }
+  puts [format "%s: port reference %s at %.1f ps, mean of %d top registers %.1f ps" \
+    $::name $best [dict get $arrivals $best] [dict size $arrivals] $mean]
+  return $best
+}
+
+set ::clock_tree_built [expr {!$estimate}]
+if {!$estimate} {
+  create_clock -name core_clk -period 1205 [get_ports core_clk]
+  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+  set_case_analysis 0 [get_ports scan_mode]
+  set_timing_derate -early -cell_delay -net_delay 0.95
+  set_timing_derate -late  -cell_delay -net_delay 1.05
+  set_propagated_clock [all_clocks]
+  set ::sdc_port_reference [dict create core_clk [top_reference core_clk] fab_clk [top_reference fab_clk]]
+}
+
+# ------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------
 
-set ::clock_tree_built [expr {!$estimate}]
 source $sdc
 
 # ------------------------------------------------------------------------
