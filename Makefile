@@ -122,6 +122,7 @@ early-top:
 -include flow/flow.mk
 -include flow/top.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # --------------------------------------------------------------------------
 # Everything through placement

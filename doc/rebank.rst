@@ -13,8 +13,8 @@ Each lane of the replay distributor keeps a data FIFO of 128 x 256 bits and a
 descriptor queue of 128 x 64 bits. The architecture built both from the
 two-clock 1R1W fakeregfile_128x64. The new memory release withdraws that
 macro, so the lanes are rebanked onto the 1R1W fakeregfile_64x64 at the same
-read latency of one cycle. The following table gives the old and new bank maps
-of one lane.
+read latency of one cycle. The following table compares the two releases for
+one lane.
 
 .. list-table::
    :header-rows: 1
@@ -33,98 +33,164 @@ of one lane.
      - 2 x fakeregfile_64x64
      - address bit 0
 
-A lane therefore holds 10 macros in place of 5, and the block 80 in place of 40.
-The following table gives the new instances of one lane. A 7-bit store address
-``a`` selects the bank with ``a[0]`` and the word with ``a[6:1]``.
+A lane therefore holds 10 macros in place of 5, and the block 80 in place of
+40. Each macro sits behind the wrapper ``rpd_sram_64x64``, with both macro
+clocks on ``core_clk`` and the write mask tied high.
 
-=================== ================= ====== ================
-Instance            Store             Bank   Bits
-=================== ================= ====== ================
-``u_fifo_b0_s0``    data FIFO         0      beat [63:0]
-``u_fifo_b0_s1``    data FIFO         0      beat [127:64]
-``u_fifo_b0_s2``    data FIFO         0      beat [191:128]
-``u_fifo_b0_s3``    data FIFO         0      beat [255:192]
-``u_fifo_b1_s0``    data FIFO         1      beat [63:0]
-``u_fifo_b1_s1``    data FIFO         1      beat [127:64]
-``u_fifo_b1_s2``    data FIFO         1      beat [191:128]
-``u_fifo_b1_s3``    data FIFO         1      beat [255:192]
-``u_desc_b0``       descriptor queue  0      descriptor [63:0]
-``u_desc_b1``       descriptor queue  1      descriptor [63:0]
-=================== ================= ====== ================
+2 Bank maps
+===========
 
-Each instance is the wrapper ``rpd_sram_64x64`` around one macro, with both
-macro clocks on ``core_clk`` and the write mask tied high.
+2.1 Old map
+-----------
 
-2 Read and write cycles
+The old map was never built, so its instances are named here in the scheme of
+the new one. A 7-bit FIFO address ``a`` or queue address ``q`` selects the word
+directly. The following table gives the old map of one lane.
+
+=============== ================ ====== ======= ==================
+Instance        Store            Bank   Address Data bits
+=============== ================ ====== ======= ==================
+``u_fifo_s0``   data FIFO        none   a[6:0]  beat [63:0]
+``u_fifo_s1``   data FIFO        none   a[6:0]  beat [127:64]
+``u_fifo_s2``   data FIFO        none   a[6:0]  beat [191:128]
+``u_fifo_s3``   data FIFO        none   a[6:0]  beat [255:192]
+``u_desc``      descriptor queue none   q[6:0]  descriptor [63:0]
+=============== ================ ====== ======= ==================
+
+2.2 New map
+-----------
+
+Bit 0 of the address selects the bank and bits 6 to 1 the word in it. The
+following table gives the new map of one lane, with the instance names that
+the RTL and the layout flow use.
+
+================= ================ ==== ============== ==================
+Instance          Store            Bank Address        Data bits
+================= ================ ==== ============== ==================
+``u_fifo_b0_s0``  data FIFO        0    a[6:1], a[0]=0 beat [63:0]
+``u_fifo_b0_s1``  data FIFO        0    a[6:1], a[0]=0 beat [127:64]
+``u_fifo_b0_s2``  data FIFO        0    a[6:1], a[0]=0 beat [191:128]
+``u_fifo_b0_s3``  data FIFO        0    a[6:1], a[0]=0 beat [255:192]
+``u_fifo_b1_s0``  data FIFO        1    a[6:1], a[0]=1 beat [63:0]
+``u_fifo_b1_s1``  data FIFO        1    a[6:1], a[0]=1 beat [127:64]
+``u_fifo_b1_s2``  data FIFO        1    a[6:1], a[0]=1 beat [191:128]
+``u_fifo_b1_s3``  data FIFO        1    a[6:1], a[0]=1 beat [255:192]
+``u_desc_b0``     descriptor queue 0    q[6:1], q[0]=0 descriptor [63:0]
+``u_desc_b1``     descriptor queue 1    q[6:1], q[0]=1 descriptor [63:0]
+================= ================ ==== ============== ==================
+
+3 Read and write cycles
 =======================
 
-The write side writes one beat a cycle into the four slices of the bank that
-its address selects. The read side reads two beats a cycle, ``a`` and
-``a + 1``, which always lie in different banks. In cycle 1 after release each
-bank receives a separate word address, ``a[6:1]`` for the bank of ``a`` and
-``(a + 1)[6:1]`` for the other, and the start bit ``a[0]`` is registered beside
-the addresses. In cycle 2 both banks return their words, and the registered
-start bit selects which bank's word is the first beat of the pair. The two
-ordered beats are registered at the end of that cycle. The read latency of the
-macros stays at one cycle, so the release-to-pin latency of 5 cycles is
-unchanged from the architecture.
+The write side writes one beat a cycle, at word ``a[6:1]`` of the four slices
+in bank ``a[0]``. A descriptor is written once a frame, in the cycle after
+eop, at word ``q[6:1]`` of bank ``q[0]``. The FIFO never reads an entry in
+the cycle in which it is written, because a frame is read only after its
+descriptor has passed the queue and the window.
 
-The bank select sits in the macro read-data cycle, after a read access of
-about 218 ps (typical corner, an estimate). It is the path of the rebank that
-needs the closest watch at the slow corner.
+The read side reads the first two beats of a frame together, one from each
+bank, and every later beat one a cycle, so the packer always has the next beat
+a cycle early. For a frame that starts at ``a``, bank 1 receives word
+``a[6:1]`` and bank 0 receives word ``a[6:1] + a[0]``, which holds beat ``a``
+or ``a + 1``. The following table gives the read cycles, numbered as in the
+lane's stage table of the specification (section 7).
 
-The descriptor queue is written once a frame, at eop, and read at most once a
-cycle into the window, alternating between its two banks by address bit 0.
+===== ================================================================= =========================================================
+Cycle Read side                                                         Bank select
+===== ================================================================= =========================================================
+0     release decision, start address ``a`` of the head frame           ``a[0]`` is known
+1     word addresses and read enables of both banks at the macros       ``a[0]`` registered beside them as the start bit
+2     both banks return their words, which are registered at the end    the start bit steers the bank of ``a`` to the first word
+                                                                        and the other bank to the next word
+===== ================================================================= =========================================================
 
-3 Memory views
+The bank select is one AND-OR gate a bit between the macro's read data and
+the read-data register that cycle 2 already had in the architecture. The
+macro's read latency is one cycle, as it was for fakeregfile_128x64, so no
+stage is added and the release-to-pin latency stays at 5 cycles. The cost is
+the gate's delay in the read-data cycle, after a read access of about 218 ps
+(typical corner, an estimate).
+
+The descriptor queue is read at most once a cycle into the window, in the
+order of its address, so it alternates between its two banks. Its start bit
+is registered beside the read and selects the bank's word in the same way.
+
+4 Memory views
 ==============
 
 The flow's set-up step builds the memory views from the installed ASAP7 kit.
 It takes the technology LEF, the standard-cell LEFs and the macro LEFs and
-Liberty files into the build tree, leaving fakeregfile_128x64 out. It then
-reads every file that it wrote and fails if any of them names
-fakeregfile_128x64. No netlist, LEF, Liberty, DEF or GDS of the design may name
-the withdrawn macro, which is a condition of acceptance.
+Liberty files into the build tree, leaving fakeregfile_128x64 out, and fails
+if any file that it wrote names that macro. No netlist, LEF, Liberty, DEF,
+SPEF or GDS of the design may name the withdrawn macro, which is a condition
+of acceptance. The check ``scripts/no_withdrawn_macro.sh`` reads every view
+of the build and every file of the hand-off folder.
 
 The kit's Verilog model of fakeregfile_64x64 does not have the ports of its
 LEF and Liberty, so the design is simulated with a model written from the LEF
 pins, with one cycle of read latency.
 
-4 Results
-=========
+5 Release-to-pin latency
+========================
 
-The following table gives the release-to-pin latency per lane. The design
-value comes from the stage table of the Replay Distributor Specification,
-section 7. The measured values come from the testbench's workload run, which prints
-them as ``release_latency_lane0`` to ``release_latency_lane7``, in the whole
-sign-off run of the lane on 2026-12-25 (started 21:32 UTC) on the frozen RTL.
+The testbench's workload test prints the latency of each lane as
+``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
+from the stage table of the specification, section 7. The measured values come
+from the clean run, the ``make signoff`` from a clean checkout of commit
+6aff081 on 2026-12-26, and the release run will replace them. The RTL column
+comes from the testbench run of the top's sign-off (started 03:57 UTC). The
+final-netlist column comes from two gate-level runs, each from all ones and
+from three random start states: the lane's sign-off (started 03:36 UTC) runs
+eight copies of the lane's final netlist under the top's RTL, and the top's
+sign-off runs the top's final netlist with the lanes' RTL.
 
 .. table:: Release-to-pin latency per lane
 
-   ===== ============== ================
-   Lane  Design         Measured
-   ===== ============== ================
-   0     5 cycles       5 cycles
-   1     5 cycles       5 cycles
-   2     5 cycles       5 cycles
-   3     5 cycles       5 cycles
-   4     5 cycles       5 cycles
-   5     5 cycles       5 cycles
-   6     5 cycles       5 cycles
-   7     5 cycles       5 cycles
-   ===== ============== ================
+   ===== ========= ========= ================= =================
+   Lane  Design    RTL       Lane final        Top final
+   ===== ========= ========= ================= =================
+   0     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   1     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   2     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   3     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   4     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   5     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   6     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   7     5 cycles  5 cycles  5 cycles (4 of 4) 5 cycles (4 of 4)
+   ===== ========= ========= ================= =================
 
-The following table gives the timing result of the rebank, from the routed
-lane partition (final stage of 2026-12-25, 20:59 UTC) at the slow corner (SS,
-0.63 V, 100 C) in functional mode with propagated clocks and routed
-parasitics, on the paths from the macros' read data through the bank select
-to the read-data registers (``make bank-select``, 2026-12-25 21:55 UTC). The
-macro's read delay comes from its typical-only Liberty with a 10% derate, so
-the figure is an estimate. The worst path runs from ``u_fifo_b0_s1``
-through one AO32 gate to ``u_read.stream_word[117]``.
+6 Bank-select slack
+===================
 
-=============================================================================== ========
-Figure                                                                          Value
-=============================================================================== ========
-Worst slow-corner setup slack through the bank selects in the routed partition  +716.2 ps
-=============================================================================== ========
+``make bank-select`` times the routed lane at the slow corner (SS, 0.63 V,
+100 C) in functional mode, with propagated clocks and the flow's extraction of
+the final layout. The register file has a typical Liberty view only, so the
+constraints derate its delays by 1.10 late and 0.90 early, as sign-off reads
+them, and every figure below is an estimate. The worst paths through the bank
+selects come in three kinds: the launch of the word addresses and read enables
+into the macros, the start bit through the select multiplexer, and the read
+data through it.
+
+The following table gives the worst path of each kind, from the run of
+2026-12-26 05:36 UTC on the routed lane of the clean run. The report
+``build/checks/bank_select/bank_select_paths.rpt`` lists the two worst paths
+of every group.
+
+=========================== ================================== ================================ ==================================== ========
+Path                        Startpoint                         Bank-select cell                 Endpoint                             Slack
+=========================== ================================== ================================ ==================================== ========
+FIFO address and enable     ``u_read.fifo_read_address_bank1`` the address register             ``u_fifo_b1_s2.u_macro/raddr_in[4]`` +692.5 ps
+Queue address and enable    ``u_queue.queue_count[1]``         AND2 of the bank-0 enable        ``u_desc_b0.u_macro/ren_in``         +649.7 ps
+FIFO start bit              ``u_read.select_stream_bank``      AO32 of ``stream_word[120]``     ``u_read.stream_word[120]``          +357.2 ps
+Queue start bit             ``u_queue.read_bank``              AO33 of ``entry_release[1]``     ``u_queue.entry_release[1]``         +238.3 ps
+FIFO read data              ``u_fifo_b0_s1`` read data [56]    AO32 of ``stream_word[120]``     ``u_read.stream_word[120]``          +722.9 ps
+Queue read data             ``u_desc_b0`` read data [43]       AO32 of ``entry_release[27]``    ``u_queue.entry_release[27]``        +704.6 ps
+=========================== ================================== ================================ ==================================== ========
+
+The start bits drive 256 and 64 multiplexer gates, through seven and ten
+stages of buffers and inverters, which makes them the closest bank-select
+paths (+238.3 ps). The read data reaches its register with more than 700 ps to
+spare. The report also lists the paths into the start-bit registers, which
+load on the release decision. Their worst, +89.4 ps into
+``u_read.stream_bank``, runs through the release comparison of cycle 0 and
+not through a bank select.

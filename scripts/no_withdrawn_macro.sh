@@ -4,34 +4,46 @@
 # ==========================================================================
 set -uo pipefail
 
-root=${1:-.}
 name=fakeregfile_128x64
-cd "$root" || { echo "no_withdrawn_macro: FAIL, no folder $root"; exit 1; }
 
 # Views that must exist, and folders whose files are all views
-views=(
-    build/replay_lane/synth/replay_lane.v
-    build/replay_lane/pnr/6_final.v
-    build/replay_lane/pnr/6_final.def
-    build/replay_lane/pnr/6_final.spef
-    build/replay_lane/final/replay_lane.gds
-    build/replay_lane/abstract/replay_lane.lef
-    build/replay_lane/abstract/replay_lane_ss.lib
-    build/replay_lane/abstract/replay_lane_tt.lib
-    build/replay_lane/abstract/replay_lane_ff.lib
-    build/replay_top/synth/replay_top.v
-    build/replay_top/pnr/6_final.v
-    build/replay_top/pnr/6_final.def
-    build/replay_top/pnr/6_final.spef
-    build/replay_top/final/replay_top.gds
-)
-folders=(rtl sim build/kit build/replay_lane/pnr build/replay_lane/abstract build/replay_top/pnr build/replay_top/abstract)
+# A hand-off folder must hold every file that its MANIFEST lists. Its doc
+# folder is left out, since the rebank note names the withdrawn macro.
+if [ "${1:-}" = "--handoff" ]; then
+    root=${2:?no_withdrawn_macro: --handoff needs a folder}
+    cd "$root" || { echo "no_withdrawn_macro: FAIL, no folder $root"; exit 1; }
+    [ -f MANIFEST ] || { echo "no_withdrawn_macro: FAIL, no MANIFEST in $root"; exit 1; }
+    mapfile -t views < <(grep -v '^#' MANIFEST | awk '$1 !~ /^doc\// {print $1}')
+    mapfile -t folders < <(find -L . -mindepth 1 -maxdepth 1 -type d ! -name stages ! -name doc -printf '%P\n')
+    required=()
+else
+    root=${1:-.}
+    cd "$root" || { echo "no_withdrawn_macro: FAIL, no folder $root"; exit 1; }
+    views=(
+        build/replay_lane/synth/replay_lane.v
+        build/replay_lane/pnr/6_final.v
+        build/replay_lane/pnr/6_final.def
+        build/replay_lane/pnr/6_final.spef
+        build/replay_lane/final/replay_lane.gds
+        build/replay_lane/abstract/replay_lane.lef
+        build/replay_lane/abstract/replay_lane_ss.lib
+        build/replay_lane/abstract/replay_lane_tt.lib
+        build/replay_lane/abstract/replay_lane_ff.lib
+        build/replay_top/synth/replay_top.v
+        build/replay_top/pnr/6_final.v
+        build/replay_top/pnr/6_final.def
+        build/replay_top/pnr/6_final.spef
+        build/replay_top/final/replay_top.gds
+    )
+    folders=(rtl sim build/kit build/replay_lane/pnr build/replay_lane/abstract build/replay_top/pnr build/replay_top/abstract)
+    required=(rtl sim build/kit)
+fi
 
 missing=()
 for view in "${views[@]}"; do
     [ -f "$view" ] || missing+=("$view")
 done
-for folder in rtl sim build/kit; do
+for folder in "${required[@]}"; do
     [ -d "$folder" ] || missing+=("$folder/")
 done
 
