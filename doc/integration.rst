@@ -9,168 +9,304 @@ Integration Notes
 1 Block
 =======
 
-The replay distributor (``replay_top``) is a hard block of about 200 x 620 um
-(estimate) on ASAP7, with eight copies of the hardened lane partition
-(``replay_lane``) stacked on its east edge. The ASIC carries four of these
-blocks. The block's behaviour at its ports and registers is specified in the
-Replay Distributor Interface, and its structure, floorplan and budgets in the
-Replay Distributor Specification.
+The replay distributor (``replay_top``) is a hard block on ASAP7 that replays
+recorded frames on eight 200GbE egress client interfaces. It holds eight
+copies of the hardened lane partition (``replay_lane``) and runs on an
+830.08 MHz core clock. The network test appliance ASIC carries four of these
+blocks. The behaviour at the ports and registers is specified in the Replay
+Distributor Interface, and the structure, floorplan and budgets in the Replay
+Distributor Specification.
 
-The following table lists the views that chip integration receives. Each view
-is built by make from a clean checkout of the repository and the installed
-tools, and none is kept in the repository.
+The figures in these notes come from two runs, and the release run will
+replace them. The clean run is the ``make signoff`` from a clean checkout of
+commit 6aff081 on 2026-12-26 (03:34 to 04:45 UTC), the last recorded sign-off of
+both levels. The 05:37 rebuild is the layout of both levels built after it with
+the egress buffer column and the new bump sites, finished at 05:37 UTC on the
+same day. It has not been through sign-off.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 20 54
+The following table lists the views that chip integration receives. ``make
+handoff`` takes them from the last layouts of both levels and writes a
+manifest with the stage, commit and checksum of every file.
 
-   * - View
-     - Level
-     - Notes
-   * - GDS
-     - block, lane
-     - The block's GDS has the eight lanes merged in.
-   * - netlists
-     - block, lane
-     - Final Verilog netlists after scan stitching and the last ECO.
-   * - constraints
-     - block, lane
-     - One SDC for each mode, ``func`` and ``shift``, in
-       ``constraints/replay_top/`` and ``constraints/replay_lane/``.
-   * - partition abstract
-     - lane
-     - LEF of ``replay_lane``, and one Liberty timing model for each corner
-       (SS, TT and FF).
-   * - parasitics
-     - block, lane
-     - SPEF for each corner, extracted from the routed layout.
-   * - documentation
-     - block
-     - Replay Distributor Specification, Replay Distributor Interface, Memory
-       Rebank Note, Design Review and these notes.
+=========== ============ ======================================================
+View        Levels       Notes
+=========== ============ ======================================================
+GDS         block, lane  The block's GDS has the eight lanes merged in.
+netlist     block, lane  Final Verilog after scan stitching and the last ECO.
+constraints block, lane  One SDC for each mode, ``func`` and ``shift``.
+abstract    block, lane  LEF, and one Liberty model for each corner (SS, TT, FF).
+parasitics  block, lane  SPEF for each corner.
+note        block        Memory Rebank Note.
+=========== ============ ======================================================
 
-2 Pins and interfaces
-=====================
+2 Outline and pins
+==================
 
-Every port name starts with the prefix of its interface. The ports and their
-behaviour are listed in the Replay Distributor Interface, section 2. The
-following table gives the edge of each interface and the external delays
-that the block is built for, in functional mode.
+The die is 215.46 x 589.68 um (127,052.5 um2), with its origin at the
+south-west corner. The top's own cells fill a strip along the west edge, the
+lanes are stacked to the east of it, and a column of egress port buffers lies
+between the stack and the east edge. The following table gives the regions
+from west to east.
 
-====================== ===== ========== ===================================
-Ports                  Edge  Clock      External delay
-====================== ===== ========== ===================================
-``ing0_`` .. ``ing3_`` west  core_clk   540 ps in and out
-``egr0_`` .. ``egr7_`` east  core_clk   480 ps out
-``time_``              north core_clk   660 ps in
-``ahb_``               north fab_clk    1,250 ps in and out
-``scan_``              south both       3 ns in and out of 10 ns (shift)
-====================== ===== ========== ===================================
+=============== ================== ==========================================
+Region          x (um)             Contents
+=============== ================== ==========================================
+core margin     0 to 1.08
+strip           1.08 to 68.04      top cells, 66.96 um wide
+lane access     68.04 to 70.20
+lane stack      70.20 to 211.14    ``u_lane0`` to ``u_lane7``, 140.94 x 71.28 um each
+egress column   211.14 to 214.38   1.08 um lane keep-out, then 2.16 um of rows
+east margin     214.38 to 215.46
+=============== ================== ==========================================
 
-The ingress pins are centred at the block's mid-height, and the egress pins of
-port K lie beside lane K, with ``egr0_`` at the south. ``core_clk`` and
-``core_rst_n`` are on the west edge at mid-height, and ``fab_clk`` and
-``fab_rst_n`` on the north edge near the ``ahb_`` pins. Signal pins are on M7
-or below.
+Lane k is placed at x = 70.20 um, y = 2.16 + k x 73.44 um, with ``u_lane0``
+at the south and 2.16 um channels between the lanes. The stack spans
+y = 2.16 to 587.52 um. The sizes are derived in the Replay Distributor
+Specification, section 14.2.
 
-Every input and output of the top meets a buffer of its own beside its pin,
-except the clock ports, which meet the roots of their clock trees, and the
-egress ports: each ``egrK_`` pin is wired straight to the same pin of lane K,
-about 1 um away, where the lane's own output buffer drives it. In functional
-mode the scan ports are also held to a 600 ps budget in and out.
+The following table gives the pins of each edge.
+
+=========== =========================================== ====== ===== ============================================
+Edge        Ports                                       Pins   Layer Placement
+=========== =========================================== ====== ===== ============================================
+west        ``ing0_`` to ``ing3_``, ``core_clk``,       1,350  M4    centred at mid-height (y = 294.84 um)
+            ``core_rst_n``
+north       ``time_``, ``ahb_``, ``fab_clk``,           153    M5    over the strip
+            ``fab_rst_n``
+south       ``scan_``                                   82     M5    under the strip
+east        ``egr0_`` to ``egr7_``                      2,248  M4    each level with the lane pin behind it
+top face    VDD, VSS                                           M9    bump sites of section 6
+=========== =========================================== ====== ===== ============================================
+
+Signals are routed on M7 and below, and M8 and M9 carry only the power mesh.
+Every port that switches meets a buffer of the top beside its pin, and the
+clock ports meet the root buffers of their trees. Each egress port is driven
+by its own buffer in the egress column, which takes the lane's output pin
+next to it.
 
 3 Clocks
 ========
 
 The following table lists the clocks.
 
-========== ======== ========= ==============================================
-Port       Period   Edge      Relation
-========== ======== ========= ==============================================
-core_clk   1.205 ns west      main clock, 830.08 MHz
-fab_clk    2.5 ns   north     asynchronous to ``core_clk``, 400 MHz
-========== ======== ========= ==============================================
+========== ======== ===== ==============================================
+Port       Period   Edge  Relation
+========== ======== ===== ==============================================
+core_clk   1.205 ns west  main clock, 830.08 MHz
+fab_clk    2.5 ns   north asynchronous to ``core_clk``, 400 MHz
+========== ======== ===== ==============================================
 
 The two clocks have no phase relation, and the chip need not relate them,
-because each crossing inside the block is synchronized. In shift mode both
-clock ports carry the tester's 100 MHz shift clock. The external delays of
-section 2 are counted from the mean clock arrival at the block's registers.
+because every crossing inside the block is synchronized. In shift mode both
+clock ports carry the tester's 100 MHz shift clock.
+
+The following table gives the insertion delay from each clock pin in
+functional mode, with the BUFx4 driver and the derates of the constraints.
+A register range runs from the earliest to the latest arrival over those
+registers, and the pin range covers the clock pins of the eight lanes. The
+figures come from the own clock-skew check on the
+layouts of the 05:37 rebuild. SS is 0.63 V and 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 27 18 18 27
+
+   * - Corner
+     - ``core_clk``, top registers (ps)
+     - ``core_clk``, lane clock pins (ps)
+     - ``core_clk``, lane registers from the lane pin (ps)
+     - ``fab_clk``, registers (ps)
+   * - SS
+     - 464.5 to 558.7, mean 507.1
+     - 268.3 to 284.3
+     - 206.2 to 322.0
+     - 154.1 to 177.9, mean 165.9
+   * - TT
+     - 324.4 to 389.9, mean 355.3
+     - 188.0 to 203.5
+     - 144.1 to 226.8
+     - 113.1 to 130.4, mean 121.8
+   * - FF
+     - 244.9 to 297.0, mean 270.0
+     - 143.1 to 157.5
+     - 106.9 to 173.5
+     - 89.2 to 102.7, mean 96.0
+
+The top's tree reaches the lane clock pins earlier than its own registers by
+the lane's insertion delay, and the lanes' registers then see about the same
+clock as the top's. Their mean arrival is 17.0 ps after the top's at SS, 13.2
+ps at TT and 10.3 ps at FF, and the skew of ``core_clk`` over the registers of
+both levels is 141.7 ps, 105.9 ps and 86.1 ps at the three corners.
 
 4 Resets
 ========
 
-The following table lists the resets.
+Both resets are active low, asserted asynchronously and released
+synchronously. Each one is released through a two-flop synchronizer in every
+clock domain that uses it, four synchronizers in all. ``scan_mode`` bypasses
+them in test, so that the tester controls the resets from their pins. The
+chip may assert either reset alone, and need not time either one against a
+clock, because the block bounds the path from each reset pin to its
+synchronizers to one core cycle. The following table gives the minimum
+assertion length of each reset, from the Replay Distributor Interface,
+section 5.
 
-============== ========== ===================================================
-Port           Domain     Behaviour
-============== ========== ===================================================
-core_rst_n     core_clk   active low, asserted asynchronously, released through a synchronizer in the block
-fab_rst_n      fab_clk    active low, asserted asynchronously, released through a synchronizer in the block
-============== ========== ===================================================
+============== ==================== ======================= =====================================
+Port           Synchronized into    Minimum assertion       Domain out of reset
+============== ==================== ======================= =====================================
+core_rst_n     core_clk, fab_clk    16 ``core_clk`` cycles  within 8 ``core_clk`` cycles of release
+fab_rst_n      fab_clk, core_clk    8 ``fab_clk`` cycles    within 4 ``fab_clk`` cycles of release
+============== ==================== ======================= =====================================
 
-The chip may assert either reset alone. What each one clears, its minimum
-length and the time after release at which the block accepts traffic are given
-in the Replay Distributor Interface, section 5. ``scan_mode`` bypasses both
-synchronizers, so the resets are controlled from their ports in test.
+All lanes leave reset in the same cycle. What each reset clears and how the
+ports behave during reset are given in the same section of the Replay
+Distributor Interface.
 
-5 Scan
-======
+5 Port budgets
+==============
 
-The block has 40 scan chains, which are stitched in the layout. The following
-table gives their numbering. Chain j of ``u_laneK`` uses index 4K + j, and each
-chain runs from ``scan_in`` to ``scan_out`` at the same index.
+The following table gives the external delays for which the block is built
+in functional mode, as the part of the cycle that lies outside the block. The
+minimum external delay is 0 on every port, so hold is checked with no delay
+outside the block. Inputs are taken as driven by a BUFx4, and every output
+drives 10 fF.
 
-============ ====== ============== ==========
-Level        Chains Scan indices   Clock
-============ ====== ============== ==========
-``u_laneK``  4      4K to 4K + 3   core_clk
-replay_top   7      32 to 38       core_clk
-replay_top   1      39             fab_clk
-============ ====== ============== ==========
+=============================================== ===== ======== ============ =============
+Ports                                           Edge  Clock    Input (ps)   Output (ps)
+=============================================== ===== ======== ============ =============
+``ing0_`` to ``ing3_``                          west  core_clk 540          540
+``egr0_`` to ``egr7_``                          east  core_clk              480
+``time_now``                                    north core_clk 660
+``ahb_``                                        north fab_clk  1,250        1,250
+``scan_en``, ``scan_mode``, scan chains 0 to 38 south core_clk 600          600
+scan chain 39                                   south fab_clk  600          600
+=============================================== ===== ======== ============ =============
 
-``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode.
-``scan_en`` also opens the clock gates. The flops of the reset
-synchronizers are not on any chain. While it shifts, the tester holds
-``core_rst_n`` and ``fab_rst_n`` released. Chain lengths are given by the scan shift
-simulation in the run records.
+In shift mode every port has 3,000 ps in and out of the 10 ns shift period.
+The resets have no budget (section 4).
+
+Each budget counts from the clock edge as it arrives at a reference register
+inside the block, not at the clock pin. The reference register is the top
+register whose clock arrival is nearest the mean arrival over the top's own
+rising-edge registers of that clock, found at each corner. The lanes'
+registers are left out, because the lanes are macros at the top. Flat timing
+of the top with its lanes names the same register. Its arrival is therefore
+close to the mean insertion delay of the top's registers in section 3 (507.1
+ps for ``core_clk`` at SS in the 05:37 rebuild), and the chip's registers on
+these interfaces must be timed against that arrival.
 
 6 Power
 =======
 
-The following table gives the supply pins and layers of each level.
+Power enters the block at bump sites on M9. The die is divided into 50 x 50 um
+tiles from its south-west corner, 5 columns by 12 rows, the east column 15.46
+um wide and the north row 39.68 um tall. Each tile holds one VDD and one VSS
+site, each 16 um across. A site is centred on the M9 strap of its net nearest
+to its place in the tile, a quarter of the way across for VDD and three
+quarters for VSS, and is kept within the die. Every site then covers three
+straps of its net. In a tile narrower than tall, which is every tile of the
+east column, the two sites lie one above the other, a quarter and three
+quarters of the way up. The layout writes the feed points of the 60 sites of
+each net for the IR analysis.
 
-=========== =========================== ========================= ===========
-Level       Supply pins                 Power layers              IR share
-=========== =========================== ========================= ===========
-replay_lane VDD and VSS on M6           M1, M2 rails, M5, M6      1%
-replay_top  VDD and VSS on M9           M7 straps, M8, M9 mesh    2%
-=========== =========================== ========================= ===========
+The following table gives the supply pins, the power layers and the share of
+the drop of each level.
 
-The top carries signals up to M7, and M8 and M9 carry no signal. Power enters
-at bump sites on M9, one VDD and one VSS site in each 50 x 50 um tile. The
-block's static drop limit of 3% of the supply on each rail is counted from
-those sites and split between the levels as the table gives. The drop in the
-chip above the bump sites is not included. Each SRAM is taken at 1.5 mW. The
-power estimates and the local densities are derived in the Replay Distributor
-Specification, section 14.8.
+=========== ================= ============================================= ========
+Level       Supply pins       Power layers                                  IR share
+=========== ================= ============================================= ========
+replay_lane VDD and VSS on M6 M1 and M2 rails, M5 and M6 straps             1%
+replay_top  VDD and VSS on M9 M7 straps on the lanes' M6 pins, M8 and M9    2%
+                              mesh of 1.6 um straps, each net every 6.4 um
+=========== ================= ============================================= ========
 
-7 Memories
+The static drop limit is 3% of the supply on each rail, counted from the bump
+sites. The drops of the two levels add, so the lane holds 1% and the top's
+grid 2%. The drop in the chip above the bump sites is not included. Each
+register file is taken at 1.5 mW, and the power estimates and local densities
+are derived in the Replay Distributor Specification, section 14.8. The
+following table gives the current figures, which come from the clean run and
+precede the new bump sites.
+
+=================== ======= ================================================ ======================
+Figure              Limit   Result                                           Run
+=================== ======= ================================================ ======================
+lane static drop    1%      0.53%                                            clean run, lane sign-off
+top static drop     2%      not run by sign-off at this level, own estimate  clean run, own checks
+                            VDD 1.653% and VSS 2.031%
+lane plus top       3%      2.55% (VSS)                                      clean run, own checks
+=================== ======= ================================================ ======================
+
+The estimate takes each lane at its own run's 65.5 mW and the top's cells at
+10% input activity, at TT.
+
+7 Scan
+======
+
+The block has 40 scan chains, which are stitched in the layout. Scan is full,
+except the flops of the reset synchronizers. Chain j of ``u_laneK`` uses index
+4K + j, and each chain runs from ``scan_in`` to ``scan_out`` at the same index.
+The following table gives the chains, with the lengths that the placement
+scan reports of both levels give in the 05:37 rebuild.
+
+============ ============ ============== ========== ==========================
+Level        Chains       Scan indices   Clock      Length (flops)
+============ ============ ============== ========== ==========================
+``u_laneK``  4 each       4K to 4K + 3   core_clk   1,038, and 1,039 on 4K + 3
+replay_top   7            32 to 38       core_clk   1,624 or 1,625
+replay_top   1            39             fab_clk    100
+============ ============ ============== ========== ==========================
+
+``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode.
+In shift mode both clock ports carry the tester's shift clock at 100 MHz
+(10 ns). ``scan_en`` also opens the clock gates, and ``scan_mode`` bypasses
+the reset synchronizers. The tester holds ``core_rst_n`` and ``fab_rst_n``
+released while it shifts. The longest chain, 1,625 flops, takes 16.25 us to
+load. In the clean run the scan shift simulation passed a pattern through all
+40 chains.
+
+8 Memories
 ==========
 
 Each lane holds ten fakeregfile_64x64 macros of the new memory release. The
-withdrawn fakeregfile_128x64 is not used, and no GDS, netlist, LEF, Liberty or
-DEF of the block names it. The chip's memory views must come from the new
-release. The bank maps are given in the Memory Rebank Note.
+withdrawn fakeregfile_128x64 is not used, and no view of the block names it.
+The chip's memory views must come from the new release. The bank maps are
+given in the Memory Rebank Note, section 2.
 
-8 Sign-off state
-================
+9 Known limits
+==============
 
-The block is not signed off yet. The project README gives the current state,
-the targets against the measured results, and the open items with their best
-figures. The run records hold the measured cell counts, timing and drop.
+Two limits of replay timing are known. Neither affects the ports' protocols.
+A frame that misses its time is sent at once, counted in ``LATE[K]`` and
+flagged in ``IRQ_STATUS`` (Replay Distributor Interface, section 3.4).
 
-Two faults of the design are open (Design Review, section 3). A frame of more
-than about 100 beats that the source presents well ahead of its time is sent
-late and counted, and a short-frame port merged from several streams can send
-frames late when another stream's large frame arrives early. Both affect only
-replay timing, never the ports' protocols.
+FIFO space held by an early frame (Design Review, section 3, row C8, open).
+A frame may enter its lane up to 150 cycles before it is due, and FIFO space
+is reclaimed in order. On a port merged from two streams, an early long frame
+therefore keeps the space of every beat written after it. Short frames of the
+other stream that are due before it can fill the rest of the FIFO and are then
+sent late. In the review's case a 1,518-byte frame leaves 80 beats, which
+back-to-back 65-byte frames fill after 26 frames, and the frames due in the
+last 93 ns before the long frame are late.
+
+Sustained short frames. A lane takes at most one beat a cycle. A 65-byte frame
+fills 3 beats, which take 3 cycles to enter, but it holds the line for only
+3,400 ps, 2.82 cycles. A run of back-to-back 65-byte frames at line rate on
+one port from one stream therefore falls 0.18 cycles further behind with each
+frame. The frames that the source presents ahead of time, within the lead of
+150 cycles and the 128 beats of the FIFO, cover the shortfall for a while, and
+once they are used up the frames of the run leave late. Frames of 66 to 70, 97
+to 100 and 129 to 130 bytes fall behind in the same way. How many frames of
+such a run leave on time is given in the Replay Distributor Specification,
+section 14.6 (FIFO depth).
+
+10 Sign-off state
+=================
+
+The lane was signed off in the clean run (SIGNOFF PASS). The block is not
+signed off. Its run in the clean run ended SIGNOFF OPEN, and the 05:37 rebuild
+has not been through sign-off. The items still open are listed, with their
+best figures, in the sign-off pending list, and the status table of the
+repository README (Mackay-RPD Replay Distributor, section 1) is the reference
+for the current state. The run records hold the measured cell counts, timing
+and drop of each run.

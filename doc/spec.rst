@@ -219,9 +219,11 @@ The following table lists the lane units in data-flow order.
      - Sends the head when the port time has reached its release time and the
        line is free (section 7).
    * - read side
-     - Reads a released frame two beats a cycle, one from each bank, with the
-       bank select in the read-data cycle. It marks the beats read and
-       reclaims FIFO space in order.
+     - Reads the first two beats of a released frame together, one from each
+       bank, and every later beat one a cycle, so the packer always has the
+       next beat a cycle early. The bank select is in the read-data cycle. It
+       marks the beats read and reclaims FIFO space in order, up to two beats
+       a cycle.
    * - packer
      - Places frames on the four 64-bit segments with a start in any segment,
        so short frames keep line rate.
@@ -271,11 +273,14 @@ gives the old and new bank maps of one lane.
      - address bit 0
 
 The data FIFO is written one beat a cycle, into the four slices of one bank.
-It is read two beats a cycle, one from each bank, which keeps line rate for
-all frame sizes (section 14.5). The registered start bit of the read orders
-the two words. The FIFO never reads an entry in the cycle in which it is
-written, because a frame is read only after its descriptor has passed the
-queue and the window.
+The first two beats of a frame are read together, one from each bank, and
+every later beat one a cycle from the bank that holds it, so a frame of a
+beats (a of 2 or more) is read in a - 1 cycles. This keeps line rate for all
+frame sizes (section 14.5). The start bit, registered beside the first read,
+steers the word of the bank that holds the frame's first beat to the first
+word and the other bank's word to the second. The FIFO never reads an entry in
+the cycle in which it is written, because a frame is read only after its
+descriptor has passed the queue and the window.
 
 Each macro sits behind the wrapper ``rpd_sram_64x64``, with both its clocks on
 ``core_clk`` and its write mask tied high. The instances are named
@@ -303,16 +308,16 @@ The following table gives the lane's stages from release to pin. The stage
 numbers are those of the Replay Distributor Interface, section 3.6, and no
 stage is added beyond them.
 
-===== ================ =======================================================
+===== ================ =========================================================================
 Cycle Unit             Work
-===== ================ =======================================================
+===== ================ =========================================================================
 0     release          comparison of the head with port time and line-free time, registered
-1     read side        read address and enable of both banks to the macros
+1     read side        read address and enable to the macros, of both banks for the first two beats
 2     read side        macro read data, bank select by the start bit, registered
 3     packer           alignment to the start segment, registered
 4     packer           merge into the egress register
 5     egress register  first byte at the east pins
-===== ================ =======================================================
+===== ================ =========================================================================
 
 The release-to-pin latency is 5 cycles on all lanes. The requirement is at
 most 6 cycles, equal on all lanes. The macro read data arrives about 218 ps
@@ -564,7 +569,7 @@ per um that M3, M5 and M7 offer together, while its cells would fill only
 26.4 um at 40%. Every egress port is driven by a buffer of the top placed
 beside its pin, in a column of rows between the lane stack and the east edge.
 The column is 3.24 um wide, the lanes' 1.08 um keep-out and 2.16 um of rows,
-which take about one BUFx4 per row beside each lane (281 pins on 264 rows)
+which take about one buffer per row beside each lane (281 pins on 264 rows)
 with a tap at either end. With the 140.94 um lane the die is 215.46 x
 589.68 um, 127,052.5 um2, within the top's outline goal of 127,500 um2.
 
@@ -615,14 +620,15 @@ the window order and the due test agree.
 --------------
 
 A beat of 32 bytes holds the line for 32 x 40 = 1,280 ps, which is 1.06 cycles.
-A frame of a full beats therefore holds the line for at least 1.06 a cycles,
-and two beats a cycle read it in a/2 cycles, rounded up. Its reads end long
-before the next frame is released. One beat a cycle would not do. A 65-byte
-frame fills 3 beats, which take 3,615 ps to read at one a cycle, but it holds
-the line for (65 + 20) x 40 = 3,400 ps. At two beats a cycle the same frame
-reads in 2,410 ps. The worst case is a frame of a beats with one byte in its
-last beat, which holds the line for 1,280 a - 440 ps against at most
-602.5 (a + 1) ps of reads, so reads keep up for all a of 2 or more. A
+A frame of a full beats therefore holds the line for at least 1.06 a cycles.
+Its first two beats are read together and every later beat one a cycle, so
+the frame is read in a - 1 cycles and its reads end before the next frame is
+released. One beat a cycle would not do. A 65-byte frame fills 3 beats, which
+would take 3,615 ps to read at one a cycle, but it holds the line for
+(65 + 20) x 40 = 3,400 ps. With the first two beats read together the same
+frame reads in 2,410 ps. The worst case is a frame of a beats with one byte
+in its last beat, which holds the line for 1,280 a - 440 ps against
+1,205 (a - 1) ps of reads, so reads keep up for all a of 2 or more. A
 one-beat frame holds the line as a 64-byte frame, 3,360 ps.
 
 On the pins a beat a cycle is 212.5 Gb/s, 6% above the line, so the packer
