@@ -14,28 +14,29 @@ load_parasitics $::env(RESULTS_DIR)/5_3_fill.spef
 # Repair round
 # ------------------------------------------------------------------------
 
-# A round runs only where the extracted wires leave setup, hold, a limit or
-# a port buffer broken. Fillers come out so that repair buffers find room,
-# and only the nets that the edits touch are routed again. Hold is repaired
+# A round runs only where the extracted wires leave setup or hold short of
+# their margins, or a limit or a port buffer broken. Fillers come out so
+# that repair buffers find room, and only the nets that the edits touch are
+# routed again. Hold is repaired
 # only where it falls short of a small margin: padding every end within
 # 10 ps took 2,686 buffers in one round and cost setup.
 set setup_before [functional_setup_slack]
 set hold_before [sta::worst_slack -min]
-set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set limit_count [limit_violation_count]
 set unbuffered [unbuffered_ports $port_buffer_skip]
 puts [format "Routed: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, %d ports without a buffer" \
   $setup_before $hold_before $limit_count [llength $unbuffered]]
 
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || $limit_count > 0 || [llength $unbuffered] > 0} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $limit_count > 0 || [llength $unbuffered] > 0} {
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin
-  repair_functional_setup
-  # The egress nets run from a lane pin straight to the die pin and take no
-  # repair (dont_touch), so the hold round leaves their ends out: trying to
-  # reach the margin at them as well, it added 1,155 buffers elsewhere. The
-  # exception lives in this session only; sign-off times those ends as the
-  # constraints give them.
+  repair_design_all -slew_margin $slew_margin
+  repair_functional_setup -setup_margin $eco_setup_margin
+  # The egress nets run from a lane pin through the port buffer to the die
+  # pin and take no repair (dont_touch), so the hold round leaves their ends
+  # out: trying to reach the margin at them as well, it added 1,155 buffers
+  # elsewhere. The exception lives in this session only, and sign-off times
+  # those ends as the constraints give them.
   set_false_path -hold -to [get_ports egr*]
   if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$::eco_hold_options

@@ -24,7 +24,7 @@ global_route -verbose \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design_all -slew_margin $slew_margin
 repair_functional_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

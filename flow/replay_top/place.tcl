@@ -50,7 +50,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 
 estimate_parasitics -placement
 repair_ties
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_margin
 
 detailed_placement

@@ -139,6 +139,10 @@ set hold_margin         10
 # 2026-12-26, 02:39), where the flow's routed timing gave it +6.2 ps: 4.3 ps
 # of that is a later capture clock and the rest wire and hold time.
 set eco_hold_margin     12
+# Functional setup is repaired on the routed database to this margin too.
+# The round that repaired only what failed left the ingress flags at
+# +2.1 ps, which flat timing read 1.6 ps short.
+set eco_setup_margin    20
 set eco_hold_options    {}
 
 # ------------------------------------------------------------------------
@@ -182,6 +186,23 @@ proc repair_functional_setup {args} {
 # Worst functional setup slack of the paths of both clocks, read from the
 # endpoint report. The bounded crossings are reported apart, in the stage
 # report.
+# Slew and load repair with scan_mode free. The constraints hold scan_mode
+# at 0, and repair then passes over its net, which sign-off still holds to
+# the slew limit: the net to the reset bypass gates once read 348 ps there
+# against the 320 ps limit.
+proc repair_design_all {args} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+proc limit_violation_count {} {
+  unset_case_analysis [get_ports scan_mode]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $count
+}
+
 proc functional_setup_slack {} {
   set_case_analysis 0 [get_ports scan_en]
   set worst ""
