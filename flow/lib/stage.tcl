@@ -17,9 +17,34 @@ proc save_stage {name} {
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$name.v
 }
 
+# The technology LEF gives the cut layers no resistance, so extraction took
+# every via as a short, and the routed clock trees read about 5% faster than
+# in sign-off. The cuts take the platform's via resistances (kilohms in its
+# RC settings, ohms in the database).
+proc set_cut_resistances {} {
+  set handle [open $::platform_dir/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL"} {
+        error "no cut layer $via for its resistance"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no via resistance in $::platform_dir/setRC.tcl"
+  }
+}
+
 # Extracts the routed wires into a SPEF file and reads it back for each
 # timing corner, since one read serves only one corner.
 proc load_parasitics {spef} {
+  set_cut_resistances
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   if {[llength $::timing_corners] == 0} {
