@@ -28,12 +28,20 @@ proc fail {message} {
 # A top short of its final stage has no clock tree and no parasitics of its
 # own, so it is timed with ideal clocks, and the figures are only an
 # estimate.
-set top_netlist  build/replay_top/pnr/$top_stage.v
-set top_spef     build/replay_top/pnr/6_final.spef
-set lane_netlist build/replay_lane/pnr/6_final.v
-set lane_spef    build/replay_lane/pnr/6_final.spef
-set sdc          constraints/replay_top/$mode.sdc
+# The final netlists and parasitics are those that each level's sign-off
+# read, so that the flat session sees the same wires as the two sign-offs.
+set signoff_dir  [env_or FLAT_SIGNOFF build/signoff]
+set spef_corner  [string toupper $corner]
 set estimate     [expr {$top_stage ne "6_final"}]
+if {$estimate} {
+  set top_netlist build/replay_top/pnr/$top_stage.v
+} else {
+  set top_netlist $signoff_dir/replay_top/layout/final.v
+}
+set top_spef     $signoff_dir/replay_top/parasitics/$spef_corner.spef
+set lane_netlist $signoff_dir/replay_lane/layout/final.v
+set lane_spef    $signoff_dir/replay_lane/parasitics/$spef_corner.spef
+set sdc          constraints/replay_top/$mode.sdc
 
 set needed [list $kit_tcl $top_netlist $lane_netlist $lane_spef $sdc]
 if {!$estimate} {
@@ -84,57 +92,33 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # Port reference
 # ------------------------------------------------------------------------
 
-# The top's timing counts port budgets from the top register nearest the
-# mean clock arrival of the top's own rising-edge registers, the lanes being
-# macros there. Here the lanes are read flat, so the same register is found
-# from the propagated clocks before the constraints are read, and named to
-# them in sdc_port_reference. Clock gates are left out, as at the top.
-proc clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -digits 6 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-proc top_reference {clock} {
-  set arrivals {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match u_lane* $name] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set time [clock_arrival $pin $clock]
-    if {$time ne ""} {
-      dict set arrivals $name $time
-    }
-  }
-  if {[dict size $arrivals] == 0} {
-    fail "no top register of $clock has a clock arrival"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  set best ""
-  dict for {name time} $arrivals {
-    if {$best eq "" || abs($time - $mean) < abs([dict get $arrivals $best] - $mean)} {
-      set best $name
-    }
-  }
-  puts [format "%s: port reference %s at %.1f ps, mean of %d top registers %.1f ps" \
-    $::name $best [dict get $arrivals $best] [dict size $arrivals] $mean]
-  return $best
-}
-
+# The top's sign-off counts port budgets from the top register nearest the
+# mean clock arrival of the top's own registers, the lanes being macros
+# there, and names that register in its timing facts. Here the lanes are
+# read flat, so the same register is named to the constraints in
+# sdc_port_reference, and its arrival in both sessions is reported.
 set ::clock_tree_built [expr {!$estimate}]
 if {!$estimate} {
-  create_clock -name core_clk -period 1205 [get_ports core_clk]
-  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
-  set_case_analysis 0 [get_ports scan_mode]
-  set_timing_derate -early -cell_delay -net_delay 0.95
-  set_timing_derate -late  -cell_delay -net_delay 1.05
-  set_propagated_clock [all_clocks]
-  set ::sdc_port_reference [dict create core_clk [top_reference core_clk] fab_clk [top_reference fab_clk]]
+  set facts $signoff_dir/replay_top/timing/$mode/$spef_corner/sta.tsv
+  if {![file isfile $facts]} {
+    fail "missing $facts, the top's sign-off timing of $mode at $spef_corner"
+  }
+  set ::sdc_port_reference [dict create]
+  set top_arrival [dict create]
+  set handle [open $facts]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "reference"} {
+      dict set ::sdc_port_reference [lindex $fields 1] [string map {[ \\[ ] \\]} [lindex $fields 2]]
+      dict set top_arrival [lindex $fields 1] [expr {1000 * [lindex $fields 3]}]
+    }
+  }
+  close $handle
+  foreach clock {core_clk fab_clk} {
+    if {![dict exists $::sdc_port_reference $clock]} {
+      fail "the top's sign-off names no reference register of $clock in $facts"
+    }
+  }
 }
 
 # ------------------------------------------------------------------------
@@ -142,6 +126,21 @@ if {!$estimate} {
 # ------------------------------------------------------------------------
 
 source $sdc
+if {!$estimate} {
+  dict for {clock pin} $::sdc_port_reference {
+    set pins [get_pins -quiet $pin]
+    if {[llength $pins] != 1} {
+      fail "the reference register $pin of $clock is not in the flat netlist"
+    }
+    with_output_to_variable text {report_arrival -digits 1 $pins}
+    set here ""
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set here [format "%.1f" [expr {($early + $late) / 2}]]
+    }
+    puts [format "%s: %s counts from %s, %.1f ps in the top's sign-off, %s ps here" \
+      $name $clock $pin [dict get $top_arrival $clock] $here]
+  }
+}
 
 # ------------------------------------------------------------------------
 # Reports
