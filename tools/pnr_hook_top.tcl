@@ -26,7 +26,7 @@ puts "Scan port paths: [llength $scan_path_nets] nets on $::scan_path_layers"
 # scan ports 104 ps short.
 set_opt_config -area_per_period 10
 
-# The routed hold round pads only the ends that miss its margin: without
-# this it padded every end near the margin as well, 3,434 buffers for 14
-# ends that missed.
-set ::eco_hold_options {-hold_missed_only}
+# Hold rounds pad only the ends that miss their margin: without this the
+# routed round padded every end near the margin as well, 3,434 buffers for
+# 14 ends that missed, and the global-route round 5,206 for 447.
+set ::hold_repair_options {-hold_missed_only}
