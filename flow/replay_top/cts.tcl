@@ -69,7 +69,7 @@ report_clock_latency -digits 1 >> $::env(REPORTS_DIR)/4_cts_clock.rpt
 
 repair_design_all
 repair_functional_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 
 detailed_placement
 check_placement -verbose

@@ -39,7 +39,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || $lim
   # those ends as the constraints give them.
   set_false_path -hold -to [get_ports egr*]
   if {[sta::worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin {*}$::eco_hold_options
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$::hold_repair_options
   }
   unset_path_exceptions -hold -to [get_ports egr*]
   # Setup repair turned a few port buffers into inverters in the earlier

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all -slew_margin $slew_margin
 repair_functional_setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/5_1_grt_congestion.rpt

@@ -143,7 +143,8 @@ set eco_hold_margin     12
 # The round that repaired only what failed left the ingress flags at
 # +2.1 ps, which flat timing read 1.6 ps short.
 set eco_setup_margin    20
-set eco_hold_options    {}
+# Options of every hold round, which the router's hook may extend.
+set hold_repair_options {}
 
 # ------------------------------------------------------------------------
 # Routing settings
