@@ -35,17 +35,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=long_frames +seed=1",
+      "+test=long_frames+reorder +seed=1",
       "+test=late_immediate +seed=1",
-      "+test=reorder +seed=1",
       "+test=wrap +seed=1",
-      "+test=sparse_early +seed=1",
-      "+test=offset_halves +seed=1",
+      "+test=sparse_early+offset_halves +seed=1",
       "+test=registers +seed=1",
       "+test=core_reset +seed=1",
       "+test=fab_reset +seed=1",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=short_frames +seed=1",
+      "+test=merged_reclaim +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

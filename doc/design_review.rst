@@ -188,8 +188,8 @@ states.
 ===============================
 
 Deriving the sizes and margins of the Replay Distributor Specification,
-section 14.6, showed two faults that follow from a FIFO one longest frame
-deep. Neither has a fix in the design yet. The following table gives them.
+section 14.6, showed faults that follow from a FIFO one longest frame deep and
+a lane that takes one beat a cycle. The following table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -226,5 +226,26 @@ deep. Neither has a fix in the design yet. The following table gives them.
      - Open. The lead cannot be shorter than the longest frame (C7), and a
        larger FIFO is not available in the macro budget. Reclaiming FIFO
        space out of order would cure it and changes the read side. The
-       limit stands in the specification.
-     - none yet
+       limit stands in the specification. The frames that wait leave behind
+       the long frame at its line-free time, so LATE does not count them.
+       Because the other stream can only send after the long frame's 48
+       beats, fewer frames are caught than estimated here.
+     - merged_reclaim run. The model predicts from the in-order reclaim
+       which frames wait, when each one starts and whether it is late. In
+       the run 1 of 27 frames waits and leaves 65.1 ns after its capture
+       time, and none is counted late.
+   * - C9
+     - One stream sends 65-byte frames back to back at line rate into one
+       port. Each frame fills 3 beats, which take 3,615 ps to reach the lane
+       at a beat a cycle, but holds the line for only 3,400 ps, so the
+       frames arrive 215 ps later with every frame. Frames of 65 to 70, 97
+       to 100 and 129 to 130 bytes do the same. Once the FIFO and the lead
+       are used up, frames leave late.
+     - medium
+     - Open. A lane takes one beat a cycle from any number of streams. The
+       limit stands in the specification and the interface: from a run that
+       starts as its first frame passes the hold, 639 frames of 65 bytes
+       leave on time before the first late one.
+     - short_frames run. The model predicts each late frame from the cycle
+       of its last beat at ingress, and the run prints
+       ``short_run_on_time_frames``.

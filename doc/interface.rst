@@ -180,7 +180,19 @@ streams reach a lane in grant order, and the lane restores release-time order
 over ``WINDOW_DEPTH`` (16) frames (3.5).
 
 Each lane holds 128 beats of frame data. A stream that has a beat for a lane
-whose buffer is full waits, and so do the beats behind it.
+whose buffer is full waits, and so do the beats behind it. Space is freed in
+the order in which the beats were written, as frames are read, so a frame
+written early keeps the space of every beat written after it until it has been
+sent.
+
+A lane takes one beat a cycle, however many streams feed it, so it keeps line
+rate only for frames that hold the line at least as long as their beats take to
+arrive. Frames of 65 to 70, 97 to 100 and 129 to 130 bytes do not: a 65-byte
+frame takes 3 cycles (3,615 ps) to arrive and holds the line for 3,400 ps. A
+sustained run of such frames due back to back on one port is on time only while
+the lane's buffer and the lead last. In a run of 65-byte frames that starts as
+its first frame passes the hold, 639 frames leave on time and the 640th is
+late.
 
 3.4 Release and line time
 -------------------------
@@ -253,6 +265,11 @@ Cycle Stage
 A testbench can find the release cycle of a frame from its pins: it is the
 first cycle r at which the port time from the ``time_now`` of cycle r - 4 has
 reached S - 10,845 ps.
+
+A frame whose eop beat is transferred in cycle 0 is in the window in time for
+release in cycle 10, provided that its lane's buffer has room for its beats and
+no other stream holds the lane. Its first byte is then on the pins in cycle 15
+at the earliest.
 
 4 Registers
 ===========

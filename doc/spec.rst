@@ -638,8 +638,14 @@ always has room for the next frame in the segment stream.
 ---------------
 
 Each lane takes at most one beat a cycle, 212.5 Gb/s, and drains at most at
-the line rate of 200 Gb/s, so a lane's FIFO refills faster than it drains. The
-four streams together refill four beats a cycle.
+the line rate of 200 Gb/s. In bits a lane's FIFO therefore refills faster than
+it drains, but not in beats for every frame size. A frame of a beats takes a
+cycles to enter its lane, and frames of 65 to 70, 97 to 100 and 129 to 130
+bytes hold the line for less than that. A 65-byte frame fills 3 beats, which
+take 3,615 ps to enter, but holds the line for 3,400 ps (2.82 cycles), so
+such frames due back to back on one port arrive 215 ps later with every
+frame. The four streams together refill four beats a cycle, but a lane takes
+one beat a cycle however many streams feed it, so the limit holds for a port.
 
 The lead sets how early a frame may enter its lane. A frame passes the hold
 at most 150 cycles before its first byte is due, and is released 5 cycles
@@ -650,12 +656,34 @@ to spare for the stages between them. A shorter lead makes long frames late
 
 On one port the FIFO, not the lead, then limits how far ahead data is held.
 Short frames put the most beats into a given line time. A 65-byte frame puts 3
-beats into 3,400 ps, so within the lead up to 53 such frames, 159 beats, can
-be due. The 128 beats of the FIFO hold the first 42 of them, and the stream
-waits for space as the lane sends. Space is reclaimed in order, so on a port
-merged from several streams a frame written early keeps the space of every
-beat written after it until it is read. An early long frame can then make
-frames of the other streams late (Design Review, row C8, open).
+beats into 3,400 ps, so within the lead up to 53 such frames, 159 beats, can be
+due. The 128 beats of the FIFO hold the first 42 of them, and the stream waits
+for space as the lane sends.
+
+A sustained run of 65-byte frames due back to back at line rate is therefore
+on time only while the FIFO and the lead last. Once the stream has waited for
+space, the FIFO holds 42 frames, 142.8 ns of line, and the run uses 215 ps of
+it with every frame. The testbench run ``short_frames`` starts such a run as
+its first frame passes the hold. The first 639 frames leave on time and the
+640th is late, 2.17 us of line after the first. From then on about one frame
+in six is late (27 of the 800 frames of the run), because each late frame
+restarts the line from its own start. Frames of the other sizes listed above
+fall behind more slowly, by 140 ps a frame for 97 bytes and 65 ps for 129
+bytes.
+
+Space is reclaimed in order, so on a port merged from several streams a frame
+written early keeps the space of every beat written after it until it is read.
+Frames of the other streams that are due before it and do not fit wait at
+ingress until it has been released, and then leave behind it at its line-free
+time. Their scheduled start is then that line-free time, so they are not
+counted late, although they leave after their capture time (Design Review, row
+C8, open). Few frames are caught, because the other streams can send only
+after the long frame's own beats have entered the lane, one a cycle. In the
+testbench run ``merged_reclaim`` a 1,518-byte frame passes the hold 150 cycles
+before it is due. Behind its last beat the other stream sends 27 frames of 65
+bytes, due every 3 cycles up to the long frame's capture time. The first 26
+fill the other 80 beats of the FIFO, and the last leaves behind the long frame,
+65.1 ns after its capture time, with none counted late.
 
 14.7 Scan chains and shift time
 -------------------------------

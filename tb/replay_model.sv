@@ -30,6 +30,11 @@ package replay_model_pkg;
   localparam int ARRIVAL_MARGIN = 40;
   localparam int LOAD_LIMIT     = 96;
 
+  // Cycles from an eop beat taken at the ingress pins to the first cycle in
+  // which its frame can be released, while the lane's buffer has room and no
+  // other stream holds the lane
+  localparam int WINDOW_ENTRY_CYCLES = 10;
+
   // ========================================================================
   // Types
   // ========================================================================
@@ -812,6 +817,72 @@ package replay_model_pkg;
       if (recent[port].size() > 2 * WINDOW_DEPTH)
         void'(recent[port].pop_front());
       return complaint;
+    endfunction
+
+    // ======================================================================
+    // Late frames predicted from arrival
+    // ======================================================================
+
+    // Replays the release of a port's frames from the cycles of their last
+    // beats at ingress. A frame is in the window WINDOW_ENTRY_CYCLES after
+    // its eop beat was taken, or at its entry bound if that is later (-1 for
+    // none), and the head is released in the first cycle in which it is not
+    // early. Returns, in the order of the list, whether each frame is late
+    // and its start time.
+    function void predict_late(frame_item frames [$], int port, longint entry_bound [$],
+                               ref bit late [$], ref longint unsigned start [$]);
+      longint saved_left;
+      longint saved_cycle;
+      longint entry [$];
+      bit     released [$];
+      int     left_to_release;
+      longint cycle;
+      saved_left  = free_left[port];
+      saved_cycle = free_cycle[port];
+      free_left[port]  = IDLE_LEFT;
+      free_cycle[port] = 0;
+      late.delete();
+      start.delete();
+      foreach (frames[i]) begin
+        entry.push_back(max_cycle(frames[i].eop_cycle + WINDOW_ENTRY_CYCLES, entry_bound[i]));
+        released.push_back(0);
+        late.push_back(0);
+        start.push_back(0);
+      end
+      left_to_release = frames.size();
+      cycle = entry[0];
+      foreach (entry[i])
+        if (entry[i] < cycle)
+          cycle = entry[i];
+
+      while (left_to_release > 0) begin
+        int          head;
+        start_eval_t result;
+
+        // Head: earliest release time in the window, then arrival order
+        head = -1;
+        foreach (frames[i])
+          if (!released[i] && entry[i] <= cycle)
+            if (head < 0 || signed48(frames[i].release_key() - frames[head].release_key()) < 0 ||
+                (frames[i].release_key() == frames[head].release_key() && entry[i] < entry[head]))
+              head = i;
+
+        if (head >= 0) begin
+          result = evaluate(frames[head], port, cycle, 1);
+          if (result.outcome != OUTCOME_EARLY) begin
+            late[head]       = (result.outcome == OUTCOME_LATE);
+            start[head]      = (result.start_release + PATH_LATENCY_PS) & MASK48;
+            released[head]   = 1;
+            left_to_release--;
+            free_left[port]  = signed48(result.start_release - result.lane_time) + frames[head].line_ps();
+            free_cycle[port] = cycle;
+          end
+        end
+        cycle++;
+      end
+
+      free_left[port]  = saved_left;
+      free_cycle[port] = saved_cycle;
     endfunction
 
     // ======================================================================

@@ -14,6 +14,7 @@ module replay_tb;
   `include "segment_edges.svh"
   `include "lane_fill.svh"
   `include "late_cases.svh"
+  `include "sustained_runs.svh"
 
   // ========================================================================
   // Clocks
@@ -1803,6 +1804,179 @@ module replay_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Sustained short frames from one stream
+  // ------------------------------------------------------------------------
+
+  // Compares the late frames of one port with the model's prediction from
+  // their arrival, and returns how many left on time before the first late one
+  function automatic int check_predicted_late(frame_item frames [$], int port, string label);
+    longint          no_bound [$];
+    bit              predicted [$];
+    longint unsigned start [$];
+    int              first_late;
+    int              late_count;
+    int              predicted_count;
+    foreach (frames[i])
+      no_bound.push_back(-1);
+    model.predict_late(frames, port, no_bound, predicted, start);
+    first_late      = -1;
+    late_count      = 0;
+    predicted_count = 0;
+    foreach (frames[i]) begin
+      if (predicted[i])
+        predicted_count++;
+      if (!frames[i].started) begin
+        fail($sformatf("%s: frame %0d never left", label, frames[i].id));
+        continue;
+      end
+      if (frames[i].late) begin
+        late_count++;
+        if (first_late < 0)
+          first_late = i;
+      end
+      if (frames[i].late != predicted[i])
+        fail($sformatf("%s: frame %0d (number %0d of the run, last beat taken in cycle %0d) left %s in cycle %0d, the model predicts %s",
+                       label, frames[i].id, i, frames[i].eop_cycle, frames[i].late ? "late" : "on time",
+                       frames[i].start_cycle, predicted[i] ? "late" : "on time"));
+    end
+    note($sformatf("%s: %0d of %0d frames late, %0d predicted", label, late_count, frames.size(), predicted_count));
+    return (first_late < 0) ? frames.size() : first_late;
+  endfunction
+
+  // Frames due back to back at line rate from the cycle in which the first
+  // one passes the hold. The FIFO fills first, then drains by 215 ps of
+  // line a frame, and once it and the lead are used up frames leave late.
+  task automatic test_short_frames();
+    frame_item       frames [$];
+    longint unsigned capture;
+    int              on_time;
+
+    map_identity();
+    capture = port_time_now(0) + LEAD_PS + 20 * PERIOD_PS;
+    for (int i = 0; i < SHORT_RUN_FRAMES; i++)
+      frames.push_back(make_frame(0, 0, SHORT_RUN_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                                  capture + longint'(i) * line_time_ps(SHORT_RUN_LENGTH), EXPECT_AUTO));
+    wait_drain(3 * SHORT_RUN_FRAMES + 600);
+
+    on_time = check_predicted_late(frames, 0, "sustained 65-byte frames");
+    $display("FIGURE short_run_on_time_frames %0d", on_time);
+    if (on_time == frames.size())
+      fail($sformatf("no frame of the sustained run of %0d was late", frames.size()));
+    if (lane_peak[0] < FIFO_BEATS - 2)
+      fail($sformatf("lane 0 held at most %0d beats in the sustained run", lane_peak[0]));
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // In-order reclaim on a merged port
+  // ------------------------------------------------------------------------
+
+  // A long frame of stream 0 is written first and keeps the space of every
+  // beat written after it until it is read. Short frames of stream 1 into
+  // the same port, due before it, fill the rest of the FIFO, and those that
+  // do not fit wait at ingress until the long frame has been released.
+  task automatic test_merged_reclaim();
+    frame_item       long_frame;
+    frame_item       frames [$];
+    longint unsigned due;
+    longint          early_bound [$];
+    longint          late_bound [$];
+    bit              predicted [$];
+    bit              predicted_again [$];
+    longint unsigned start [$];
+    longint unsigned start_again [$];
+    int              count;
+    int              room;
+    int              waiting;
+    int              displaced;
+    int              late_count;
+    longint          worst_delay;
+
+    map_identity();
+    set_map(9, 0, 1);
+    lane_peak[0]   = 0;
+    lane_stalls[0] = 0;
+
+    // The long frame passes the hold 150 cycles before it is due, and the
+    // short frames follow its last beat
+    due = port_time_now(0) + LEAD_PS + 20 * PERIOD_PS;
+    long_frame = make_frame(0, 0, MERGED_LONG_LENGTH, 3'b000, CAPTURE_ABSOLUTE, due, EXPECT_AUTO);
+    while (long_frame.eop_cycle < 0)
+      @(cycle_done);
+    count = int'(signed48(due - port_time_now(0) - MERGED_FIRST_LEAD_PS) / MERGED_SPACING_PS);
+    for (int i = 0; i < count; i++)
+      frames.push_back(make_frame(1, 9, MERGED_SHORT_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                                  due - longint'(count - i) * MERGED_SPACING_PS, EXPECT_AUTO));
+    wait_drain(1500);
+
+    // Short frames past the room that the long frame leaves wait for its
+    // release. Their entry lies between the cycle after that release and a
+    // bound that allows the reads, the credits and the path to the window.
+    room    = FIFO_BEATS - long_frame.lane_beats();
+    waiting = 0;
+    early_bound.push_back(-1);
+    late_bound.push_back(-1);
+    foreach (frames[i]) begin
+      room -= frames[i].lane_beats();
+      if (room < 0) begin
+        early_bound.push_back(long_frame.release_cycle + 1);
+        late_bound.push_back(long_frame.release_cycle + ARRIVAL_MARGIN + 3 * waiting);
+        waiting++;
+      end else begin
+        early_bound.push_back(-1);
+        late_bound.push_back(-1);
+      end
+    end
+    frames.push_front(long_frame);
+    model.predict_late(frames, 0, early_bound, predicted, start);
+    model.predict_late(frames, 0, late_bound, predicted_again, start_again);
+
+    // Each frame against the prediction
+    displaced   = 0;
+    late_count  = 0;
+    worst_delay = 0;
+    foreach (frames[i]) begin
+      longint delay;
+      bit     expect_displaced;
+      if (predicted[i] != predicted_again[i] || (!predicted[i] && start[i] != start_again[i])) begin
+        fail($sformatf("merged port: frame %0d is late or not depending on when it enters the window", frames[i].id));
+        continue;
+      end
+      if (!frames[i].started) begin
+        fail($sformatf("merged port: frame %0d never left", frames[i].id));
+        continue;
+      end
+      delay            = signed48(frames[i].start_time - frames[i].capture_left);
+      expect_displaced = signed48(start[i] - frames[i].capture_left) >= PERIOD_PS;
+      if (delay >= PERIOD_PS) begin
+        displaced++;
+        if (delay > worst_delay)
+          worst_delay = delay;
+      end
+      if (frames[i].late)
+        late_count++;
+      if (frames[i].late != predicted[i])
+        fail($sformatf("merged port: frame %0d left %s, the model predicts %s", frames[i].id,
+                       frames[i].late ? "late" : "on time", predicted[i] ? "late" : "on time"));
+      if ((delay >= PERIOD_PS) != expect_displaced)
+        fail($sformatf("merged port: frame %0d started %0d ps after its capture time, the model predicts %0d ps",
+                       frames[i].id, delay, signed48(start[i] - frames[i].capture_left)));
+      if (i > 0 && early_bound[i] >= 0 && frames[i].start_cycle < long_frame.start_cycle)
+        fail($sformatf("merged port: frame %0d, with no room before the long frame is read, left before it", frames[i].id));
+    end
+    if (lane_stalls[0] == 0)
+      fail("stream 1 was never refused behind the long frame");
+
+    note($sformatf("merged port: %0d short frames due before the long frame, %0d of them waited for its space",
+                   count, waiting));
+    note($sformatf("merged port: %0d frames left a cycle or more after their capture time, up to %0d ps; LATE counted %0d",
+                   displaced, worst_delay, late_count));
+    $display("FIGURE merged_displaced_frames %0d", displaced);
+    $display("FIGURE merged_late_frames %0d", late_count);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Offset written in halves during traffic
   // ------------------------------------------------------------------------
 
@@ -2484,20 +2658,34 @@ module replay_tb;
     else
       power_up(24, 10);
 
-    case (test_name)
-      "workload":       test_workload();
-      "long_frames":    test_long_frames();
-      "late_immediate": test_late_immediate();
-      "reorder":        test_reorder();
-      "wrap":           test_wrap();
-      "sparse_early":   test_sparse_early();
-      "offset_halves":  test_offset_halves();
-      "registers":      test_registers();
-      "core_reset":     test_core_reset();
-      "fab_reset":      test_fab_reset();
-      "random":         test_random();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests joined by + run in turn in one run
+    begin
+      string names [$];
+      int    from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      foreach (names[i])
+        case (names[i])
+          "workload":       test_workload();
+          "long_frames":    test_long_frames();
+          "late_immediate": test_late_immediate();
+          "reorder":        test_reorder();
+          "wrap":           test_wrap();
+          "sparse_early":   test_sparse_early();
+          "offset_halves":  test_offset_halves();
+          "registers":      test_registers();
+          "core_reset":     test_core_reset();
+          "fab_reset":      test_fab_reset();
+          "random":         test_random();
+          "short_frames":   test_short_frames();
+          "merged_reclaim": test_merged_reclaim();
+          default:          fail($sformatf("unknown test %s", names[i]));
+        endcase
+    end
     finish_run();
   end
 
