@@ -96,9 +96,25 @@ bench:
 	$(SIGNOFF) run signoff/replay_top.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/replay_lane.toml --only lock,design,bench --out $(BUILD)/signoff/replay_lane.bench
 
+# Both levels run side by side, each on four threads, and the target fails
+# when either does.
 .PHONY: mutants
 mutants:
-	$(SIGNOFF) run signoff/replay_top.toml --only mutants -j 4 --out $(BUILD)/signoff/replay_top.mutants
+	@status=0; \
+	$(SIGNOFF) run signoff/replay_top.toml --only mutants -j 4 --out $(BUILD)/signoff/replay_top.mutants & top=$$!; \
+	$(SIGNOFF) run signoff/replay_lane.toml --only mutants -j 4 --out $(BUILD)/signoff/replay_lane.mutants & lane=$$!; \
+	wait $$top || status=1; \
+	wait $$lane || status=1; \
+	exit $$status
+
+.PHONY: coverage
+coverage:
+	@status=0; \
+	$(SIGNOFF) run signoff/replay_top.toml --only coverage --out $(BUILD)/signoff/replay_top.coverage & top=$$!; \
+	$(SIGNOFF) run signoff/replay_lane.toml --only coverage --out $(BUILD)/signoff/replay_lane.coverage & lane=$$!; \
+	wait $$top || status=1; \
+	wait $$lane || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Early sign-off
@@ -141,7 +157,7 @@ all: lint kit synth-lane $(LAYOUT_STAGES) synth-top $(TOP_LAYOUT) equiv-lane
 CI_LAYOUT := $(if $(wildcard flow/flow.mk),place-lane)
 
 .PHONY: ci
-ci: lint bench mutants kit synth-lane $(CI_LAYOUT) equiv-lane synth-top early-lane early-top
+ci: lint bench mutants coverage kit synth-lane $(CI_LAYOUT) equiv-lane synth-top early-lane early-top
 
 # --------------------------------------------------------------------------
 # Sign-off of every level
