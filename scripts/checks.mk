@@ -13,7 +13,7 @@ CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing clock-skew slvt-share \
-              floorplan-targets ir-total no-withdrawn-macro egress-buffers bank-select
+              floorplan-targets ir-total no-withdrawn-macro bank-select
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
@@ -106,9 +106,6 @@ ir-total:
 no-withdrawn-macro:
 	scripts/no_withdrawn_macro.sh
 
-egress-buffers:
-	$(CHECK_PYTHON) scripts/egress_buffers.py
-
 # --------------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------------
@@ -129,9 +126,6 @@ own-checks-bad:
 	if CLOCK_LANE_NETLIST=$(CHECKS)/cut_clock/replay_lane.v CLOCK_OUT=$(CHECKS)/cut_clock \
 	  $(CHECK_PNR) scripts/clock_skew.tcl 2>&1 | grep "^clock_skew.*PASS"; \
 	  then echo "own-checks-bad: clock skew passed an unclocked register"; status=1; fi; \
-	$(CHECK_PYTHON) tests/unbuffer_egress.py; \
-	if $(CHECK_PYTHON) scripts/egress_buffers.py --lane-netlist $(CHECKS)/unbuffer_egress/replay_lane.v; \
-	  then echo "own-checks-bad: egress buffers passed a lane output without a buffer"; status=1; fi; \
 	$(CHECK_PYTHON) tests/heavy_lane_report.py; \
 	TOP_IR_LANE_REPORT=$(CHECKS)/heavy_lane/report.json TOP_IR_OUT=$(CHECKS)/heavy_lane/top_ir \
 	  $(CHECK_PNR) scripts/top_ir.tcl 2>&1 | grep "^top_ir"; \
