@@ -165,16 +165,17 @@ ci: lint bench mutants coverage kit synth-lane $(CI_LAYOUT) equiv-lane synth-top
 # Each level is rebuilt to GDS, then judged whole, one run at a time, and
 # the own checks run on the final views. The verdicts are collected at the
 # end, so one run shows every miss; runs/signoff.csv takes the new figures.
-# SIGNOFF_FLAGS=--release judges both levels by the release bars.
-SIGNOFF_FLAGS ?=
+# SIGNOFF_RUN=--release judges both levels by the release bars instead,
+# against the figures that an earlier run recorded.
+SIGNOFF_RUN ?= --record
 
 .NOTPARALLEL: signoff
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-lane abstract-lane || status=1; \
-	$(SIGNOFF) run signoff/replay_lane.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/replay_lane.toml $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
-	$(SIGNOFF) run signoff/replay_top.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/replay_top.toml $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
