@@ -23,17 +23,21 @@ The block is built on ASAP7 under the new memory release, with the core clock
 at 830.08 MHz. What is seen at the ports and registers is specified in the
 Replay Distributor Interface, which is the contract for the block's edge.
 
-The following table gives the planned size of each level. The cell figures are
-estimates until the first synthesis, and the ceilings are the specification's
-limits.
+The following table gives the planned size of each level beside the sizes
+that were built. The planned figures were estimates until the first
+synthesis, and the ceilings are the specification's limits on synthesized
+cells. The built figures come from the clean ``make signoff`` of commit
+74dae3f: synthesized cells as the sign-off's size check counts them, and
+placed cells with the port, clock, hold and repair buffers, without taps and
+fill.
 
-============ ====== ==================== =========== ===================
-Level        Copies Own cells (estimate) SRAM macros Cell ceiling
-============ ====== ==================== =========== ===================
-replay_top   1      18,000               0           36,000
-replay_lane  8      19,000               10          38,000
-Block               170,000              80
-============ ====== ==================== =========== ===================
+============ ====== ========= =========== ======== =========== =======
+Level        Copies Planned   Synthesized Placed   SRAM macros Ceiling
+============ ====== ========= =========== ======== =========== =======
+replay_top   1      18,000    33,493      55,537   0           36,000
+replay_lane  8      19,000    14,554      20,163   10          38,000
+Block               170,000   149,925     216,841  80
+============ ====== ========= =========== ======== =========== =======
 
 The named registers of the top come to about 7,000 flops, so the top may
 synthesize above its estimate. A level that is off its estimate at the first
@@ -370,6 +374,14 @@ arrival. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
 of the period). The cycle of 1,205 ps less 36 ps of uncertainty and the 60 ps
 of skew leaves 1,109 ps for the launch flop, the wire and the capture flop's
 setup.
+
+Port budgets count from the clock edge at a reference register, not at the
+clock pin. The reference register of each clock is the top register whose
+clock arrival is nearest the mean arrival over the top's own rising-edge
+registers of that clock, found at each corner. The lanes' registers are left
+out, because the lanes are macros at the top. Flat timing of the block, with
+the lanes' registers read too, names the same register, so that it counts the
+budgets as the top's sign-off does.
 
 Inside the lane, clock gates drive the wide data registers and the macros hang
 on the register tree. ``fab_clk`` has a small tree at the north end of the

@@ -12,7 +12,7 @@ CLASSES = [
     ("lane macros", None),
     ("synthesized logic", None),
     ("port buffers", r"^(input|output|port_buffer|scan_out_buffer|scan_in_buffer)"),
-    ("clock tree", r"^(clkbuf|clkload|cts_|.*_clock_delay$)"),
+    ("clock tree", r"^(clkbuf|clkload|cts_|.*_clock_delay\d*$)"),
     ("hold buffers", r"^hold"),
     ("setup repair", r"^(rebuffer|split|clone|remap|gate_clone)"),
     ("slew, load and wire repair", r"^(load_slew|wire|max_length|max_cap|fanout)"),
