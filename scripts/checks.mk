@@ -98,7 +98,8 @@ floorplan-targets:
 ir-total:
 	@mkdir -p $(CHECKS)/top_ir
 	@status=0; \
-	$(CHECK_PYTHON) scripts/top_ir_map.py || status=1; \
+	$(CHECK_PNR) scripts/top_ir_spread.tcl > $(CHECKS)/top_ir/top_ir_spread.log 2>&1 || status=1; \
+	grep "^top_ir_spread" $(CHECKS)/top_ir/top_ir_spread.log || { echo "top_ir_spread: FAIL, no verdict"; status=1; }; \
 	$(CHECK_PYTHON) scripts/ir_total.py || status=1; \
 	exit $$status
 
@@ -125,11 +126,12 @@ own-checks-bad:
 	if CLOCK_LANE_NETLIST=$(CHECKS)/cut_clock/replay_lane.v CLOCK_OUT=$(CHECKS)/cut_clock \
 	  $(CHECK_PNR) scripts/clock_skew.tcl 2>&1 | grep "^clock_skew.*PASS"; \
 	  then echo "own-checks-bad: clock skew passed an unclocked register"; status=1; fi; \
-	$(CHECK_PYTHON) tests/deep_drop_map.py; \
-	if $(CHECK_PYTHON) scripts/top_ir_map.py --ir-dir $(CHECKS)/deep_drop --out $(CHECKS)/deep_drop/drops.json; \
-	  then echo "own-checks-bad: top IR passed a cell 3% down"; status=1; fi; \
-	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/deep_drop/drops.json; \
-	  then echo "own-checks-bad: IR sum passed a top cell 3% down"; status=1; fi; \
+	$(CHECK_PYTHON) tests/heavy_lane_report.py; \
+	if SPREAD_LANE_REPORT=$(CHECKS)/heavy_lane/report.json SPREAD_OUT=$(CHECKS)/heavy_lane/top_ir \
+	  $(CHECK_PNR) scripts/top_ir_spread.tcl 2>&1 | grep "^top_ir_spread: PASS"; \
+	  then echo "own-checks-bad: top IR passed lanes at ten times their power"; status=1; fi; \
+	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
+	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
 	$(CHECK_PYTHON) tests/slvt_netlist.py; \
 	if $(CHECK_PYTHON) scripts/slvt_share.py --lane $(CHECKS)/slvt_netlist/replay_lane.v; \
 	  then echo "own-checks-bad: SLVT share passed a lane of SLVT cells"; status=1; fi; \

@@ -16,8 +16,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--lane", default="build/signoff/replay_lane/report.json")
 parser.add_argument("--top", default="build/signoff/replay_top/report.json")
 parser.add_argument("--top-estimate", default="build/checks/top_ir/drops.json",
-                    help="the top's drop at its own cells (scripts/top_ir_map.py), which stands in "
-                         "for the sign-off's figure while that takes the lanes' current at points")
+                    help="the top's drop with each lane's load on its landings (scripts/top_ir_spread.tcl), "
+                         "which stands in for the sign-off's figure while that takes the lanes' current at points")
 args = parser.parse_args()
 
 
@@ -66,7 +66,8 @@ for level, path in (("lane", args.lane), ("top", args.top)):
     drops, problem = rail_drops(path)
     if level == "top":
         # The top's sign-off figure is the drop at the points where it takes
-        # the lanes' current; the drop at the top's own cells stands in.
+        # the lanes' current; the own solve with each lane's load on its
+        # landings stands in.
         if drops:
             print("top sign-off, lanes' current at points: "
                   + "  ".join(f"{rail} {drops[rail]:.3f}%" for rail in RAILS))
@@ -86,6 +87,6 @@ totals = {rail: levels["lane"][rail] + levels["top"][rail] for rail in RAILS}
 print("total " + "  ".join(f"{rail} {totals[rail]:.3f}%" for rail in RAILS))
 worst = max(totals, key=totals.get)
 verdict = "PASS" if totals[worst] <= LIMIT_PCT else "FAIL"
-source = "lane plus the top's own cells" if estimated else "lane plus top"
+source = "lane plus the top with the lanes' loads on their landings" if estimated else "lane plus top"
 print(f"ir_total: {verdict}, worst rail {worst} {totals[worst]:.2f}% of the supply ({source}), limit {LIMIT_PCT:.0f}%")
 sys.exit(0 if verdict == "PASS" else 1)
