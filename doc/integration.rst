@@ -284,21 +284,27 @@ FIFO space held by an early frame (Design Review, section 3, row C8, open).
 A frame may enter its lane up to 150 cycles before it is due, and FIFO space
 is reclaimed in order. On a port merged from two streams, an early long frame
 therefore keeps the space of every beat written after it. Short frames of the
-other stream that are due before it can fill the rest of the FIFO and are then
-sent late. In the review's case a 1,518-byte frame leaves 80 beats, which
-back-to-back 65-byte frames fill after 26 frames, and the frames due in the
-last 93 ns before the long frame are late.
+other stream that are due before it and do not fit wait at ingress, and leave
+behind the long frame at its line-free time. Their scheduled start is then
+that time, so ``LATE[K]`` does not count them, although they leave after
+their capture time. In the testbench run ``merged_reclaim`` a 1,518-byte frame
+is followed by 27 frames of 65 bytes of the other stream, due every 3 cycles
+up to its capture time: 26 fit in the other 80 beats of the FIFO, and the
+last leaves 65.1 ns after its capture time, counted not late.
 
-Sustained short frames. A lane takes at most one beat a cycle. A 65-byte frame
-fills 3 beats, which take 3 cycles to enter, but it holds the line for only
-3,400 ps, 2.82 cycles. A run of back-to-back 65-byte frames at line rate on
-one port from one stream therefore falls 0.18 cycles further behind with each
-frame. The frames that the source presents ahead of time, within the lead of
-150 cycles and the 128 beats of the FIFO, cover the shortfall for a while, and
-once they are used up the frames of the run leave late. Frames of 66 to 70, 97
-to 100 and 129 to 130 bytes fall behind in the same way. How many frames of
-such a run leave on time is given in the Replay Distributor Specification,
-section 14.6 (FIFO depth).
+Sustained short frames (Design Review, section 3, row C9). A lane takes at
+most one beat a cycle. A 65-byte frame fills 3 beats, which take 3 cycles to
+enter, but it holds the line for only 3,400 ps, 2.82 cycles. A run of
+back-to-back 65-byte frames at line rate on one port therefore falls 215 ps
+further behind with each frame, however many streams feed the port. The
+frames that the source presents ahead of time, within the lead of 150 cycles
+and the 128 beats of the FIFO, cover the shortfall for a while. In the
+testbench run ``short_frames`` the first 639 frames leave on time and the
+640th is late, 2.17 us of line after the first; after that about one frame in
+six is late, and each is counted in ``LATE[K]``. Frames of 66 to 70, 97 to
+100 and 129 to 130 bytes fall behind in the same way, more slowly. The limit
+is derived in the Replay Distributor Specification, section 14.6 (FIFO
+depth).
 
 10 Sign-off state
 =================
