@@ -11,6 +11,8 @@ replay_lane,bench_line_rate_gbps_lane4,200
 replay_lane,bench_line_rate_gbps_lane5,200
 replay_lane,bench_line_rate_gbps_lane6,200
 replay_lane,bench_line_rate_gbps_lane7,200
+replay_lane,bench_merged_displaced_frames,1
+replay_lane,bench_merged_late_frames,0
 replay_lane,bench_release_latency_cycles,5
 replay_lane,bench_release_latency_lane0,5
 replay_lane,bench_release_latency_lane1,5
@@ -21,6 +23,7 @@ replay_lane,bench_release_latency_lane5,5
 replay_lane,bench_release_latency_lane6,5
 replay_lane,bench_release_latency_lane7,5
 replay_lane,bench_release_latency_spread,0
+replay_lane,bench_short_run_on_time_frames,639
 replay_lane,cell_area_um2,3105.31
 replay_lane,core_area_um2,9592.47
 replay_lane,die_area_um2,10046.2
@@ -45,6 +48,8 @@ replay_top,bench_line_rate_gbps_lane4,200
 replay_top,bench_line_rate_gbps_lane5,200
 replay_top,bench_line_rate_gbps_lane6,200
 replay_top,bench_line_rate_gbps_lane7,200
+replay_top,bench_merged_displaced_frames,1
+replay_top,bench_merged_late_frames,0
 replay_top,bench_release_latency_cycles,5
 replay_top,bench_release_latency_lane0,5
 replay_top,bench_release_latency_lane1,5
@@ -55,15 +60,17 @@ replay_top,bench_release_latency_lane5,5
 replay_top,bench_release_latency_lane6,5
 replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
-replay_top,cell_area_um2,9180.02
-replay_top,core_area_um2,39974.9
-replay_top,die_area_um2,125142
+replay_top,bench_short_run_on_time_frames,639
+replay_top,cell_area_um2,8412.62
+replay_top,core_area_um2,125318
+replay_top,die_area_um2,127052
 replay_top,excepted_endpoints,716
 replay_top,exceptions,15
-replay_top,hold_slack_ns,0.006964
+replay_top,hold_slack_ns,0.007377
 replay_top,max_delays_ns,11.205
 replay_top,period_ns,1.205
-replay_top,setup_slack_ns,0.040596
+replay_top,power_mw,556.544
+replay_top,setup_slack_ns,0.053866
 replay_top,synth_cells,33493
 replay_top,timed_endpoints,56582
-replay_top,wire_length_um,1.06372e+06
+replay_top,wire_length_um,1.01098e+06
