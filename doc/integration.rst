@@ -17,12 +17,10 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-The figures in these notes come from two runs, and the release run will
-replace them. The clean run is the ``make signoff`` from a clean checkout of
-commit 6aff081 on 2026-12-26 (03:34 to 04:45 UTC), the last recorded sign-off of
-both levels. The 05:37 rebuild is the layout of both levels built after it with
-the egress buffer column and the new bump sites, finished at 05:37 UTC on the
-same day. It has not been through sign-off.
+The figures in these notes come from the release run of release 1.0, the
+``make signoff`` of commit 9e03f43 from a clean checkout on 2026-12-26 (from
+07:48 UTC), with the sign-off command judging both levels by the release
+bars, and from ``make handoff`` on the same build.
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -105,7 +103,7 @@ functional mode, with the BUFx4 driver and the derates of the constraints.
 A register range runs from the earliest to the latest arrival over those
 registers, and the pin range covers the clock pins of the eight lanes. The
 figures come from the own clock-skew check on the
-layouts of the 05:37 rebuild. SS is 0.63 V and 100 C.
+layouts of the release run. SS is 0.63 V and 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -117,26 +115,26 @@ layouts of the 05:37 rebuild. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 464.5 to 558.7, mean 507.1
-     - 268.3 to 284.3
-     - 206.2 to 322.0
-     - 154.1 to 177.9, mean 165.9
+     - 467.6 to 571.4, mean 522.8
+     - 264.6 to 296.8
+     - 205.6 to 322.6
+     - 186.1 to 212.8, mean 199.3
    * - TT
-     - 324.4 to 389.9, mean 355.3
-     - 188.0 to 203.5
-     - 144.1 to 226.8
-     - 113.1 to 130.4, mean 121.8
+     - 324.2 to 403.7, mean 363.9
+     - 182.1 to 211.2
+     - 143.7 to 227.3
+     - 131.8 to 150.9, mean 141.2
    * - FF
-     - 244.9 to 297.0, mean 270.0
-     - 143.1 to 157.5
-     - 106.9 to 173.5
-     - 89.2 to 102.7, mean 96.0
+     - 243.3 to 310.2, mean 273.8
+     - 135.7 to 162.3
+     - 106.7 to 173.8
+     - 100.4 to 115.1, mean 107.7
 
 The top's tree reaches the lane clock pins earlier than its own registers by
 the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Their mean arrival is 17.0 ps after the top's at SS, 13.2
-ps at TT and 10.3 ps at FF, and the skew of ``core_clk`` over the registers of
-both levels is 141.7 ps, 105.9 ps and 86.1 ps at the three corners.
+clock as the top's. Their mean arrival is 6.4 ps after the top's at SS, 6.2
+ps at TT and 6.2 ps at FF, and the skew of ``core_clk`` over the registers of
+both levels is 151.8 ps, 114.3 ps and 92.8 ps at the three corners.
 
 4 Resets
 ========
@@ -190,10 +188,10 @@ inside the block, not at the clock pin. The reference register is the top
 register whose clock arrival is nearest the mean arrival over the top's own
 rising-edge registers of that clock, found at each corner. The lanes'
 registers are left out, because the lanes are macros at the top. Flat timing
-of the top with its lanes names the same register. Its arrival is therefore
-close to the mean insertion delay of the top's registers in section 3 (507.1
-ps for ``core_clk`` at SS in the 05:37 rebuild), and the chip's registers on
-these interfaces must be timed against that arrival.
+of the top with its lanes names the same register. In the release run that
+register's clock arrives 523.5 ps after the clock pin at SS, 365.5 ps at TT
+and 276.1 ps at FF, and the chip's registers on these interfaces must be timed
+against that arrival.
 
 6 Power
 =======
@@ -225,20 +223,26 @@ sites. The drops of the two levels add, so the lane holds 1% and the top's
 grid 2%. The drop in the chip above the bump sites is not included. Each
 register file is taken at 1.5 mW, and the power estimates and local densities
 are derived in the Replay Distributor Specification, section 14.8. The
-following table gives the current figures, which come from the clean run and
-precede the new bump sites.
+following table gives the figures of the release run.
 
-=================== ======= ================================================ ======================
-Figure              Limit   Result                                           Run
-=================== ======= ================================================ ======================
-lane static drop    1%      0.53%                                            clean run, lane sign-off
-top static drop     2%      not run by sign-off at this level, own estimate  clean run, own checks
-                            VDD 1.653% and VSS 2.031%
-lane plus top       3%      2.55% (VSS)                                      clean run, own checks
-=================== ======= ================================================ ======================
+=================== ======= ================================================ ==============================
+Figure              Limit   Result                                           Source
+=================== ======= ================================================ ==============================
+lane static drop    1%      0.53%                                            lane sign-off
+top static drop     2%      1.02% VDD, 1.09% VSS, each lane's load shared    own solve, top_ir_spread
+                            over its M7 landings
+top static drop     2%      8.44% VDD, 7.63% VSS at the lanes' centres,      top sign-off, not passed
+                            each lane's load taken at single nodes
+lane plus top       3%      1.61% (VSS), with the shared loads               own check, ir_total
+=================== ======= ================================================ ==============================
 
-The estimate takes each lane at its own run's 65.5 mW and the top's cells at
-10% input activity, at TT.
+The workload of the power run draws 556.5 mW at TT, 523.9 mW of it in the
+eight lanes at 65.5 mW each. The sign-off takes each lane's power at one node
+of each of its M6 straps, at the lane's centre, and most of the drop it reads
+there lies along the lane's own strap to the nearest M7 landings. The lane
+draws that current all along its straps, so the own solve shares it over the
+landings. The top's own cells read at most 0.75% (VDD) and 1.00% (VSS) in the
+sign-off's map.
 
 7 Scan
 ======
@@ -247,7 +251,7 @@ The block has 40 scan chains, which are stitched in the layout. Scan is full,
 except the flops of the reset synchronizers. Chain j of ``u_laneK`` uses index
 4K + j, and each chain runs from ``scan_in`` to ``scan_out`` at the same index.
 The following table gives the chains, with the lengths that the placement
-scan reports of both levels give in the 05:37 rebuild.
+scan reports of both levels give in the release run.
 
 ============ ============ ============== ========== ==========================
 Level        Chains       Scan indices   Clock      Length (flops)
@@ -262,8 +266,8 @@ In shift mode both clock ports carry the tester's shift clock at 100 MHz
 (10 ns). ``scan_en`` also opens the clock gates, and ``scan_mode`` bypasses
 the reset synchronizers. The tester holds ``core_rst_n`` and ``fab_rst_n``
 released while it shifts. The longest chain, 1,625 flops, takes 16.25 us to
-load. In the clean run the scan shift simulation passed a pattern through all
-40 chains.
+load. In the release run the scan shift simulation passed a pattern through
+all 40 chains.
 
 8 Memories
 ==========
@@ -309,10 +313,13 @@ depth).
 10 Sign-off state
 =================
 
-The lane was signed off in the clean run (SIGNOFF PASS). The block is not
-signed off. Its run in the clean run ended SIGNOFF OPEN, and the 05:37 rebuild
-has not been through sign-off. The items still open are listed, with their
-best figures, in the sign-off pending list, and the status table of the
-repository README (Mackay-RPD Replay Distributor, section 1) is the reference
-for the current state. The run records hold the measured cell counts, timing
-and drop of each run.
+The lane is signed off (SIGNOFF PASS in the release run). The block is not
+signed off. Every check of the top passes in the release run but the static
+IR drop, which stands as two ``tool:`` items of the sign-off pending list, with
+the own solve of section 6 standing in. Flat timing of the block reads one
+scan output, ``scan_out[28]``, 3.2 ps short at SS, where the top's sign-off
+reads +54.0 ps; the difference is that the flat session takes the reference
+register's early clock for the capture side of an output budget. The sign-off
+pending list holds each open item with its figure, and the status table of
+the repository README (Mackay-RPD Replay Distributor, section 1) is the
+reference for the current state.

@@ -136,13 +136,13 @@ pins, with one cycle of read latency.
 The testbench's workload test prints the latency of each lane as
 ``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
 from the stage table of the specification, section 7. The measured values come
-from the clean run, the ``make signoff`` from a clean checkout of commit
-6aff081 on 2026-12-26, and the release run will replace them. The RTL column
-comes from the testbench run of the top's sign-off (started 03:57 UTC). The
-final-netlist column comes from two gate-level runs, each from all ones and
-from three random start states: the lane's sign-off (started 03:36 UTC) runs
-eight copies of the lane's final netlist under the top's RTL, and the top's
-sign-off runs the top's final netlist with the lanes' RTL.
+from the release run of release 1.0, the ``make signoff`` of commit 9e03f43
+from a clean checkout on 2026-12-26, with both levels judged by the release
+bars. The RTL column comes from the testbench run of the top's sign-off. The
+final-netlist columns come from two gate-level runs, each from all ones and
+from three random start states: the lane's sign-off runs eight copies of the
+lane's final netlist under the top's RTL, and the top's sign-off runs the
+top's final netlist with the lanes' RTL.
 
 .. table:: Release-to-pin latency per lane
 
@@ -171,8 +171,8 @@ selects come in three kinds: the launch of the word addresses and read enables
 into the macros, the start bit through the select multiplexer, and the read
 data through it.
 
-The following table gives the worst path of each kind, from the run of
-2026-12-26 05:36 UTC on the routed lane of the clean run. The report
+The following table gives the worst path of each kind, from the own checks
+of the release run on its routed lane. The report
 ``build/checks/bank_select/bank_select_paths.rpt`` lists the two worst paths
 of every group.
 

@@ -44,4 +44,12 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 03:36   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-clean-signoff, PASS
 03:57   replay_top  final     +13.3     0         +2.3      0        0     64,164   2026-12-26-clean-signoff, ECO
 03:57   replay_top  sign-off  +40.6     n/a       +7.0 FF   0        0     64,164   2026-12-26-clean-signoff, OPEN
+05:31   replay_top  final     +2.1      0         +12.0     0        0     60,046   2026-12-26-second-closure, egress column
+05:38   replay_top  sign-off  +4.6      n/a       +11.4 FF  0        0     60,046   2026-12-26-second-closure, FAIL slew
+06:20   replay_top  final     +26.4     0         +11.7     0        0     55,537   2026-12-26-second-closure, via resistance
+06:51   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-release, PASS
+07:00   replay_top  sign-off  +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-release, FAIL ir
+07:50   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-release, PASS
+08:06   replay_top  sign-off  +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-release, 50 ps routed margin, --only
+08:16   replay_top  release   +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-release, FAIL ir (tool rows)
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
