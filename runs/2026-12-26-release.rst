@@ -120,3 +120,6 @@ may be tight on those ports. The SPEF of each corner is the sign-off's
 extraction, whose rules give one model, so the three corners' files are the
 same.
 
+After the release run's figures went into the rebank note (commit 3e2324e),
+``make handoff`` ran again (09:08) and copied only the note; the manifest
+gives that commit for it and 9e03f43 for every other file.
