@@ -94,6 +94,9 @@ targets, the top's IR with the lanes' loads on their landings (1.018% VDD,
 1.091% VSS), the summed IR (1.61%), no withdrawn macro in 165 views and the
 bank-select slack passed; flat timing failed at SS in functional mode
 (-3.2 ps at ``scan_out[28]``), and passed at FF and in shift mode.
+``make own-checks-bad`` on the same build (09:24) saw every check fail on its
+bad input, the top's IR solve and the summed drop among them with the lanes
+at ten times their power (11.25% on VSS).
 
 3 Third flat-timing attempt
 ===========================
