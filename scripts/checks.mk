@@ -10,9 +10,10 @@ include tools/checks.mk
 CHECKS       := build/checks
 CHECK_PYTHON ?= python3
 CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
+CHECK_STA    ?= sta -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
-OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing clock-skew slvt-share \
+OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
               floorplan-targets ir-total no-withdrawn-macro bank-select
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
@@ -57,18 +58,38 @@ four-state:
 # --------------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------------
-# One session for each mode and corner, each with its own log.
+# One session for each mode and corner, each with its own log, the two
+# corners of a mode side by side. flat-timing runs in the sign-off's static
+# timer, which reads the port reference as the top's sign-off does;
+# flat-timing-early runs in the layout flow's timer, which takes the
+# reference's early clock arrival on an output's capture side.
+# FLAT_TIMER, FLAT_NAME and FLAT_DIR choose the session for one of them.
+FLAT_TIMER ?= $(CHECK_STA)
+FLAT_NAME  ?= flat_timing
+FLAT_DIR   ?= $(CHECKS)/flat_timing
+
 flat-timing:
-	@mkdir -p $(CHECKS)/flat_timing
+	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in ss ff; do \
-	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(CHECK_PNR) scripts/flat_timing.tcl >$$log 2>&1 || status=1; \
-	    grep "^flat_timing" $$log || { echo "flat_timing $$mode $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	    FLAT_NAME=$(FLAT_NAME) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      $(FLAT_TIMER) scripts/flat_timing.tcl >$(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	    grep "^$(FLAT_NAME) $$mode $$corner: PASS" $$log >/dev/null || status=1; \
+	    grep "^$(FLAT_NAME) " $$log || { echo "$(FLAT_NAME) $$mode $$corner: FAIL, no verdict, see $$log"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
+
+flat-timing-early:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \
+	  FLAT_TIMER="$(CHECK_PNR)" FLAT_NAME=flat_timing_early FLAT_DIR=$(CHECKS)/flat_timing_early
 
 # --------------------------------------------------------------------------
 # Clock insertion delay and skew
@@ -132,6 +153,10 @@ own-checks-bad:
 	  then echo "own-checks-bad: top IR passed lanes at ten times their power"; status=1; fi; \
 	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
 	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
+	$(CHECK_PYTHON) tests/heavy_lane_spef.py; \
+	if FLAT_LANE_SPEF=$(CHECKS)/heavy_spef/SS.spef FLAT_OUT=$(CHECKS)/heavy_spef FLAT_MODE=func FLAT_CORNER=ss \
+	  $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | grep "^flat_timing func ss: PASS"; \
+	  then echo "own-checks-bad: flat timing passed lanes at three times their wire load"; status=1; fi; \
 	$(CHECK_PYTHON) tests/slvt_netlist.py; \
 	if $(CHECK_PYTHON) scripts/slvt_share.py --lane $(CHECKS)/slvt_netlist/replay_lane.v; \
 	  then echo "own-checks-bad: SLVT share passed a lane of SLVT cells"; status=1; fi; \

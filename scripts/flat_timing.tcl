@@ -1,6 +1,13 @@
 # ==========================================================================
 # flat_timing.tcl  Flat timing of the top with its eight lanes
 # ==========================================================================
+# Port budgets count from the top's reference register (-reference_pin).
+# The static timer of the sign-off takes that register's late clock arrival
+# on both sides of a setup check, launch at an input and capture at an
+# output; the layout flow's timer takes the early arrival on the capture
+# side of an output. The make file runs this script in each, under its own
+# name: flat_timing reads the budgets as the sign-off does, and
+# flat_timing_early is the stricter reading of the layout flow's timer.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -14,7 +21,7 @@ set corner    [env_or FLAT_CORNER ss]
 set top_stage [env_or FLAT_TOP_STAGE 6_final]
 set kit_tcl   [env_or KIT_TCL build/kit/kit.tcl]
 set out_dir   [env_or FLAT_OUT build/checks/flat_timing]
-set name      "flat_timing $mode $corner"
+set name      "[env_or FLAT_NAME flat_timing] $mode $corner"
 
 proc fail {message} {
   puts "$::name: FAIL, $message"
@@ -40,7 +47,7 @@ if {$estimate} {
 }
 set top_spef     $signoff_dir/replay_top/parasitics/$spef_corner.spef
 set lane_netlist $signoff_dir/replay_lane/layout/final.v
-set lane_spef    $signoff_dir/replay_lane/parasitics/$spef_corner.spef
+set lane_spef    [env_or FLAT_LANE_SPEF $signoff_dir/replay_lane/parasitics/$spef_corner.spef]
 set sdc          constraints/replay_top/$mode.sdc
 
 set needed [list $kit_tcl $top_netlist $lane_netlist $lane_spef $sdc]
@@ -65,17 +72,27 @@ if {$corner ni {ss ff}} {
 # ------------------------------------------------------------------------
 
 source $kit_tcl
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
-  read_lef $lef
-}
 foreach lib [set kit_libs_$corner] {
   read_liberty $lib
 }
 
+# A timer with a layout database links the hierarchy from the cells' LEF as
+# well; a plain static timer keeps the hierarchy of the netlist as read.
+set layout_timer [llength [info commands read_lef]]
+if {$layout_timer} {
+  read_lef $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+    read_lef $lef
+  }
+}
+
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design -hier replay_top
+if {$layout_timer} {
+  link_design -hier replay_top
+} else {
+  link_design replay_top
+}
 
 # ------------------------------------------------------------------------
 # Parasitics
@@ -132,12 +149,13 @@ if {!$estimate} {
     if {[llength $pins] != 1} {
       fail "the reference register $pin of $clock is not in the flat netlist"
     }
-    with_output_to_variable text {report_arrival -digits 1 $pins}
-    set here ""
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      set here [format "%.1f" [expr {($early + $late) / 2}]]
+    set early [get_property $pins arrival_min_rise]
+    set late  [get_property $pins arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      fail "no rising clock arrival read at $pin ($early, $late)"
     }
-    puts [format "%s: %s counts from %s, %.1f ps in the top's sign-off, %s ps here" \
+    set here [expr {($early + $late) / 2}]
+    puts [format "%s: %s counts from %s, %.1f ps in the top's sign-off, %.1f ps here" \
       $name $clock $pin [dict get $top_arrival $clock] $here]
   }
 }

@@ -141,8 +141,14 @@ set hold_margin         10
 set eco_hold_margin     12
 # Functional setup is repaired on the routed database to this margin too.
 # The round that repaired only what failed left the ingress flags at
-# +2.1 ps, which flat timing read 1.6 ps short.
-set eco_setup_margin    20
+# +2.1 ps, which flat timing read 1.6 ps short. At 20 ps, lane 7's scan
+# outputs kept +26.4 ps here and flat timing read them 3.2 ps short where
+# the capture side takes the reference register's early clock: the flow's
+# extraction reads the long port wires up to 6% lighter than the sign-off's
+# (21.4 fF against 22.7 fF on one segment of that path), and the lane's
+# model and the flat netlist differ by another 3 ps. The repair reaches
+# +35.1 ps on those 520 um paths at 50, and no other path is near it.
+set eco_setup_margin    50
 # Options of every hold round, which the router's hook may extend.
 set hold_repair_options {}
 
