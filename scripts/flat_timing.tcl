@@ -144,6 +144,9 @@ if {!$estimate} {
 
 source $sdc
 if {!$estimate} {
+  # The static timer of the sign-off crashed on a clock arrival asked for
+  # before any timing was updated, so the slacks are found first.
+  sta::worst_slack -max
   dict for {clock pin} $::sdc_port_reference {
     set pins [get_pins -quiet $pin]
     if {[llength $pins] != 1} {
