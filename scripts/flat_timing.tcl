@@ -72,13 +72,43 @@ if {$corner ni {ss ff}} {
 # ------------------------------------------------------------------------
 
 source $kit_tcl
-foreach lib [set kit_libs_$corner] {
-  read_liberty $lib
-}
 
 # A timer with a layout database links the hierarchy from the cells' LEF as
 # well; a plain static timer keeps the hierarchy of the netlist as read.
 set layout_timer [llength [info commands read_lef]]
+
+# The static timer passes no rising edge through a clock gate whose enable
+# or test enable is held at 1, as scan_en is in shift mode, when the gate's
+# clock arc holds a 'when' condition, and the registers behind it are then
+# left untimed. It reads the kit's sequential libraries from a copy without
+# that condition, which the layout flow's timer does not need.
+set gate_condition {when : "(ENA) + (!ENA * SE)";}
+set gate_arcs 0
+foreach lib [set kit_libs_$corner] {
+  if {!$layout_timer} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set kept [string map [list $gate_condition ""] $text]
+    set count [expr {([string length $text] - [string length $kept]) / [string length $gate_condition]}]
+    set text $kept
+    if {$count > 0} {
+      file mkdir $out_dir/lib
+      set lib $out_dir/lib/[file tail $lib]
+      set handle [open $lib w]
+      puts -nonewline $handle $text
+      close $handle
+      incr gate_arcs $count
+    }
+  }
+  read_liberty $lib
+}
+if {!$layout_timer} {
+  if {$gate_arcs == 0} {
+    fail "no clock gate arc with the enable condition in the kit's libraries"
+  }
+  puts "$name: $gate_arcs clock gate arcs read without their enable condition"
+}
 if {$layout_timer} {
   read_lef $kit_tech_lef
   foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
