@@ -193,6 +193,13 @@ register's clock arrives 523.5 ps after the clock pin at SS, 365.5 ps at TT
 and 276.1 ps at FF, and the chip's registers on these interfaces must be timed
 against that arrival.
 
+The sign-off reads a setup budget against that register's late clock
+arrival, for the launch at an input and the capture at an output. A timer
+that takes its early arrival on the capture side of an output reads the
+outputs stricter, by 69.3 ps at SS; the block's outputs meet their budgets in
+that reading too, by +2.1 ps at SS at the worst, ``scan_out[28]`` and
+``scan_out[29]`` from lane 7 (recording run of commit c446ebe, 2026-12-26).
+
 6 Power
 =======
 
@@ -316,10 +323,10 @@ depth).
 The lane is signed off (SIGNOFF PASS in the release run). The block is not
 signed off. Every check of the top passes in the release run but the static
 IR drop, which stands as two ``tool:`` items of the sign-off pending list, with
-the own solve of section 6 standing in. Flat timing of the block reads one
-scan output, ``scan_out[28]``, 3.2 ps short at SS, where the top's sign-off
-reads +54.0 ps; the difference is that the flat session takes the reference
-register's early clock for the capture side of an output budget. The sign-off
+the own solve of section 6 standing in. Flat timing of the block with its
+lanes meets every budget in both modes at SS and FF, read as the sign-off
+reads the reference register (functional setup +52.1 ps at SS, hold +7.4 ps
+at FF) and in the stricter early-capture reading (+2.1 ps). The sign-off
 pending list holds each open item with its figure, and the status table of
 the repository README (Mackay-RPD Replay Distributor, section 1) is the
 reference for the current state.

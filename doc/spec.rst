@@ -381,7 +381,12 @@ clock arrival is nearest the mean arrival over the top's own rising-edge
 registers of that clock, found at each corner. The lanes' registers are left
 out, because the lanes are macros at the top. Flat timing of the block, with
 the lanes' registers read too, names the same register, so that it counts the
-budgets as the top's sign-off does.
+budgets as the top's sign-off does. A setup check takes that register's late
+clock arrival, for the launch at an input and for the capture at an output,
+as the static timer of the sign-off reads a reference register. A timer that
+takes the early arrival on the capture side of an output reads the outputs
+stricter by the spread of that arrival (69.3 ps at SS in the release 1.0
+layout); the block's outputs are also timed so, as a second reading.
 
 Inside the lane, clock gates drive the wide data registers and the macros hang
 on the register tree. ``fab_clk`` has a small tree at the north end of the
