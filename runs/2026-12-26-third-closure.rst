@@ -100,10 +100,15 @@ The own checks passed but one: all four sessions of the new flat-timing check
 ended without a verdict (the crash above) and failed as such. The early
 reading passed: functional setup +2.1 ps at SS (+211.2 ps at FF), hold
 +21.1 ps at SS and +7.4 ps at FF, shift setup +6,236.9 ps. After commits
-864b875 and a6535c5, ``make flat-timing`` on the same build (11:17 to 11:25)
+864b875 and a6535c5, ``make flat-timing`` on the same build (11:17 to 11:22)
 passed: functional setup +52.1 ps at SS and +242.6 ps at FF, hold +21.1 ps
 and +7.4 ps, shift setup +6,247.2 ps and +6,608.5 ps, each session reading
 the reference at 523.5 ps (SS) and 276.1 ps (FF) as the top's sign-off does.
-``make own-checks-bad`` on the same build then saw every check fail on its
-bad input, flat timing with the lanes at three times their wire load among
-them.
+``make own-checks-bad`` on the same build (11:22 to 11:25) then saw every
+check fail on its bad input. Its line for flat timing printed no verdict, so
+the recipe now prints it; run again alone on the same build (11:31), the
+session with the lanes at three times their wire load failed:
+
+.. code-block:: text
+
+   flat_timing func ss: FAIL, setup -205.6 ps, hold -61.3 ps, top from 6_final

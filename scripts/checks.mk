@@ -154,9 +154,11 @@ own-checks-bad:
 	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
 	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
 	$(CHECK_PYTHON) tests/heavy_lane_spef.py; \
-	if FLAT_LANE_SPEF=$(CHECKS)/heavy_spef/SS.spef FLAT_OUT=$(CHECKS)/heavy_spef FLAT_MODE=func FLAT_CORNER=ss \
-	  $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | grep "^flat_timing func ss: PASS"; \
-	  then echo "own-checks-bad: flat timing passed lanes at three times their wire load"; status=1; fi; \
+	FLAT_LANE_SPEF=$(CHECKS)/heavy_spef/SS.spef FLAT_OUT=$(CHECKS)/heavy_spef FLAT_MODE=func FLAT_CORNER=ss \
+	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/heavy_spef/flat_timing.log 2>&1; \
+	grep "^flat_timing func ss: \(PASS\|FAIL\)" $(CHECKS)/heavy_spef/flat_timing.log; \
+	if ! grep -q "^flat_timing func ss: FAIL" $(CHECKS)/heavy_spef/flat_timing.log; \
+	  then echo "own-checks-bad: flat timing did not fail with lanes at three times their wire load"; status=1; fi; \
 	$(CHECK_PYTHON) tests/slvt_netlist.py; \
 	if $(CHECK_PYTHON) scripts/slvt_share.py --lane $(CHECKS)/slvt_netlist/replay_lane.v; \
 	  then echo "own-checks-bad: SLVT share passed a lane of SLVT cells"; status=1; fi; \
