@@ -17,9 +17,9 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-The figures in these notes come from the release run of release 1.0, the
-``make signoff`` of commit 9e03f43 from a clean checkout on 2026-12-26 (from
-07:48 UTC), with the sign-off command judging both levels by the release
+The figures in these notes come from the release run of release 1.1, the
+``make signoff`` of commit 5285dde from a clean checkout on 2026-12-26 (from
+11:25 UTC), with the sign-off command judging both levels by the release
 bars, and from ``make handoff`` on the same build.
 
 The following table lists the views that chip integration receives. ``make
@@ -198,7 +198,7 @@ arrival, for the launch at an input and the capture at an output. A timer
 that takes its early arrival on the capture side of an output reads the
 outputs stricter, by 69.3 ps at SS; the block's outputs meet their budgets in
 that reading too, by +2.1 ps at SS at the worst, ``scan_out[28]`` and
-``scan_out[29]`` from lane 7 (recording run of commit c446ebe, 2026-12-26).
+``scan_out[29]`` from lane 7.
 
 6 Power
 =======

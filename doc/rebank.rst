@@ -136,13 +136,14 @@ pins, with one cycle of read latency.
 The testbench's workload test prints the latency of each lane as
 ``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
 from the stage table of the specification, section 7. The measured values come
-from the release run of release 1.0, the ``make signoff`` of commit 9e03f43
+from the release run of release 1.1, the ``make signoff`` of commit 5285dde
 from a clean checkout on 2026-12-26, with both levels judged by the release
-bars. The RTL column comes from the testbench run of the top's sign-off. The
-final-netlist columns come from two gate-level runs, each from all ones and
-from three random start states: the lane's sign-off runs eight copies of the
-lane's final netlist under the top's RTL, and the top's sign-off runs the
-top's final netlist with the lanes' RTL.
+bars (release 1.0, commit 9e03f43, gave the same values). The RTL column comes
+from the testbench run of the top's sign-off. The final-netlist columns come
+from two gate-level runs, each from all ones and from three random start
+states: the lane's sign-off runs eight copies of the lane's final netlist
+under the top's RTL, and the top's sign-off runs the top's final netlist with
+the lanes' RTL.
 
 .. table:: Release-to-pin latency per lane
 

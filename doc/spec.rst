@@ -385,8 +385,8 @@ budgets as the top's sign-off does. A setup check takes that register's late
 clock arrival, for the launch at an input and for the capture at an output,
 as the static timer of the sign-off reads a reference register. A timer that
 takes the early arrival on the capture side of an output reads the outputs
-stricter by the spread of that arrival (69.3 ps at SS in the release 1.0
-layout); the block's outputs are also timed so, as a second reading.
+stricter by the spread of that arrival (69.3 ps at SS in releases 1.0 and
+1.1); the block's outputs are also timed so, as a second reading.
 
 Inside the lane, clock gates drive the wide data registers and the macros hang
 on the register tree. ``fab_clk`` has a small tree at the north end of the

@@ -112,3 +112,44 @@ session with the lanes at three times their wire load failed:
 .. code-block:: text
 
    flat_timing func ss: FAIL, setup -205.6 ps, hold -61.3 ps, top from 6_final
+
+4 Release run of release 1.1
+============================
+
+``make signoff SIGNOFF_RUN=--release`` ran in a fresh clone of commit 5285dde,
+which holds the recording run's figures, with an empty build folder from
+11:25 to 12:29 UTC (64 minutes): the lane to GDS and its views, its release
+run (to 11:35), the top to GDS (to 11:40), its release run (to 12:19) and the
+own checks. Both levels came out as in the recording run, and every recorded
+figure matched (lane 39 of 39, top 40 of 40):
+
+.. code-block:: text
+
+   SIGNOFF PASS replay_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  ir           0 of 2 items passed, 1177 s
+           fail drop/VDD: 8.4449 % (at most 2), 59.1 mV at u_lane6 (140.67, 478.689) [open: tool: ...]
+           fail drop/VSS: 7.6304 % (at most 2), 53.4 mV at u_lane0 (140.67, 37.665) [open: tool: ...]
+   PASS  clocks       16 of 16 items passed, 2264 s
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF FAIL replay_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: PASS
+
+The release bars accept no open item, so the two ``tool:`` rows fail the
+top's release run, as in release 1.0. Every own check passed: flat timing in
+both readings (functional setup +52.1 ps and +2.1 ps at SS, hold +7.4 ps at
+FF), scan shift of all 40 chains, the four-state run, clock skew across
+levels (151.8 ps SS, 114.3 ps TT, 92.8 ps FF), SLVT 0%, the floorplan
+targets, the top's IR with the lanes' loads on their landings (1.018% VDD,
+1.091% VSS), the summed IR (1.61%), no withdrawn macro in 165 views and the
+bank-select slack.
+
+5 Hand-off
+==========
+
+``make handoff`` ran on the release run's build (12:29 to 12:30): 23 files in
+``build/handoff``, each listed in the manifest with its stage, commit 5285dde
+and checksum. The withdrawn-macro check passed over all 22 views and failed on
+a copy with one planted instance (``make handoff-bad``, 12:32). After the
+release's figures went into the rebank note, ``make handoff`` ran again on the
+same build and copied only the note, whose manifest entry gives the commit of
+that change.

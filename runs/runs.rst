@@ -56,4 +56,6 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 09:57   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-third-closure, PASS
 10:11   replay_top  final     +35.1     0         +12.0     0        0     55,537   2026-12-26-third-closure, 50 ps margin
 10:11   replay_top  sign-off  +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-third-closure, OPEN ir
+11:25   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-third-closure, PASS
+11:40   replay_top  release   +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-third-closure, FAIL ir (tool rows)
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
