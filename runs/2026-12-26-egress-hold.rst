@@ -68,7 +68,7 @@ took it that cycle.
   follow the frame, which the source sent as unused bytes.
 
 After a random start the held register keeps its start value until the first
-frame loads it, so the first frame after reset changes its empty segments
+frame loads it, so the first frame after reset can change its empty segments
 too.
 
 Two cases from the workload test (port 0) show both paths. Frame 399 (48
