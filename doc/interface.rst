@@ -13,8 +13,9 @@ The replay distributor (``replay_top``) accepts recorded frames on four
 256-bit ingress streams and sends each one on one of eight 200GbE egress client
 interfaces at the time at which it was captured, shifted by a per-port offset.
 This document gives everything that is seen at the block's ports and registers,
-fully enough for a testbench to be written from it. Times are unsigned
-picoseconds. A byte at 200 Gb/s takes 40 ps.
+fully enough for a testbench to be written from it. It describes release 1.2,
+and the additions of release 1.3 are marked where they apply. Times are
+unsigned picoseconds. A byte at 200 Gb/s takes 40 ps.
 
 The core clock ``core_clk`` runs at 830.08 MHz. The block models its period as
 exactly 1,205 ps (``PERIOD_PS``), and ``time_now`` is expected to advance by
@@ -153,16 +154,25 @@ is made in the cycle after the sop beat is transferred and repeated while the
 frame is held.
 
 * A frame with the immediate flag has C replaced by Q.
-* Otherwise, while D is above ``LEAD_PS`` = 180,750 ps (150 cycles), the
-  frame is held at its sop beat, and its stream sends nothing else.
+* Otherwise, while D is above the lead, the frame is held at its sop beat,
+  and its stream sends nothing else.
 * Otherwise, if D is below -2^46 ps, C is replaced by ``Q - 2^46``, so that the
   lane sends the frame at once and counts it late.
 
+In release 1.2 the lead is fixed at ``LEAD_PS`` = 180,750 ps (150 cycles).
+Release 1.3 adds the ``LEAD`` register (4.2), which resets to the same value,
+and the hold compares D with the value of ``LEAD`` on all four streams. A
+held frame is checked against the value in use in the cycle of each check,
+and a frame that has passed the hold is not affected by a later write.
+
 The hold bounds the time for which a frame can take FIFO space before it is
 due, so one early frame cannot block the other streams that feed its lane for
-long. The lead covers the longest frame (128 beats at one beat a cycle), the
-stages from ingress to the lane's window and the 5 cycles from release to the
-pins.
+long. A lead of 150 cycles covers the longest frame (128 beats at one beat a
+cycle), the stages from ingress to the lane's window and the 5 cycles from
+release to the pins. A shorter lead suits a recording whose frames and bursts
+are known to be shorter. Below the lead that a recording needs, frames are
+sent late and counted. The rule for choosing ``LEAD`` is given in the Replay
+Distributor Specification, section 14.6.
 
 A frame longer than 128 beats is cut at its 128th beat. That beat is sent with
 eop, empty 0 and the error flag set, the rest of the frame is accepted and
@@ -191,8 +201,8 @@ arrive. Frames of 65 to 70, 97 to 100 and 129 to 130 bytes do not: a 65-byte
 frame takes 3 cycles (3,615 ps) to arrive and holds the line for 3,400 ps. A
 sustained run of such frames due back to back on one port is on time only while
 the lane's buffer and the lead last. In a run of 65-byte frames that starts as
-its first frame passes the hold, 639 frames leave on time and the 640th is
-late.
+its first frame passes the hold, with the lead at 150 cycles, 639 frames
+leave on time and the 640th is late.
 
 3.4 Release and line time
 -------------------------
@@ -297,7 +307,7 @@ count, and the count is not lost.
 -------
 
 The following table lists the registers. R is read-only, RW read and write,
-W1C write 1 to clear. Every register resets to 0 except ID.
+W1C write 1 to clear. Every register resets to 0 except ID and ``LEAD``.
 
 ========= ================= ===== ========================================================================
 Address   Name              Type  Fields
@@ -305,6 +315,7 @@ Address   Name              Type  Fields
 0x000     ID                R     0x52504401
 0x004     IRQ_STATUS        W1C   [0] late, [1] unmapped, [2] truncated
 0x008     IRQ_ENABLE        RW    [2:0] enables the bits of IRQ_STATUS
+0x010     LEAD              RW    [17:0] ingress lead in ps (reset 180,750), from release 1.3
 0x020     DROP_UNMAPPED     R     frames dropped because their interface had no map entry
 0x024     TRUNCATED         R     frames cut at 128 beats
 0x100+4i  MAP[i], i<32      RW    [2:0] port, [3] valid
@@ -318,6 +329,10 @@ Address   Name              Type  Fields
 
 Counters are 32 bits and wrap. A write to a read-only register gets an OKAY
 response and changes nothing.
+
+``LEAD`` lives in the core domain. Bits [31:18] read as 0 and are ignored on
+a write, so the largest lead is 262,143 ps (217.5 cycles). In release 1.2 the
+address 0x010 is not listed, and an access to it gets an ERROR response.
 
 A write to ``OFFSET_LO[K]`` only stores the value. A write to ``OFFSET_HI[K]``
 applies the stored low word and the written high word together, so the port
@@ -343,7 +358,8 @@ fab_rst_n    8 fab_clk cycles     IRQ_STATUS, IRQ_ENABLE, the AHB state and the 
                                   the register handshake
 ============ ==================== ==========================================================
 
-A core reset alone leaves ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are. An
+In release 1.3 a core reset also returns ``LEAD`` to its reset value. A core
+reset alone leaves ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are. An
 access that was waiting for the core domain ends with ERROR. A fabric reset
 alone leaves traffic and configuration as they are, and an access that was
 passed to the core domain is abandoned, whether or not the core performed it.
@@ -382,5 +398,7 @@ AHB write and core update of one register        the write wins for RW registers
 Counter read in the cycle of a count             the old value is read, the count is kept
 Map write during a frame                         the frame keeps the entry read at its sop
 Offset write during traffic                      port time steps once; queued frames are due at the new times
+LEAD write and a held frame (release 1.3)        checked against the new value from the next core cycle
+LEAD write and a frame past the hold             the frame is not affected
 IRQ_STATUS clear and an event together           the bit stays set
 ================================================ =================================================

@@ -624,12 +624,21 @@ Constant          Value       Derivation
 PERIOD_PS         1,205 ps    830.08 MHz is 1,204.7 ps, and ``time_now`` advances 1,205 ps a cycle
 PATH_LATENCY_PS   10,845 ps   4 time-base cycles and 5 release-to-pin cycles, 9 x 1,205 ps
 LEAD_PS           180,750 ps  150 cycles: 128 beats, 17 cycles from ingress to window, 5 to the pins
+LEAD, largest     262,143 ps  217.5 cycles, the largest value of the 18-bit register of release 1.3
 Late clamp        2^46 ps     70.4 s, a quarter of the 2^48 ps (281.5 s) wrap of the lane's times
 ================= =========== ===========================================================
 
+In release 1.2 the ingress hold compares with the constant ``LEAD_PS``.
+Release 1.3 adds the ``LEAD`` register (Replay Distributor Interface, section
+4.2), which resets to ``LEAD_PS``, and the hold compares with the register's
+value in its place. The register is 18 bits wide and zero-extended to the
+63-bit compare, so the compare keeps its structure and only its constant
+operand becomes the register.
+
 The lane compares times modulo 2^48, so a time is ahead when it leads by less
 than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within
-``LEAD_PS`` ahead of port time, and the clamp keeps it within 2^46 ps behind.
+the lead, at most 262,143 ps, ahead of port time, and the clamp keeps it
+within 2^46 ps behind.
 All times in a lane therefore lie within one half of the modulo range, and
 the window order and the due test agree.
 
@@ -664,11 +673,11 @@ such frames due back to back on one port arrive 215 ps later with every
 frame. The four streams together refill four beats a cycle, but a lane takes
 one beat a cycle however many streams feed it, so the limit holds for a port.
 
-The lead sets how early a frame may enter its lane. A frame passes the hold
-at most 150 cycles before its first byte is due, and is released 5 cycles
-before that. Its beats pass ingress at one a cycle, so the longest frame (128
-beats) is in the FIFO, and its descriptor in the window, with up to 17 cycles
-to spare for the stages between them. A shorter lead makes long frames late
+The lead sets how early a frame may enter its lane. At the reset value of
+150 cycles a frame passes the hold at most 150 cycles before its first byte
+is due, and is released 5 cycles before that. Its beats pass ingress at one a
+cycle, so the longest frame (128 beats) is in the FIFO, and its descriptor in
+the window, with up to 17 cycles to spare for the stages between them. A shorter lead makes long frames late
 (Design Review, row C7).
 
 On one port the FIFO, not the lead, then limits how far ahead data is held.
@@ -686,7 +695,7 @@ its first frame passes the hold. The first 639 frames leave on time and the
 in six is late (27 of the 800 frames of the run), because each late frame
 restarts the line from its own start. Frames of the other sizes listed above
 fall behind more slowly, by 140 ps a frame for 97 bytes and 65 ps for 129
-bytes.
+bytes. These figures are for a lead of 150 cycles.
 
 Space is reclaimed in order, so on a port merged from several streams a frame
 written early keeps the space of every beat written after it until it is read.
@@ -701,6 +710,28 @@ before it is due. Behind its last beat the other stream sends 27 frames of 65
 bytes, due every 3 cycles up to the long frame's capture time. The first 26
 fill the other 80 beats of the FIFO, and the last leaves behind the long frame,
 65.1 ns after its capture time, with none counted late.
+
+From release 1.3 the software sets the lead for each recording. The hold
+stops the whole stream, so the lead must cover every beat that one stream
+carries for the frames captured within one lead of each other, not only the
+longest frame. The rule for ``LEAD`` is therefore:
+
+- at least (B + 22) x 1,205 ps, where B is the number of beats that one
+  stream carries for frames captured within one lead of each other, and 22
+  cycles are the 17 from ingress to the window and the 5 from release to the
+  pins.
+- for a line-rate run of N short frames on one port, at least 25 + 0.18 N
+  cycles, which is 3 beats and the 22 cycles of stages for the first frame
+  and the 215 ps (0.18 cycles) that the run falls behind with each frame.
+
+The second bound holds up to the FIFO's limit. Once the stream has waited
+for space, the FIFO and not the lead bounds the run, so a longer lead does
+not add on-time frames beyond it. A single 1,518-byte frame (48 beats) needs
+70 cycles, but two of them for two ports, captured 10 cycles apart on one
+stream, need 96 + 22 = 118 cycles (142,190 ps). With a smaller ``LEAD``,
+frames are sent late and counted, as in Design Review, row C7. A lead above 150 cycles
+absorbs longer bursts on a stream, but lets an early frame keep FIFO space
+for longer, which widens the merged-port case of row C8.
 
 14.7 Scan chains and shift time
 -------------------------------
@@ -751,3 +782,12 @@ Changes after the freeze:
   logic with ``scan_mode`` held at 0. The function is unchanged; the bench
   passes all 12 runs on the changed RTL. The lane has no reset synchronizer
   and does not change.
+- Release 1.3 adds the ``LEAD`` register at 0x010 as a functional ECO on the
+  released top. The released RTL stays as it is, and the change is kept as a
+  patch that is applied to a copy of it. It adds 18 core-domain flops with
+  the synchronous reset of the other core registers, a decode of the new
+  word at both ends of the register handshake and one read-data term, and
+  makes the operand of each stream's hold compare the register's value.
+  The lanes and their views do not change. Reason: a fixed lead of 150
+  cycles holds FIFO space for longer than a recording with shorter frames
+  needs (Design Review, rows C7 and C8).
