@@ -270,6 +270,85 @@ if {$level eq "replay_top"} {
     set east_gap [expr {max($east_gap, [$die xMax] - [lindex $entry 3])}]
   }
   verdict [expr {[um $east_gap] <= 5.0}] lanes/east_edge [format "%.2f um from the east edge at most" [um $east_gap]]
+
+  # Landing sites: every lane supply pin lies under an M7 strap of its net,
+  # with an M6 to M7 via array inside the pin.
+  set straps {}
+  set vias {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          if {[[$shape getTechLayer] getName] eq "M7"} {
+            dict lappend straps $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+          set bin [expr {([$shape xMin] + [$shape xMax]) / 2000}]
+          dict lappend vias $name,$bin [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  set site_count 0
+  set landing_misses {}
+  foreach inst $macros {
+    set origin [$inst getLocation]
+    set height [[$inst getMaster] getHeight]
+    foreach name {VDD VSS} {
+      foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set x_low [expr {[lindex $origin 0] + [$geometry xMin]}]
+          set x_high [expr {[lindex $origin 0] + [$geometry xMax]}]
+          if {[$inst getOrient] eq "MX"} {
+            set y_low [expr {[lindex $origin 1] + $height - [$geometry yMax]}]
+            set y_high [expr {[lindex $origin 1] + $height - [$geometry yMin]}]
+          } else {
+            set y_low [expr {[lindex $origin 1] + [$geometry yMin]}]
+            set y_high [expr {[lindex $origin 1] + [$geometry yMax]}]
+          }
+          incr site_count
+          set strap_found 0
+          foreach strap [expr {[dict exists $straps $name] ? [dict get $straps $name] : {}}] {
+            lassign $strap left bottom right top
+            if {$left <= $x_low && $right >= $x_high && $bottom <= $y_low && $top >= $y_high} {
+              set strap_found 1
+              break
+            }
+          }
+          set via_found 0
+          set bin [expr {($x_low + $x_high) / 2000}]
+          foreach near [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
+            if {![dict exists $vias $name,$near]} {
+              continue
+            }
+            foreach box [dict get $vias $name,$near] {
+              lassign $box left bottom right top
+              set x_mid [expr {($left + $right) / 2}]
+              set y_mid [expr {($bottom + $top) / 2}]
+              if {$x_mid > $x_low && $x_mid < $x_high && $y_mid > $y_low && $y_mid < $y_high} {
+                set via_found 1
+              }
+            }
+          }
+          if {!($strap_found && $via_found)} {
+            lappend landing_misses [format "%s/%s (%.3f, %.3f)%s%s" [$inst getName] $name [um $x_low] [um $y_low] \
+              [expr {$strap_found ? "" : " no strap"}] [expr {$via_found ? "" : " no via"}]]
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {$site_count > 0 && [llength $landing_misses] == 0}] lanes/landing \
+    "[llength $landing_misses] of $site_count supply pin sites without an M7 landing and via array [lrange $landing_misses 0 2]"
 }
 
 # ------------------------------------------------------------------------

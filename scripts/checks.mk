@@ -165,6 +165,15 @@ own-checks-bad:
 	$(CHECK_PYTHON) tests/wide_channel.py; \
 	if $(CHECK_PYTHON) scripts/floorplan_targets.py --top-def $(CHECKS)/wide_channel/replay_top.def; \
 	  then echo "own-checks-bad: floorplan targets passed a 14 um channel"; status=1; fi; \
+	tests/moved_straps.sh "$(CHECK_PNR)" $(CHECKS)/moved_straps; \
+	env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=replay_top \
+	  ABSTRACT_DIR=build/replay_lane/abstract CHECK_DEF=$(CHECKS)/moved_straps/pnr/2_pdn.def \
+	  CHECK_LEFS=build/replay_lane/abstract/replay_lane.lef \
+	  CHECK_REPORT=$(CHECKS)/moved_straps/check.rpt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(CHECKS)/moved_straps/check.log 2>&1; \
+	grep "lanes/landing" $(CHECKS)/moved_straps/check.rpt; \
+	if ! grep -q "^FAIL lanes/landing" $(CHECKS)/moved_straps/check.rpt; \
+	  then echo "own-checks-bad: floorplan check passed M7 straps half a pitch off the lane pins"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import re
 import sys
 
 
@@ -15,9 +16,12 @@ def main():
     parser.add_argument("--ground", action="store_true", help="the net is a ground rail")
     parser.add_argument("--tile", type=float, default=25.0, help="tile edge in um")
     parser.add_argument("--top", type=int, default=5)
+    parser.add_argument("--blocks", default="u_lane[0-9]", help="instance pattern of hardened blocks")
     args = parser.parse_args()
+    block_pattern = re.compile(args.blocks + "$")
 
     worst = {}
+    worst_by_kind = {}
     rows = 0
     with open(args.voltage_csv) as handle:
         for row in csv.DictReader(handle):
@@ -28,6 +32,9 @@ def main():
             key = (int(x // args.tile), int(y // args.tile))
             if key not in worst or drop > worst[key][0]:
                 worst[key] = (drop, x, y, row["Instance"], row["Layer"])
+            kind = "block" if block_pattern.match(row["Instance"]) else "cell"
+            if kind not in worst_by_kind or drop > worst_by_kind[kind][0]:
+                worst_by_kind[kind] = (drop, x, y, row["Instance"], row["Layer"])
             rows += 1
     if rows == 0:
         print("ir_map: FAIL, no rows in " + args.voltage_csv)
@@ -39,6 +46,11 @@ def main():
     for (column, row), (drop, x, y, inst, layer) in ranked[:args.top]:
         print(f"{column * args.tile:>10.0f} {row * args.tile:>10.0f} {drop * 1000:>8.2f} "
               f"{100 * drop / args.supply:>7.3f}  {inst} ({x:.1f}, {y:.1f}) {layer}")
+    for kind, label in (("block", "hardened blocks"), ("cell", "own cells")):
+        if kind in worst_by_kind:
+            drop, x, y, inst, layer = worst_by_kind[kind]
+            print(f"worst at {label}: {drop * 1000:.2f} mV, {100 * drop / args.supply:.3f}%, "
+                  f"{inst} ({x:.3f}, {y:.3f}) {layer}")
     return 0
 
 

@@ -80,7 +80,18 @@ for {set level [[$tech findLayer $low_layer] getRoutingLevel]} {$level <= [[$tec
 set bus_width [expr {$crossing / ($tracks * $bus_track_share)}]
 
 set width_step [expr {10 * $site_width}]
-set strip_width [expr {ceil(max($cell_width, $bus_width) / $width_step) * $width_step}]
+set strip_needed [expr {ceil(max($cell_width, $bus_width) / $width_step) * $width_step}]
+
+# The lanes' x origin is fixed with the top's M7 straps, because the lane's
+# supply pins are drawn where those straps cross it. The strip takes the
+# room west of the lanes.
+set strip_width [expr {$landing_lane_x - $core_margin - $lane_access}]
+if {$core_margin != $landing_core_margin} {
+  error "core margin $core_margin um differs from the landing definition's $landing_core_margin um"
+}
+if {$strip_needed > $strip_width + 1e-6} {
+  error [format "strip needs %.3f um, the lane origin at %.2f um leaves %.3f um" $strip_needed $landing_lane_x $strip_width]
+}
 # East of the stack, past the lanes' keep-out, a column of rows holds the
 # egress port buffers.
 set column_width [expr {$lane_keepout + $egress_column}]
@@ -99,11 +110,11 @@ set die_height  [expr {$stack_height + 2 * $stack_base}]
 set derivation [format "Lane: %.3f x %.3f um, %d stacked with %.2f um channels, stack %.3f um
 Strip by cells: (%.1f um2 + scan swap %.1f um2) / %.2f / %.3f um = %.1f um
 Strip by lane buses: %d pins x %d lanes / 2 = %d upright wires over %.1f tracks/um (%s) at %.0f%% = %.1f um
-Strip %.3f um, lane access %.2f um, egress column %.2f um (keep-out %.2f um and %.2f um of rows), die %.3f x %.3f um" \
+Strip %.3f um (%.3f um needed), lane access %.2f um, egress column %.2f um (keep-out %.2f um and %.2f um of rows), die %.3f x %.3f um" \
   $lane_width $lane_height $lane_count $lane_channel $stack_height \
   $cell_area $scan_growth $strip_utilization $stack_height $cell_width \
   $bus_pins $lane_count $crossing $tracks $vertical_layers [expr {100 * $bus_track_share}] $bus_width \
-  $strip_width $lane_access $column_width $lane_keepout $egress_column $die_width $die_height]
+  $strip_width $strip_needed $lane_access $column_width $lane_keepout $egress_column $die_width $die_height]
 puts $derivation
 puts $report $derivation
 
@@ -119,6 +130,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # u_lane0 at the south end to u_lane7 at the north, against the egress
 # column, so that each lane's egress pins face the die edge.
 set lane_x [expr {$die_width - $east_margin - $column_width - $lane_width}]
+if {abs($lane_x - $landing_lane_x) > 1e-6} {
+  error [format "lanes at x = %.3f um, landing definition %.2f um" $lane_x $landing_lane_x]
+}
 set index 0
 foreach inst $lanes {
   set y [expr {$stack_base + $index * ($lane_height + $lane_channel)}]

@@ -17,7 +17,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 3.7 W/mm2 (J = 5.9 uA/um2), the densest part of the die.  Each 50 um
 # bump tile then draws 14.7 mA from its VDD site.
 #
-#   lane M6 pins (1.32 ohm/um, one net every 8.1 um) between M7 straps of
+#   lane M6 straps (1.32 ohm/um, one net every 8.1 um) between M7 straps of
 #   one net every P7:      J x 8.1 x 1.32 x P7^2 / 8       P7 = 10.8 -> 0.9 mV
 #   M7 straps 0.544 um (0.7 ohm/um) between M8 straps of one net every
 #   P8:                    J x P7 x 0.7 x P8^2 / 8         P8 = 6.4  -> 0.2 mV
@@ -34,7 +34,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.1 -offset 2.025
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $landing_m7_width -spacing $landing_m7_spacing \
+  -pitch $landing_m7_pitch -offset $landing_m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
 
@@ -47,7 +48,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The M7 straps land on every lane's M6 supply pins.
+# The M7 straps land on every lane's M6 supply pins, which the lane draws
+# under these straps from the same definition.
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
