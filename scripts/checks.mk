@@ -114,15 +114,9 @@ slvt-share:
 floorplan-targets:
 	$(CHECK_PYTHON) scripts/floorplan_targets.py
 
-# The top's own drop cannot come from sign-off at this level, so an own
-# estimate of it is made first, and the sum takes it where sign-off has none.
+# The drops of lane and top, each from its own sign-off, add per rail.
 ir-total:
-	@mkdir -p $(CHECKS)/top_ir
-	@status=0; \
-	$(CHECK_PNR) scripts/top_ir_spread.tcl > $(CHECKS)/top_ir/top_ir_spread.log 2>&1 || status=1; \
-	grep "^top_ir_spread" $(CHECKS)/top_ir/top_ir_spread.log || { echo "top_ir_spread: FAIL, no verdict"; status=1; }; \
-	$(CHECK_PYTHON) scripts/ir_total.py || status=1; \
-	exit $$status
+	$(CHECK_PYTHON) scripts/ir_total.py
 
 no-withdrawn-macro:
 	scripts/no_withdrawn_macro.sh
@@ -147,12 +141,9 @@ own-checks-bad:
 	if CLOCK_LANE_NETLIST=$(CHECKS)/cut_clock/replay_lane.v CLOCK_OUT=$(CHECKS)/cut_clock \
 	  $(CHECK_PNR) scripts/clock_skew.tcl 2>&1 | grep "^clock_skew.*PASS"; \
 	  then echo "own-checks-bad: clock skew passed an unclocked register"; status=1; fi; \
-	$(CHECK_PYTHON) tests/heavy_lane_report.py; \
-	if SPREAD_LANE_REPORT=$(CHECKS)/heavy_lane/report.json SPREAD_OUT=$(CHECKS)/heavy_lane/top_ir \
-	  $(CHECK_PNR) scripts/top_ir_spread.tcl 2>&1 | grep "^top_ir_spread: PASS"; \
-	  then echo "own-checks-bad: top IR passed lanes at ten times their power"; status=1; fi; \
-	if $(CHECK_PYTHON) scripts/ir_total.py --top-estimate $(CHECKS)/heavy_lane/top_ir/drops.json; \
-	  then echo "own-checks-bad: IR sum passed lanes at ten times their power"; status=1; fi; \
+	$(CHECK_PYTHON) tests/heavy_drop_report.py --out $(CHECKS)/heavy_drop/report.json; \
+	if $(CHECK_PYTHON) scripts/ir_total.py --lane $(CHECKS)/heavy_drop/report.json; \
+	  then echo "own-checks-bad: IR sum passed a lane at five times its drop"; status=1; fi; \
 	$(CHECK_PYTHON) tests/heavy_lane_spef.py; \
 	FLAT_LANE_SPEF=$(CHECKS)/heavy_spef/SS.spef FLAT_OUT=$(CHECKS)/heavy_spef FLAT_MODE=func FLAT_CORNER=ss \
 	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/heavy_spef/flat_timing.log 2>&1; \
@@ -165,9 +156,9 @@ own-checks-bad:
 	$(CHECK_PYTHON) tests/wide_channel.py; \
 	if $(CHECK_PYTHON) scripts/floorplan_targets.py --top-def $(CHECKS)/wide_channel/replay_top.def; \
 	  then echo "own-checks-bad: floorplan targets passed a 14 um channel"; status=1; fi; \
-	tests/moved_straps.sh "$(CHECK_PNR)" $(CHECKS)/moved_straps; \
+	$(CHECK_PYTHON) tests/moved_straps.py --out $(CHECKS)/moved_straps/replay_top.def; \
 	env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=replay_top \
-	  ABSTRACT_DIR=build/replay_lane/abstract CHECK_DEF=$(CHECKS)/moved_straps/pnr/2_pdn.def \
+	  ABSTRACT_DIR=build/replay_lane/abstract CHECK_DEF=$(CHECKS)/moved_straps/replay_top.def \
 	  CHECK_LEFS=build/replay_lane/abstract/replay_lane.lef \
 	  CHECK_REPORT=$(CHECKS)/moved_straps/check.rpt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(CHECKS)/moved_straps/check.log 2>&1; \

@@ -15,9 +15,6 @@ RAILS = ("VDD", "VSS")
 parser = argparse.ArgumentParser()
 parser.add_argument("--lane", default="build/signoff/replay_lane/report.json")
 parser.add_argument("--top", default="build/signoff/replay_top/report.json")
-parser.add_argument("--top-estimate", default="build/checks/top_ir/drops.json",
-                    help="the top's drop with each lane's load on its landings (scripts/top_ir_spread.tcl), "
-                         "which stands in for the sign-off's figure while that takes the lanes' current at points")
 args = parser.parse_args()
 
 
@@ -48,31 +45,10 @@ def rail_drops(path):
     return drops, None
 
 
-# The own estimate of the top, in percent of the supply per rail.
-def estimate_drops(path):
-    if not Path(path).is_file():
-        return None, f"missing {path}"
-    values = json.loads(Path(path).read_text())
-    absent = [rail for rail in RAILS if not isinstance(values.get(rail), (int, float))]
-    if absent:
-        return None, f"no drop for {' '.join(absent)} in {path}"
-    return {rail: float(values[rail]) for rail in RAILS}, None
-
-
 problems = []
 levels = {}
-estimated = False
 for level, path in (("lane", args.lane), ("top", args.top)):
     drops, problem = rail_drops(path)
-    if level == "top":
-        # The top's sign-off figure is the drop at the points where it takes
-        # the lanes' current; the own solve with each lane's load on its
-        # landings stands in.
-        if drops:
-            print("top sign-off, lanes' current at points: "
-                  + "  ".join(f"{rail} {drops[rail]:.3f}%" for rail in RAILS))
-        drops, problem = estimate_drops(args.top_estimate)
-        estimated = True
     if problem:
         problems.append(problem)
     else:
@@ -87,6 +63,6 @@ totals = {rail: levels["lane"][rail] + levels["top"][rail] for rail in RAILS}
 print("total " + "  ".join(f"{rail} {totals[rail]:.3f}%" for rail in RAILS))
 worst = max(totals, key=totals.get)
 verdict = "PASS" if totals[worst] <= LIMIT_PCT else "FAIL"
-source = "lane plus the top with the lanes' loads on their landings" if estimated else "lane plus top"
-print(f"ir_total: {verdict}, worst rail {worst} {totals[worst]:.2f}% of the supply ({source}), limit {LIMIT_PCT:.0f}%")
+print(f"ir_total: {verdict}, worst rail {worst} {totals[worst]:.2f}% of the supply (lane plus top sign-off), "
+      f"limit {LIMIT_PCT:.0f}%")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -48,10 +48,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The M7 straps land on every lane's M6 supply pins, which the lane draws
-# under these straps from the same definition.
+# Over the lanes, M7 straps at half the core pitch land on the lanes' M6
+# supply pins, which each lane draws under them from the same definition.
+# With the core pitch alone the register files' current ran up to 5 um
+# along the lane's M6 straps to a landing, and the lane's own drop rose from
+# 0.53% to 1.34%.
+landing_check_alignment
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
+add_pdn_stripe -grid lanes -layer M7 -width $landing_m7_width -spacing $landing_m7_spacing \
+  -pitch $landing_lane_m7_pitch -offset $landing_lane_m7_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
