@@ -509,9 +509,23 @@ of the Design Review that each run covers.
        minimum length, from a random start state and in each cycle of a
        register transfer.
      - R5
+   * - short_frames
+     - One stream sends 65-byte frames back to back into one port from the
+       cycle in which its first frame passes the hold. The model predicts
+       each late frame, and the run prints ``short_run_on_time_frames``.
+     - C9
+   * - merged_reclaim
+     - A 1,518-byte frame passes the hold early on a port merged from two
+       streams, and 65-byte frames from the other stream that are due before
+       it fill the FIFO. The model predicts which frames wait, when each
+       starts and whether it is late.
+     - C8
    * - random
      - A random mix of the cases above, for further seeds.
      -
+
+The bench runs these as 12 simulations: long_frames with reorder and
+sparse_early with offset_halves share one, and random runs with two seeds.
 
 The following table gives the figures that the workload run prints, with the
 goals that the limits hold.
