@@ -249,3 +249,173 @@ a lane that takes one beat a cycle. The following table gives them.
      - short_frames run. The model predicts each late frame from the cycle
        of its last beat at ingress, and the run prints
        ``short_run_on_time_frames``.
+
+4 Review of the changes after release 1.1
+=========================================
+
+Two changes follow release 1.1: the boundary of the static drop between lane
+and top is put at the top's M7 landing sites, and the ingress lead becomes a
+register, added to the released top as a functional ECO. The architecture's
+description of both was read by a reader who had no part in it, given only
+the requirements, the architecture with the two changes and the released
+specification (rows P1 to P3). Before the RTL patch of the lead, a second
+reader who had no part in the change was given only the requirements, the
+released specification and interface and the change, and worked ordinary
+traffic, limits and resets, and budgets through it (rows E1 to E11). Row P4
+was found by the lane's sign-off once the pins were drawn at the sites. The
+following table gives the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - The rule "lead at least the longest frame plus 22 cycles" covers one
+       frame, but the hold stops the whole stream. At 70 cycles, stream 0
+       carries a 1,518-byte frame for port 0 and then one for port 4,
+       captured 10 cycles later, and the second is sent about 33 cycles
+       late, where 150 cycles leaves 47 to spare. A 65-byte recording under
+       the one-frame rule (25 cycles) leaves no frame of the C9 run on time.
+     - high
+     - The rule counts the beats that one stream carries for all frames
+       captured within one lead of each other, plus 22 cycles, and for a
+       line-rate run of N short frames asks at least 25 + 0.18 N cycles
+       (Replay Distributor Specification, section 14.6).
+     - Two-port burst on one stream at a short lead, predicted by the model
+       and counted late; short_frames at a short lead with the on-time
+       count predicted.
+   * - P2
+     - The lanes sit at x = 70.20 um, 6.5 M7 pitches from the top's first
+       strap. Sites drawn from the lane's own core offset (3.78 + 10.8j um)
+       fall between the top's strap pairs, no V6 array is made, and the
+       top's macros, grid and ir checks fail on every lane pin.
+     - high
+     - The M7 width, spacing, pitch and offsets and the lanes' x origin are
+       one definition, read by the lane's final stage, which draws the
+       pins, and by the top's floorplan and grid. The sites lie where the
+       top's straps cross the lane. In the top's grid the VSS strap of each
+       pair comes first, so its crossings are at 9.18 + 10.8j um and the VDD
+       ones at 10.27 + 10.8j um.
+     - Floorplan check lanes/landing on every placed top, and its bad input
+       with the M7 straps moved by half a landing pitch, which fails on
+       every site.
+   * - P3
+     - The ECO was to start from the released routed top with the lane
+       views unchanged. With the pins of P2 the lane's abstract changes, so
+       the released top no longer matches it, and routed databases are not
+       kept.
+     - medium
+     - The power boundary is released first (release 1.2). The ECO starts
+       from the top that make rebuilds with the lane views of release 1.2,
+       which is also the start of its frozen table.
+     - The ECO's own sign-off run, with its frozen table against that top.
+   * - P4
+     - With sites every 10.8 um, the lane's own static drop rose from 0.53%
+       to 1.30% (VDD) and 1.34% (VSS), over its 1% share. A register file
+       draws 2.1 mA near its middle, and that current ran up to 5 um along
+       the lane's 0.288 um M6 straps to a site (9.07 mV at
+       ``u_fifo_b1_s1``).
+     - high
+     - Over each lane the top's M7 straps are drawn at 5.4 um, half the core
+       pitch and in line with it, so each lane has 234 sites a net. Nothing
+       else of either grid changes.
+     - ir check of the lane's sign-off, and lanes/landing.
+   * - E1
+     - The rule of P1 is sufficient but not necessary, and for sustained
+       traffic no value meets it: back-to-back 1,518-byte frames on one
+       port from one stream need 118 cycles at a lead of 70, 166 at 118 and
+       so on, yet at 70 every frame is on time. "Within one lead of each
+       other" can be read as a sliding window or a chain of gaps.
+     - high
+     - The specification gives the exact condition as the rule: for every
+       frame j and later frame k on one stream, the lead is at least (the
+       beats of j to k + 22) x 1,205 ps less the time between their due
+       times. The two bounds of P1 follow from it as simple sufficient forms.
+     - Two-port burst and short_frames at short leads. A run of
+       back-to-back long frames at 70 cycles is not written.
+   * - E2
+     - The rule ignores port offsets. With ``OFFSET[1]`` 1 us ahead, frames
+       for ports 0 and 1 captured 830 cycles apart are due in the same
+       cycle, and the second is about 48 cycles late at a lead of 70.
+     - medium
+     - Due times in the rule of E1 are in chip time (capture time less the
+       port's offset), and the rule is worked again after an offset write.
+     - Not written.
+   * - E3
+     - The rule does not say whether dropped beats and the discarded tail of
+       a frame cut at 128 beats count. A 64-byte frame behind a 9,000-byte
+       frame can be late at any lead.
+     - low
+     - Every beat that the stream accepts counts, dropped and discarded
+       beats included, and a frame behind a cut or dropped frame can be
+       late at any lead.
+     - long_frames covers the cut frame. The late frame behind it is not
+       written.
+   * - E4
+     - The stage allowance is given as 17 cycles in one place and 22 in
+       another, and the example figures of P1 use one and the rule the
+       other.
+     - medium
+     - The specification gives the allowance once, with its derivation, and
+       the figures of its examples from the reference model.
+     - Two-port burst at 70 cycles, with the lateness that the model
+       predicts.
+   * - E5
+     - No upper bound: at the largest lead, about 23 frames of the
+       merged_reclaim case leave behind the long frame, the first about
+       141 ns after its capture time, and ``LATE`` stays 0, because frames
+       that leave behind a late frame at its line-free time are not counted.
+     - high
+     - None in hardware: counting them needs a lane change, and the lanes
+       are not touched by the ECO. The specification states that a lead
+       above 150 cycles widens row C8 and that such frames are not counted.
+     - merged_reclaim at 70 cycles. The case at the largest lead is not
+       written.
+   * - E6
+     - "Up to the FIFO's limit" and "short frames" are not defined.
+     - low
+     - The specification gives the limit: at most 639 frames of 65 bytes,
+       reached at a lead of about 139 cycles.
+     - short_frames at a short lead.
+   * - E7
+     - A write above the field's range is not defined.
+     - medium
+     - Bits [31:18] are ignored on a write and read as 0 (Replay
+       Distributor Interface, section 4.2).
+     - LEAD written with all ones reads 262,143.
+   * - E8
+     - The interface, the testbench's contract, did not yet define
+       ``LEAD``.
+     - medium
+     - ``LEAD`` is in the interface's ingress rules, register map, reset
+       table and "Where requests meet", and the figures that depend on the
+       lead state the lead they assume.
+     - LEAD read after reset, after a core reset alone and after a write.
+   * - E9
+     - The change does not say how the new flops are scanned.
+     - medium
+     - The new flops are scan flops and join the end of a ``core_clk``
+       chain, named with its new length in the ECO's run record, and the
+       frozen table lists the change.
+     - Scan shift simulation of the ECO netlist.
+   * - E10
+     - No run was named for the change, and short_frames and
+       merged_reclaim were missing from the specification's table of runs.
+     - medium
+     - The table of runs in the Replay Distributor Specification, section
+       13, lists them and the runs of the lead.
+     - The table itself, against the runs that the bench reports.
+   * - E11
+     - The ECO's base is not named.
+     - low
+     - As P3.
+     - As P3.
+
+The second reader also questioned the line-rate burst's whole number of
+cycles. The burst is 11 frames whose line bytes add up to 88 cycles, and the
+specification now lists them.

@@ -424,10 +424,21 @@ holds both resets released while it shifts.
 =========================
 
 The lane has M1 and M2 rails and M5 and M6 straps over its whole area, macros
-included, and its supply pins are on M6. The top adds M7 straps over the strip
-and the lanes, which land on the lane pins, and an M8 and M9 mesh that carries
-power only. Power enters the top at bump sites on M9, one VDD and one VSS site
-in each 50 x 50 um tile.
+included. Its supply pins are the pieces of its M6 straps that lie under the
+top's M7 straps, the landing sites, and the rest of each strap is wiring
+inside the lane. The top adds M7 straps over the strip and the lanes, one of
+each net every 10.8 um over the strip and every 5.4 um over the lanes, which
+land on the lane pins, and an M8 and M9 mesh that carries power only. Each
+lane then has 234 sites a net, at 3.78 + 5.4j um (VSS) and 4.868 + 5.4j um
+(VDD) from its west edge to the straps' centres. Power enters the top at bump
+sites on M9, one VDD and one VSS site in each 50 x 50 um tile.
+
+The boundary between the two levels' drops is at the landing sites. The
+lane's drop is counted from its sites, so it includes the M6 strap between
+landings, and the top's from the bump sites to the sites, with each lane's
+current shared over them. With sites every 10.8 um, a register file's 2.1
+mA ran up to 5 um along a 0.288 um M6 strap, and the lane dropped 1.34%, so
+the landing pitch over the lanes is half the top's core pitch.
 
 The static drop limit of 3% of the supply on each rail is split as 1% in the
 lane and 2% in the top, because the drops of the two levels add. Each SRAM is
@@ -439,12 +450,12 @@ the block average (section 14.8).
 
 The following table gives the layers of each level.
 
-=========== ============= ======================================
+=========== ============= ===========================================================
 Level       Signal layers Power layers
-=========== ============= ======================================
-replay_lane M1 to M6      M1, M2 rails, M5 and M6 straps, pins on M6
+=========== ============= ===========================================================
+replay_lane M1 to M6      M1, M2 rails, M5 and M6 straps, pins on M6 under the top's M7
 replay_top  M1 to M7      M7 straps, M8 and M9 mesh, pins on M9
-=========== ============= ======================================
+=========== ============= ===========================================================
 
 M8 and M9 carry no signal.
 
@@ -539,7 +550,8 @@ release_latency_cycles      <= 6    release to first byte at the east pins, wors
 release_latency_spread      0       largest minus smallest release latency over the eight lanes
 =========================== ======= ======================================================
 
-The line-rate burst has a total line time of a whole number of cycles, and in
+The line-rate burst is 11 frames of 64, 65, 70, 97, 100, 129, 1,518, 129, 129,
+65 and 65 bytes, whose 2,651 line bytes take exactly 88 cycles, and in
 the workload each lane drains at least 0.5 beats a cycle. The run also prints
 the release latency of each lane (``release_latency_lane0`` to
 ``release_latency_lane7``) for the Memory Rebank Note. The testbench also
@@ -727,25 +739,44 @@ fill the other 80 beats of the FIFO, and the last leaves behind the long frame,
 
 From release 1.3 the software sets the lead for each recording. The hold
 stops the whole stream, so the lead must cover every beat that one stream
-carries for the frames captured within one lead of each other, not only the
-longest frame. The rule for ``LEAD`` is therefore:
+carries ahead of a frame, not only the frame's own beats. While its lane
+has FIFO space and takes the stream's beats at one a cycle, a frame is on
+time if, for it (k) and every earlier frame j on the same stream,
+
+   ``LEAD`` >= (B(j, k) + 22) x 1,205 ps - (T(k) - T(j))
+
+where B(j, k) counts every beat that the stream accepts from the sop of j to
+the eop of k, the dropped beats of unmapped frames and the discarded tail of
+a frame cut at 128 beats included, and T is a frame's due time in chip time,
+its capture time less the offset of its port. The 22 cycles are the 17 from
+ingress to the window and the 5 from release to the pins. Due times move
+with an offset write, so the rule is worked again after one. A frame behind
+a cut or dropped frame of the same stream can be late at any lead.
+
+Two simple forms of the rule are sufficient:
 
 - at least (B + 22) x 1,205 ps, where B is the number of beats that one
-  stream carries for frames captured within one lead of each other, and 22
-  cycles are the 17 from ingress to the window and the 5 from release to the
-  pins.
+  stream carries for frames captured within one lead of each other (a
+  sliding window of one lead).
 - for a line-rate run of N short frames on one port, at least 25 + 0.18 N
   cycles, which is 3 beats and the 22 cycles of stages for the first frame
   and the 215 ps (0.18 cycles) that the run falls behind with each frame.
 
-The second bound holds up to the FIFO's limit. Once the stream has waited
-for space, the FIFO and not the lead bounds the run, so a longer lead does
-not add on-time frames beyond it. A single 1,518-byte frame (48 beats) needs
-70 cycles, but two of them for two ports, captured 10 cycles apart on one
-stream, need 96 + 22 = 118 cycles (142,190 ps). With a smaller ``LEAD``,
-frames are sent late and counted, as in Design Review, row C7. A lead above 150 cycles
-absorbs longer bursts on a stream, but lets an early frame keep FIFO space
-for longer, which widens the merged-port case of row C8.
+The second form holds up to the FIFO's limit, which a run of 65-byte frames
+reaches at 639 frames and a lead of about 139 cycles. Once the stream has
+waited for space, the FIFO and not the lead bounds the run, so a longer lead
+does not add on-time frames beyond it. A single 1,518-byte frame (48 beats)
+needs 70 cycles, but two of them for two ports, captured 10 cycles apart on
+one stream, need 96 + 22 = 118 cycles (142,190 ps) by the first form. With a
+smaller ``LEAD``, frames are sent late and counted, as in Design Review, row
+C7. Back-to-back frames on one port are on time at a lead that covers one
+of them, because their due times move apart as fast as their beats arrive.
+
+A lead above 150 cycles absorbs longer bursts on a stream, but lets an early
+frame keep FIFO space for longer, which widens the merged-port case of row
+C8. The frames that wait behind such a frame leave at its line-free time and
+are not counted by ``LATE``, so the counter shows a lead that is too short,
+never one that is too long.
 
 14.7 Scan chains and shift time
 -------------------------------
