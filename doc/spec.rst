@@ -778,6 +778,35 @@ C8. The frames that wait behind such a frame leave at its line-free time and
 are not counted by ``LATE``, so the counter shows a lead that is too short,
 never one that is too long.
 
+A shorter lead narrows C8 and ends the on-time part of C9 sooner, and a longer
+one widens C8. The figures below come from the reference model, which
+predicts every frame of the runs from the cycle of its last beat at ingress,
+and the design of release 1.3 matched each prediction in the testbench runs
+``+test=lead_merged+lead_short +seed=1 +lead_ps=N`` (N = 84,350, 180,750 and
+262,143). These runs write ``LEAD``, which exists from release 1.3, and then
+repeat the ``merged_reclaim`` and ``short_frames`` cases. The following table
+gives both rows at leads of 70, 150 and 217.5 cycles.
+
+==== ============================================ ========== =========== ===========
+Row  Figure                                       84,350 ps  180,750 ps  262,143 ps
+==== ============================================ ========== =========== ===========
+C8   short frames due before the long frame       0          27          49
+C8   short frames that wait for its space         0          1           23
+C8   latest start after the capture time          none       65.1 ns     144.7 ns
+C8   frames counted late                          0          0           0
+C9   65-byte frames on time before the first late 286        639         637
+C9   late frames of the 800                       86         27          28
+==== ============================================ ========== =========== ===========
+
+At 70 cycles the long frame's last beat passes ingress less than 20 ns before
+it is due, so no short frame of the run falls between them and none waits. At
+217.5 cycles the FIFO, not the lead, ends the on-time part of C9, as at 150
+cycles. In the testbench cases ``lead_burst`` and ``lead_long`` the pair of
+1,518-byte frames captured 10 cycles apart on one stream leaves its second
+frame 33 cycles late at 70 cycles and with 47 cycles to spare at 150, and a
+4,096-byte frame leaves 75 cycles late at 70 cycles, each as the model
+predicts.
+
 14.7 Scan chains and shift time
 -------------------------------
 
