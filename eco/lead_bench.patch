@@ -293,7 +293,7 @@ index ceb2a2d..982d66e 100644
              left_to_release--;
              free_left[port]  = signed48(result.start_release - result.lane_time) + frames[head].line_ps();
 diff --git a/tb/replay_tb.sv b/tb/replay_tb.sv
-index 79d66a8..f98d5ca 100644
+index 79d66a8..7f1c1a1 100644
 --- a/tb/replay_tb.sv
 +++ b/tb/replay_tb.sv
 @@ -15,6 +15,7 @@ module replay_tb;
@@ -436,7 +436,7 @@ index 79d66a8..f98d5ca 100644
      long_frame = make_frame(0, 0, MERGED_LONG_LENGTH, 3'b000, CAPTURE_ABSOLUTE, due, EXPECT_AUTO);
      while (long_frame.eop_cycle < 0)
        @(cycle_done);
-@@ -1964,15 +2000,287 @@ module replay_tb;
+@@ -1964,15 +2000,372 @@ module replay_tb;
        if (i > 0 && early_bound[i] >= 0 && frames[i].start_cycle < long_frame.start_cycle)
          fail($sformatf("merged port: frame %0d, with no room before the long frame is read, left before it", frames[i].id));
      end
@@ -692,9 +692,8 @@ index 79d66a8..f98d5ca 100644
 +  endtask
 +
 +  // With LEAD at 0 a timed frame is held until it is due, so it always
-+  // leaves late. Immediate frames pass.
-+  // The first frame of each stream has more than three beats, so its hold
-+  // shows at the pins.
++  // leaves late, while an immediate frame passes. The first frame of each
++  // stream has more than three beats, so its hold shows at the pins.
 +  task automatic test_lead_zero();
 +    frame_item frames [$];
 +    frame_item immediate;
@@ -705,10 +704,13 @@ index 79d66a8..f98d5ca 100644
 +    for (int i = 0; i < 16; i++)
 +      frames.push_back(make_frame(i % 4, (i % 4) + 4 * ((i / 4) % 2), (i < 4) ? 129 + random_below(472) : 1 + random_below(600),
 +                                  3'(random_below(4)) & 3'b010, CAPTURE_AHEAD, 20000 + random_below(100000), EXPECT_LATE));
-+    immediate = make_frame(1, 5, 200, 3'b100, CAPTURE_AHEAD, 500000, EXPECT_AUTO);
 +    wait_drain(1500);
 +    for (int i = 0; i < 4; i++)
 +      hold_exit_check(frames[i], "LEAD at 0");
++
++    // An immediate frame alone, far ahead
++    immediate = make_frame(1, 5, 200, 3'b100, CAPTURE_AHEAD, 500000, EXPECT_AUTO);
++    wait_drain(600);
 +
 +    late_count = 0;
 +    foreach (frames[i]) begin
@@ -724,10 +726,93 @@ index 79d66a8..f98d5ca 100644
 +    $display("FIGURE lead_zero_late_frames %0d", late_count);
 +
 +    set_lead(LEAD_RESET_PS);
++    check_counters();
++  endtask
++
++  // merged_reclaim at the largest lead
++  task automatic test_lead_merged_largest();
++    set_lead(LEAD_LIMIT_PS);
++    merged_run("lead_largest_");
++    set_lead(LEAD_RESET_PS);
++  endtask
++
++  // Back-to-back 1,518-byte frames on one port from one stream at the short
++  // lead. Their due times move apart as fast as their beats arrive, so each
++  // is on time.
++  task automatic test_lead_back_to_back();
++    frame_item       frames [$];
++    longint unsigned capture;
++    int              on_time;
++
++    map_identity();
++    set_lead(short_lead());
++    capture = port_time_now(3) + model.lead + 20 * PERIOD_PS;
++    for (int i = 0; i < BACK_TO_BACK_FRAMES; i++)
++      frames.push_back(make_frame(3, 3, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
++                                  capture + longint'(i) * line_time_ps(BURST_PAIR_LENGTH), EXPECT_AUTO));
++    wait_drain(60 * BACK_TO_BACK_FRAMES + 400);
++    hold_exit_check(frames[0], "back-to-back 1,518-byte frames");
++    on_time = check_predicted_late(frames, 3, "back-to-back 1,518-byte frames");
++    $display("FIGURE back_to_back_on_time_frames %0d", on_time);
++    if (on_time != frames.size())
++      fail($sformatf("back-to-back 1,518-byte frames: only %0d of %0d on time at a lead of %0d ps",
++                     on_time, frames.size(), model.lead));
++
++    set_lead(LEAD_RESET_PS);
++    check_counters();
++  endtask
++
++  // Two frames of one stream due in the same cycle on two ports whose
++  // offsets differ by 1 us, so their capture times lie 830 cycles apart.
++  // The second waits behind the beats of the first.
++  task automatic test_lead_offset();
++    frame_item pair [2];
++    longint    first_margin;
++    longint    second_margin;
++
++    map_identity();
++    set_offset(1, model.offset[0] + OFFSET_PAIR_AHEAD_PS);
++    set_lead(short_lead());
++    pair[0] = make_frame(0, 0, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
++                         port_time_now(0) + model.lead + 20 * PERIOD_PS, EXPECT_AUTO);
++    pair[1] = make_frame(0, 1, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
++                         port_time_now(1) + model.lead + 20 * PERIOD_PS, EXPECT_AUTO);
++    wait_drain(800);
++    hold_exit_check(pair[0], "offset pair");
++    first_margin  = check_release(pair[0], "offset pair");
++    second_margin = check_release(pair[1], "offset pair");
++    note($sformatf("offset pair at a lead of %0d ps: first frame %s, second frame %s",
++                   model.lead, margin_text(first_margin), margin_text(second_margin)));
++    $display("FIGURE offset_pair_late_cycles %0d", second_margin);
++
++    set_lead(LEAD_RESET_PS);
++    check_counters();
++  endtask
++
++  // A frame behind one cut at 128 beats waits for the discarded tail, so it
++  // can be late at any lead
++  task automatic test_lead_cut();
++    frame_item cut;
++    frame_item behind;
++    longint    margin;
++
++    map_identity();
++    set_lead(LEAD_LIMIT_PS);
++    cut    = make_frame(2, 2, 9000, 3'b000, CAPTURE_ABSOLUTE, port_time_now(2) + model.lead + 20 * PERIOD_PS,
++                        EXPECT_AUTO);
++    behind = make_frame(2, 6, 64, 3'b000, CAPTURE_ABSOLUTE,
++                        port_time_now(6) + model.lead + 20 * PERIOD_PS + BURST_PAIR_GAP_PS, EXPECT_AUTO);
++    wait_drain(800);
++    hold_exit_check(cut, "frame behind a cut frame");
++    margin = check_release(behind, "frame behind a cut frame");
++    note($sformatf("frame behind a cut frame at a lead of %0d ps: %s", model.lead, margin_text(margin)));
++    $display("FIGURE behind_cut_late_cycles %0d", margin);
++
++    set_lead(LEAD_RESET_PS);
      check_counters();
    endtask
  
-@@ -2683,6 +2991,13 @@ module replay_tb;
+@@ -2683,6 +3076,17 @@ module replay_tb;
            "random":         test_random();
            "short_frames":   test_short_frames();
            "merged_reclaim": test_merged_reclaim();
@@ -738,15 +823,19 @@ index 79d66a8..f98d5ca 100644
 +          "lead_short":     test_lead_short();
 +          "lead_long":      test_lead_long();
 +          "lead_zero":      test_lead_zero();
++          "lead_merged_largest": test_lead_merged_largest();
++          "lead_back_to_back": test_lead_back_to_back();
++          "lead_offset":    test_lead_offset();
++          "lead_cut":       test_lead_cut();
            default:          fail($sformatf("unknown test %s", names[i]));
          endcase
      end
 diff --git a/tests/cases/lead_cases.svh b/tests/cases/lead_cases.svh
 new file mode 100644
-index 0000000..404731d
+index 0000000..e247dc4
 --- /dev/null
 +++ b/tests/cases/lead_cases.svh
-@@ -0,0 +1,22 @@
+@@ -0,0 +1,28 @@
 +// ==========================================================================
 +// lead_cases.svh  Lead values and frames of the LEAD runs
 +// ==========================================================================
@@ -769,6 +858,12 @@ index 0000000..404731d
 +localparam bit [31:0] LEAD_VALUES [LEAD_VALUE_COUNT] = '{
 +  32'h0000_0000, 32'h0003_FFFF, 32'hFFFF_FFFF, 32'h0002_AAAA, 32'h0001_5555, 32'hFFFC_0000
 +};
++
++// Back-to-back 1,518-byte frames from one stream into one port
++localparam int BACK_TO_BACK_FRAMES = 8;
++
++// Offset of the second port of the offset pair, ahead of the first
++localparam longint OFFSET_PAIR_AHEAD_PS = 1000000;
 diff --git a/tests/cases/register_cases.svh b/tests/cases/register_cases.svh
 index c479a55..bb60afe 100644
 --- a/tests/cases/register_cases.svh
