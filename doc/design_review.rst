@@ -336,8 +336,8 @@ following table gives the faults.
        frame j and later frame k on one stream, the lead is at least (the
        beats of j to k + 22) x 1,205 ps less the time between their due
        times. The two bounds of P1 follow from it as simple sufficient forms.
-     - Two-port burst and short_frames at short leads. A run of
-       back-to-back long frames at 70 cycles is not written.
+     - Two-port burst and short_frames at short leads, and lead_back_to_back
+       with eight back-to-back long frames at 70 cycles.
    * - E2
      - The rule ignores port offsets. With ``OFFSET[1]`` 1 us ahead, frames
        for ports 0 and 1 captured 830 cycles apart are due in the same
@@ -345,7 +345,7 @@ following table gives the faults.
      - medium
      - Due times in the rule of E1 are in chip time (capture time less the
        port's offset), and the rule is worked again after an offset write.
-     - Not written.
+     - lead_offset, whose second frame is 43 cycles late at a lead of 70.
    * - E3
      - The rule does not say whether dropped beats and the discarded tail of
        a frame cut at 128 beats count. A 64-byte frame behind a 9,000-byte
@@ -354,8 +354,8 @@ following table gives the faults.
      - Every beat that the stream accepts counts, dropped and discarded
        beats included, and a frame behind a cut or dropped frame can be
        late at any lead.
-     - long_frames covers the cut frame. The late frame behind it is not
-       written.
+     - long_frames covers the cut frame, and lead_cut the late frame behind
+       it.
    * - E4
      - The stage allowance is given as 17 cycles in one place and 22 in
        another, and the example figures of P1 use one and the rule the
@@ -374,8 +374,9 @@ following table gives the faults.
      - None in hardware: counting them needs a lane change, and the lanes
        are not touched by the ECO. The specification states that a lead
        above 150 cycles widens row C8 and that such frames are not counted.
-     - merged_reclaim at 70 cycles. The case at the largest lead is not
-       written.
+     - lead_merged at 70 cycles, and lead_merged_largest at the largest
+       lead, where 23 frames wait and leave up to 144.7 ns after their
+       capture times.
    * - E6
      - "Up to the FIFO's limit" and "short frames" are not defined.
      - low

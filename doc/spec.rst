@@ -538,6 +538,61 @@ of the Design Review that each run covers.
 The bench runs these as 12 simulations: long_frames with reorder and
 sparse_early with offset_halves share one, and random runs with two seeds.
 
+Release 1.3 adds the cases below for the ``LEAD`` register. They come with
+the testbench patch of the ECO. Each writes ``LEAD``, has the model predict
+every frame and the end of each hold, and writes the reset value back at its
+end. The short lead is 70 cycles (84,350 ps), and ``+lead_ps=`` gives
+another. The ECO's design runs all of them in one simulation, and
+short_frames and merged_reclaim share another, so that it keeps 12. The
+following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - lead_registers
+     - ``LEAD`` read after reset, after writes with bits above 17, after a
+       fabric reset alone and after a core reset alone, error responses, and
+       a write refused during a core reset.
+     - E7, E8
+   * - lead_hold_write
+     - ``LEAD`` raised and lowered while a frame is held, and set to 0 behind
+       a frame that has passed the hold, which keeps its time.
+     -
+   * - lead_burst
+     - Two 1,518-byte frames for two ports, captured 10 cycles apart on one
+       stream, at the reset lead and at the short lead. The second is late
+       at the short lead, by the cycles that the model predicts.
+     - P1, E4
+   * - lead_merged, lead_merged_largest
+     - merged_reclaim at the short lead and at 262,143 ps.
+     - C8, E5
+   * - lead_short
+     - short_frames at the short lead, with the on-time count predicted.
+     - P1, C9, E6
+   * - lead_long
+     - A 4,096-byte frame at the short lead, late and counted.
+     - C7
+   * - lead_zero
+     - ``LEAD`` at 0: every timed frame is held until it is due and is late,
+       and an immediate frame is not held.
+     -
+   * - lead_back_to_back
+     - Eight back-to-back 1,518-byte frames on one port at the short lead,
+       all on time.
+     - E1
+   * - lead_offset
+     - Frames for two ports whose offsets differ by 1 us, due in one cycle
+       from one stream at the short lead. The second is late.
+     - E2
+   * - lead_cut
+     - A 64-byte frame behind a 9,000-byte frame cut at 128 beats, late at
+       the largest lead.
+     - E3
+
 The following table gives the figures that the workload run prints, with the
 goals that the limits hold.
 
