@@ -293,7 +293,7 @@ index ceb2a2d..982d66e 100644
              left_to_release--;
              free_left[port]  = signed48(result.start_release - result.lane_time) + frames[head].line_ps();
 diff --git a/tb/replay_tb.sv b/tb/replay_tb.sv
-index 79d66a8..7f1c1a1 100644
+index 79d66a8..d6636cd 100644
 --- a/tb/replay_tb.sv
 +++ b/tb/replay_tb.sv
 @@ -15,6 +15,7 @@ module replay_tb;
@@ -436,7 +436,7 @@ index 79d66a8..7f1c1a1 100644
      long_frame = make_frame(0, 0, MERGED_LONG_LENGTH, 3'b000, CAPTURE_ABSOLUTE, due, EXPECT_AUTO);
      while (long_frame.eop_cycle < 0)
        @(cycle_done);
-@@ -1964,15 +2000,372 @@ module replay_tb;
+@@ -1964,15 +2000,373 @@ module replay_tb;
        if (i > 0 && early_bound[i] >= 0 && frames[i].start_cycle < long_frame.start_cycle)
          fail($sformatf("merged port: frame %0d, with no room before the long frame is read, left before it", frames[i].id));
      end
@@ -572,8 +572,9 @@ index 79d66a8..7f1c1a1 100644
 +        @(negedge core_rst_n);
 +        repeat (2) @(negedge fab_clk);
 +        reg_raw(1, 12'h010, 32'd999, 0, result);
-+        if (result.response != RESPONSE_ERROR)
-+          fail($sformatf("write of LEAD during a core reset: response %0d, expected ERROR", result.response));
++        if (result.response != RESPONSE_ERROR || result.waits != 1)
++          fail($sformatf("write of LEAD during a core reset: response %0d after %0d waits, expected ERROR at once",
++                         result.response, result.waits));
 +      end
 +    join
 +    wait_core_available(40);
@@ -812,7 +813,7 @@ index 79d66a8..7f1c1a1 100644
      check_counters();
    endtask
  
-@@ -2683,6 +3076,17 @@ module replay_tb;
+@@ -2683,6 +3077,17 @@ module replay_tb;
            "random":         test_random();
            "short_frames":   test_short_frames();
            "merged_reclaim": test_merged_reclaim();
