@@ -361,10 +361,12 @@ following table gives the faults.
        another, and the example figures of P1 use one and the rule the
        other.
      - medium
-     - The specification gives the allowance once, with its derivation, and
-       the figures of its examples from the reference model.
-     - Two-port burst at 70 cycles, with the lateness that the model
-       predicts.
+     - The specification gives the allowance once, 22 cycles with its
+       derivation, as a sufficient margin, and the figures of its examples
+       from the reference model. In the model the pair of P1 breaks even at
+       a lead of 103 cycles, where the exact rule asks 108.
+     - lead_burst, the pair at 70 and 150 cycles, 33 cycles late and 47 to
+       spare as the model predicts.
    * - E5
      - No upper bound: at the largest lead, about 23 frames of the
        merged_reclaim case leave behind the long frame, the first about
