@@ -61,16 +61,16 @@ replay_top,bench_release_latency_lane6,5
 replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
 replay_top,bench_short_run_on_time_frames,639
-replay_top,cell_area_um2,8413.35
+replay_top,cell_area_um2,8632.12
 replay_top,core_area_um2,125318
 replay_top,die_area_um2,127052
 replay_top,excepted_endpoints,716
 replay_top,exceptions,15
-replay_top,hold_slack_ns,0.007449
+replay_top,hold_slack_ns,0.001417
 replay_top,max_delays_ns,11.205
 replay_top,period_ns,1.205
-replay_top,power_mw,556.544
-replay_top,setup_slack_ns,0.053867
+replay_top,power_mw,557.137
+replay_top,setup_slack_ns,0.041084
 replay_top,synth_cells,33493
 replay_top,timed_endpoints,56582
-replay_top,wire_length_um,1.01098e+06
+replay_top,wire_length_um,995214
