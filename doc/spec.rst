@@ -27,16 +27,16 @@ The following table gives the planned size of each level beside the sizes
 that were built. The planned figures were estimates until the first
 synthesis, and the ceilings are the specification's limits on synthesized
 cells. The built figures come from the clean ``make signoff`` of commit
-74dae3f: synthesized cells as the sign-off's size check counts them, and
+52e6efe (release 1.2): synthesized cells as the sign-off's size check counts them, and
 placed cells with the port, clock, hold and repair buffers, without taps and
 fill.
 
 ============ ====== ========= =========== ======== =========== =======
 Level        Copies Planned   Synthesized Placed   SRAM macros Ceiling
 ============ ====== ========= =========== ======== =========== =======
-replay_top   1      18,000    33,493      55,537   0           36,000
+replay_top   1      18,000    33,493      57,824   0           36,000
 replay_lane  8      19,000    14,554      20,163   10          38,000
-Block               170,000   149,925     216,841  80
+Block               170,000   149,925     219,128  80
 ============ ====== ========= =========== ======== =========== =======
 
 The named registers of the top come to about 7,000 flops, so the top may
