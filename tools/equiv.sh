@@ -23,9 +23,11 @@ root=$(cd "$here/.." && pwd)
 # --------------------------------------------------------------------------
 # Level settings
 # --------------------------------------------------------------------------
+# The top's lanes are black boxes, proved at their own level.
+boxes=()
 case $level in
     replay_lane) clocks="'core_clk'" ;;
-    replay_top)  clocks="'core_clk', 'fab_clk'" ;;
+    replay_top)  clocks="'core_clk', 'fab_clk'"; boxes=(--blackbox replay_lane) ;;
     *) echo "equiv.sh: unknown level $level" >&2; exit 2 ;;
 esac
 libs=$(sed -n 's/^KIT_LIBS_SS *:= *//p' "$kit_mk")
@@ -44,7 +46,7 @@ lib_flags=()
 for lib in $libs; do
     lib_flags+=(--lib "$lib")
 done
-"$synth" ref --top "$level" "${lib_flags[@]}" --remove-port scan_out \
+"$synth" ref --top "$level" "${lib_flags[@]}" "${boxes[@]}" --remove-port scan_out \
     --findings "$run_dir/in/ref.findings" -o "$run_dir/in/ref.v" "${rtl_files[@]}"
 
 # Scan chains drive scan_out only in the layout, so it is compared nowhere.

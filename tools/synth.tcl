@@ -74,7 +74,14 @@ if {$level eq "replay_top"} {
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-synthesize -effort high -stages $out_dir/stages
+# An ECO builds the operators as the base's run did (SYNTH_LIKE names that
+# run's choices), so that only the changed logic differs from the netlist
+# that the routed top was made from.
+set like_options {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like_options [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like_options
 
 # --------------------------------------------------------------------------
 # Reports and netlist
@@ -84,4 +91,5 @@ report_cell_usage               > $out_dir/cells.rpt
 report_estimate -path_count 4   > $out_dir/estimate.rpt
 report_checks -path_count 10    > $out_dir/paths.rpt
 report_self_check               > $out_dir/self_check.rpt
+report_choices                  > $out_dir/choices.txt
 write_netlist $out_dir/$level.v
