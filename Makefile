@@ -137,6 +137,7 @@ early-top:
 # --------------------------------------------------------------------------
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 

@@ -57,7 +57,9 @@ def main():
     parser.add_argument("--stage", default="6_final")
     parser.add_argument("--netlist")
     parser.add_argument("--lane-netlist", default="build/replay_lane/pnr/6_final.v")
+    parser.add_argument("--top-report", default="build/replay_top/reports/3_place_scan.rpt")
     parser.add_argument("--out", default="build/checks")
+    parser.add_argument("--name", help="folder of the run under --out")
     args = parser.parse_args()
     level = args.level
 
@@ -66,7 +68,7 @@ def main():
     lane_report = Path("build/replay_lane/reports/3_place_scan.rpt")
     needed = [netlist, lane_report, Path("sim/fakeregfile_64x64.v"), Path("tests/scan_shift_tb.sv")]
     if level == "replay_top":
-        needed += [Path(args.lane_netlist), Path("build/replay_top/reports/3_place_scan.rpt")]
+        needed += [Path(args.lane_netlist), Path(args.top_report)]
     missing = [str(path) for path in needed if not path.is_file()]
     if missing:
         fail(level, "missing " + " ".join(missing))
@@ -79,7 +81,7 @@ def main():
     chains = 4
     if level == "replay_top":
         lane_lengths = lengths
-        lengths = chain_lengths(Path("build/replay_top/reports/3_place_scan.rpt"))
+        lengths = chain_lengths(Path(args.top_report))
         for lane in range(8):
             for chain, length in lane_lengths.items():
                 lengths[4 * lane + chain] = length
@@ -89,7 +91,7 @@ def main():
         fail(level, "scan report lists no chain " + " ".join(absent))
 
     # Simulation
-    work = Path(args.out) / f"scan_{level}"
+    work = Path(args.out) / (args.name or f"scan_{level}")
     work.mkdir(parents=True, exist_ok=True)
     write_cell_models(work / "cells.v")
     files = ["-v", str(netlist.resolve())]
