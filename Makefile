@@ -164,10 +164,12 @@ ci: lint bench mutants coverage kit synth-lane $(CI_LAYOUT) equiv-lane synth-top
 # Sign-off of every level
 # --------------------------------------------------------------------------
 # Each level is rebuilt to GDS, then judged whole, one run at a time, and
-# the own checks run on the final views. The verdicts are collected at the
-# end, so one run shows every miss; runs/signoff.csv takes the new figures.
-# SIGNOFF_RUN=--release judges both levels by the release bars instead,
-# against the figures that an earlier run recorded.
+# the own checks run on the final views. The ECO of the routed top follows,
+# with its proof and scan shift, and is judged by its own configuration.
+# The verdicts are collected at the end, so one run shows every miss;
+# runs/signoff.csv takes the new figures. SIGNOFF_RUN=--release judges
+# every level by the release bars instead, against the figures that an
+# earlier run recorded.
 SIGNOFF_RUN ?= --record
 
 .NOTPARALLEL: signoff
@@ -179,4 +181,6 @@ signoff:
 	$(MAKE) --no-print-directory final-top || status=1; \
 	$(SIGNOFF) run signoff/replay_top.toml $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco equiv-top-eco scan-shift-top-eco || status=1; \
+	$(SIGNOFF) run signoff/replay_top_eco.toml $(SIGNOFF_RUN) || status=1; \
 	exit $$status

@@ -12,6 +12,7 @@ ECO_KIT_TCL  := $(ECO_FINAL)/kit_top.tcl
 
 # The copy's files are listed when a recipe runs, after the copy is made.
 ECO_TOP_RTL   = $$(LC_ALL=C ls $(ECO_SRC)/rtl/common/*.v $(ECO_SRC)/rtl/top/*.v | xargs)
+ECO_ALL_RTL   = $$(LC_ALL=C ls $(ECO_SRC)/rtl/common/*.v $(ECO_SRC)/rtl/lane/*.v $(ECO_SRC)/rtl/top/*.v | xargs)
 
 ECO_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK_TOP) NETLIST=$(ECO_NETLIST) \
           SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(ECO_DIR)/pnr REPORTS_DIR=$(ECO_DIR)/reports \
@@ -91,12 +92,13 @@ final-top-eco: eco-top
 # ------------------------------------------------------------------------
 
 # The routed ECO netlist against the patched RTL, with the hints of the
-# ECO's synthesis. The lane is a black box at this level.
+# ECO's synthesis. The lane's RTL is read for its ports only: it is a black
+# box at this level.
 equiv-top-eco: final-top-eco
 	$(REDO) $(ECO_DIR)/stamps/equiv.stamp $(ECO_DIR)/pnr/6_final.v $(ECO_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
 	  scripts/drop_port.py build/eco/stamps/source.stamp -- \
 	  bash -o pipefail -c "$(EQUIV_SCRIPT) replay_top $(ECO_DIR)/pnr/6_final.v $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv \
-	  $(ECO_TOP_RTL) 2>&1 | tee $(ECO_DIR)/logs/equiv.log"
+	  $(ECO_ALL_RTL) 2>&1 | tee $(ECO_DIR)/logs/equiv.log"
 
 # ------------------------------------------------------------------------
 # Scan shift

@@ -260,12 +260,14 @@ proc connect_new_flops {} {
   }
 }
 
-# The flop whose QN starts the path to a scan output, through the single
-# buffers and inverters in front of the port, and the pin of the first
-# cell on that path.
+# The flop whose QN starts the path to a scan output, and the input pin
+# where new flops can be put in front of that path: the pin of the first
+# cell towards the port whose net feeds nothing else. A repair buffer on
+# the way may drive functional loads too, so the walk stops at it.
 proc chain_end {out_port} {
   set net [[[ord::get_db_block] findBTerm $out_port] getNet]
   set entry ""
+  set open 1
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -284,8 +286,14 @@ proc chain_end {out_port} {
     if {![regexp {^(BUF|INV|HB)} $master]} {
       error "ECO: $master [$inst getName] on the path to $out_port"
     }
-    set entry [$inst findITerm A]
-    set net [$entry getNet]
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+    if {$open} {
+      set entry $pin
+    }
+    if {[llength [$net getITerms]] > 2 || [llength [$net getBTerms]] > 0} {
+      set open 0
+    }
   }
 }
 
