@@ -19,7 +19,7 @@ ECO_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK_TO
           ABSTRACT_DIR=$(LANE_DIR)/abstract ECO_BASE_DIR=$(TOP_DIR)/pnr ECO_PATCH=$(ECO_PATCH) \
           ECO_BASE_SCAN=$(TOP_DIR)/reports/3_place_scan.rpt
 
-.PHONY: eco eco-source synth-top-eco eco-patch eco-top final-top-eco equiv-top-eco
+.PHONY: eco eco-source synth-top-eco patch-top-eco route-top-eco final-top-eco equiv-top-eco
 
 eco: final-top-eco
 
@@ -54,7 +54,7 @@ synth-top-eco: kit eco-source synth-top
 ECO_LEFS = $$(sed -n 's/^set kit_\(tech\|cell\|macro\)_lefs* *{\(.*\)}/\2/p' $(KIT_TCL)) $(LANE_LEF)
 ECO_LIBS = $$(sed -n 's/^set kit_libs_ss *{\(.*\)}/\1/p' $(KIT_TCL))
 
-eco-patch: synth-top-eco final-top
+patch-top-eco: synth-top-eco final-top
 	@mkdir -p $(ECO_DIR)/patch
 	$(REDO) $(ECO_DIR)/stamps/patch.stamp scripts/eco_patch.py $(TOP_NETLIST) $(ECO_NETLIST) \
 	  $(TOP_DIR)/pnr/6_final.v $(KIT_TCL) $(LANE_LEF) -- \
@@ -68,12 +68,12 @@ eco-patch: synth-top-eco final-top
 
 ECO_STAGE_INPUTS = $(TOP_STAGE_INPUTS) flow/replay_top/setup.tcl
 
-eco-top: eco-patch
+route-top-eco: patch-top-eco
 	$(call layout_stage,$(ECO_DIR),5_4_patch,flow/replay_top_eco/patch.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_PATCH) $(TOP_DIR)/pnr/6_final.odb $(TOP_DIR)/reports/3_place_scan.rpt)
 	$(call layout_stage,$(ECO_DIR),5_4_eco,flow/replay_top_eco/repair.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_DIR)/pnr/5_4_patch.odb)
 
 # The final stage, GDS merge and picture are the base's, on the ECO's folder.
-final-top-eco: eco-top
+final-top-eco: route-top-eco
 	$(call layout_stage,$(ECO_DIR),6_final,flow/replay_top/final.tcl,$(ECO_ENV),$(TOP_STAGE_INPUTS) $(ECO_DIR)/pnr/5_4_eco.odb)
 	@mkdir -p $(ECO_FINAL)
 	sed 's|^set kit_macro_lefs {\(.*\)}|set kit_macro_lefs {\1 $(abspath $(LANE_LEF))}|' $(KIT_TCL) > $(ECO_KIT_TCL)
