@@ -2,8 +2,9 @@
 # eco.mk  Functional ECO of the routed top
 # ==========================================================================
 
-ECO_DIR      := build/replay_top_eco
-ECO_SRC      := build/eco/src
+ECO_DIR      ?= build/replay_top_eco
+ECO_ROOT     ?= build/eco
+ECO_SRC      := $(ECO_ROOT)/src
 ECO_PATCHES  ?= $(sort $(wildcard eco/*.patch))
 ECO_NETLIST  := $(ECO_DIR)/synth/replay_top.v
 ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
@@ -28,8 +29,8 @@ eco: final-top-eco
 # ------------------------------------------------------------------------
 
 eco-source:
-	@mkdir -p build/eco/stamps
-	$(REDO) build/eco/stamps/source.stamp scripts/eco_source.sh rtl tb tests sim $(ECO_PATCHES) -- \
+	@mkdir -p $(ECO_ROOT)/stamps
+	$(REDO) $(ECO_ROOT)/stamps/source.stamp scripts/eco_source.sh rtl tb tests sim $(ECO_PATCHES) -- \
 	  scripts/eco_source.sh $(ECO_SRC) $(ECO_PATCHES)
 
 # The same script and settings as the base's synthesis, which builds the
@@ -96,7 +97,7 @@ final-top-eco: route-top-eco
 # box at this level.
 equiv-top-eco: final-top-eco
 	$(REDO) $(ECO_DIR)/stamps/equiv.stamp $(ECO_DIR)/pnr/6_final.v $(ECO_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
-	  scripts/drop_port.py build/eco/stamps/source.stamp -- \
+	  scripts/drop_port.py $(ECO_ROOT)/stamps/source.stamp -- \
 	  bash -o pipefail -c "$(EQUIV_SCRIPT) replay_top $(ECO_DIR)/pnr/6_final.v $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv \
 	  $(ECO_ALL_RTL) 2>&1 | tee $(ECO_DIR)/logs/equiv.log"
 

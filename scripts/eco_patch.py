@@ -4,22 +4,16 @@
 # ==========================================================================
 """Usage: eco_patch.py --base-synth V --eco-synth V --routed V --lef LEF --lib LIB --out DIR
 
-Finds the endpoints (register, clock gate and block inputs, output ports)
-whose function differs between two synthesized netlists, and writes the
-edits that give the routed netlist the new cones: new cells and nets, new
-flops, rewired endpoints and the old gates left without a load. Leaves
-(ports, register and block outputs) pair by name. Cones of like structure
-are equal. Others are compared by simulation and proved equal by ABC's
-functional reduction, so that resynthesis elsewhere changes nothing, and
-the new cones reuse every routed net that is proved to carry their logic.
+Writes the edits that give a routed netlist the logic that changed between
+two synthesized netlists of the same design.
 """
 import argparse
 import hashlib
 import random
-import subprocess
-import tempfile
 import re
+import subprocess
 import sys
+import tempfile
 import threading
 from collections import defaultdict
 from pathlib import Path
@@ -544,7 +538,7 @@ def make_patch(args):
     eco = Netlist(args.eco_synth, pins, blocks)
     routed = Netlist(args.routed, pins, blocks)
 
-    # Boundary cells pair by name, or by name without the register suffix.
+    # Boundary cells pair by name, or by name without the register suffix
     routed_names = {}
     for name in routed.insts:
         if routed.is_boundary(name):
@@ -572,8 +566,10 @@ def make_patch(args):
     if removed:
         raise SystemExit(f"eco_patch: {len(removed)} endpoints are gone from the new netlist, such as {removed[0]}")
 
-    # Endpoints whose function changed: new ones, those that simulate
-    # otherwise, and those of unlike structure that ABC does not prove equal
+    # Changed endpoints
+    # An endpoint of like structure is unchanged. Of the others, one that
+    # simulates otherwise has changed, and one that ABC's functional
+    # reduction does not prove equal is taken as changed.
     changed = []
     suspects = []
     unlike = 0
@@ -592,8 +588,7 @@ def make_patch(args):
     unproved = [end for index, end in enumerate(suspects) if index not in proved]
     changed = sorted(changed + unproved)
 
-    # Routed nets by structure and by simulated value, drivers that are not
-    # buffers first
+    # Routed nets by structure and by value
     by_structure = {}
     by_value = defaultdict(list)
     for net in sorted(set(routed.driver) | set(routed.loads)):
@@ -606,8 +601,8 @@ def make_patch(args):
             by_value[routed_value(net)].append(net)
     by_structure = {signature: net for signature, (net, _) in by_structure.items()}
 
-    # Rounds of building: a routed net taken by simulated value alone is
-    # proved afterwards, and one that fails is refused in the next round.
+    # A routed net that is taken for its simulated value alone is proved
+    # afterwards, and one that fails is refused in the next round.
     refused = set()
     for round_number in range(4):
         plan = build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, eco_value, routed_sig,
@@ -661,7 +656,7 @@ def build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, e
                 structure.setdefault(eco_sig(pin_net), routed_net)
                 connections[cell][pin] = routed_net
 
-    # New flops keep their names, as scan flops
+    # New flops, as scan flops under their own names
     for name in sorted(eco.insts):
         if not eco.is_boundary(name) or name_in_routed(name) in routed.insts:
             continue
@@ -745,7 +740,7 @@ def build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, e
         edits.append(("connect", target, pin, source))
         connections[target][pin] = source
 
-    # Old gates that no longer drive a load
+    # Dead gates of the old cones
     def master_of(name):
         return routed.insts[name][0] if name in routed.insts else new_cells[name]
 
@@ -778,7 +773,7 @@ def build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, e
         candidates = sorted(following)
     edits.extend(("remove", name) for name in removed)
 
-    # Flops on the same clock net, for the new flops' clock and scan enable
+    # Clock peers of the new flops
     peers = defaultdict(list)
     wanted = {clock for _, _, clock in new_flops}
     for name, (master, pins_of) in routed.insts.items():
@@ -797,6 +792,13 @@ def write_patch(args, plan, eco_ends, changed, unlike, suspects, unproved, route
             handle.write("eco_" + edit[0] + " " + " ".join("{" + word + "}" for word in edit[1:]) + "\n")
         for name, _, clock in plan["new_flops"]:
             handle.write(f"eco_flop {{{name}}} {{{' '.join(sorted(plan['peers'][clock]))}}}\n")
+    # Exceptions of the sign-off's [frozen] table
+    excepted = sorted(plan["removed"]) + sorted(name for name, _, _ in plan["new_flops"])
+    with open(out / "frozen.toml", "w") as handle:
+        handle.write("# eco_patch.py: dead gates of the old cones that the ECO removes, and its new flops\n")
+        handle.write("[frozen]\nexcept = [\n")
+        handle.write("".join(f'  "{name}",\n' for name in excepted))
+        handle.write("]\n")
     masters = defaultdict(int)
     for cell in plan["created"]:
         masters[plan["new_cells"][cell]] += 1
