@@ -589,17 +589,20 @@ def make_patch(args):
     changed = sorted(changed + unproved)
 
     # Routed nets by structure and by value
+    # A net driven by a gate or register comes first, then one driven by a
+    # buffer, so that a port is read behind its own port buffer.
+    def rank(net):
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return 2
+        return 1 if function_of(routed.insts[driver[0]][0]) == "BUF" else 0
+
     by_structure = {}
     by_value = defaultdict(list)
-    for net in sorted(set(routed.driver) | set(routed.loads)):
-        driver = routed.driver.get(net)
-        root = driver is None or driver[0] == "PORT" or function_of(routed.insts[driver[0]][0]) != "BUF"
-        signature = routed_sig(net)
-        if signature not in by_structure or (root and not by_structure[signature][1]):
-            by_structure[signature] = (net, root)
-        if root and informative(routed_value(net)):
+    for net in sorted(set(routed.driver) | set(routed.loads), key=lambda net: (rank(net), net)):
+        by_structure.setdefault(routed_sig(net), net)
+        if rank(net) < 2 and informative(routed_value(net)):
             by_value[routed_value(net)].append(net)
-    by_structure = {signature: net for signature, (net, _) in by_structure.items()}
 
     # A routed net that is taken for its simulated value alone is proved
     # afterwards, and one that fails is refused in the next round.
