@@ -1,0 +1,149 @@
+.. ==========================================================================
+.. 2026-12-26-lead-eco.rst  Functional ECO of the LEAD register
+.. ==========================================================================
+
+==================================================
+Run 2026-12-26: LEAD register as a functional ECO
+==================================================
+
+1 Flow
+======
+
+The ECO adds the LEAD register (Replay Distributor Architecture, section
+12.2) to the routed top that ``make final-top`` builds, without a new
+layout. The figures below are those of the top of release 1.2 (commit
+6544a10 and its successors on this branch, the lane with its supply pins at
+the top's landing sites), built in this branch's own build folder. ``make eco`` applies ``eco/lead_rtl.patch`` to a copy of the
+sources in ``build/eco/src`` and synthesizes the patched top with the base's
+script. Synthesis reads the base run's operator choices, and 30 of its 34
+operators were built as before (FLOW-063). The rest of the logic is mapped
+anew, so 4,723 of the 28,489 endpoints (register, clock gate and lane
+inputs, output ports) came out with another structure than in the base's
+netlist.
+
+``scripts/eco_patch.py`` decides which endpoints changed. Leaves pair by
+name. An endpoint whose cone simulates otherwise over 3,584 patterns has
+changed, and one of like simulation is taken as unchanged only where ABC's
+functional reduction proves the two cones equal. The endpoints left
+unproved were all in the read path, the AHB decode and the hold compare,
+which the patch changes. New cones reuse every routed net of equal structure,
+and every net of equal simulated value that the same reduction proves
+equal. Gates of the old cones that lose their last load are removed.
+
+The patch stage (``flow/replay_top_eco/patch.tcl``) opens the base's
+``6_final.odb``, removes the fill, adds the cells, places each new cell at
+the centre of its nets, legalizes with every start cell LOCKED, and routes
+again only the nets whose pins changed. Each LEAD flop becomes a scan flop
+clocked from the leaf net of the nearest flop on the same clock net, and the
+18 flops go to the end of the core_clk chain whose last flop lies nearest to
+them. The repair stage (``repair.tcl``) mends slew, setup and hold with every
+start cell and untouched net held by dont_touch, and routes the nets it
+changed. The base's final stage, GDS merge and picture then run on
+``build/replay_top_eco``.
+
+2 Results
+=========
+
+The following table compares the base's final top with the ECO, at SS for
+setup and at the worst corner of the flow for hold.
+
+=============================== ============= ============= =============
+Figure                          Base          ECO, patch    ECO, final
+=============================== ============= ============= =============
+Functional setup WNS            +28.9 ps      -914.4 ps     -537.6 ps
+Functional setup TNS            0             -17.2 ns      -5.7 ns
+Hold WNS                        +11.9 ps      +11.7 ps      +11.7 ps
+Placed cells                    57,824        58,288        58,391
+Router violations               0             0             0
+=============================== ============= ============= =============
+
+The patch added 1,429 gates and 18 flops and removed 983 gates. Of the 127
+endpoints that changed, 91 were rewired. The functional reduction left 87
+endpoints unproved, and these were rebuilt: 32 bits of the register read
+data, 32 of the AHB read data, 15 registers of the AHB request decode and 8
+``eligible`` registers. The LEAD flops extend chain 34 from 1,625 to 1,643 flops, after
+``u_ingress0.slot_store[2].data[20]``, and the chain reaches
+``scan_out[34]`` through its scan output buffer as before.
+The ECO's netlist is proved equal to the patched RTL (``make
+equiv-top-eco``), and every chain shifts (``make scan-shift-top-eco``).
+
+3 Setup of the hold compare
+===========================
+
+Setup is missed on the twelve ``eligible`` registers of the four ingress
+units. The path runs from ``check_lane`` through the port-time select and the
+64-bit subtraction to the new 63-bit comparison with LEAD:
+
+::
+
+     565.1 ^ u_ingress1.check_lane[7]$_DFFE_PP_/CLK
+    1098.6 v _53765_/Y (INVx1_ASAP7_75t_L)         end of the routed select
+    1994.8 v eco_56097/SN (FAx1_ASAP7_75t_L)        subtraction and compare
+    2183.1 ^ u_ingress1.slot_store[2].eligible$_SDFFE_PP0P_/D
+    1645.5   data required time
+    -537.6   slack (VIOLATED)
+
+Synthesis estimated the same path at +45 ps, with 340 ps up to the select.
+In the routed top the select alone takes 534 ps, since the port times come
+from across the strip, and the base met timing there only because a
+comparison with a constant adds a few levels. With the start cells held,
+repair can only resize and buffer the ECO's own cells, and it stopped at
+-537.6 ps. The miss is therefore one of the RTL's structure, not of the
+ECO: even a full new layout would start from an estimate of +45 ps, against
+which the base's layout is some 190 ps slower on the select alone.
+
+On the release 1.1 top, the first stitch of the new flops moved the
+functional loads of a repair buffer at the end of chain 34 onto the new
+flops, because the buffer also drove the scan output. The equivalence proof of that netlist failed, with
+10,199 points apart, first at ``u_lane0.beat_data[7]``, which is the bad
+input on which the proof was seen to fail. The stitch now stops at the first
+net towards the port that has other loads.
+
+4 Sign-off
+==========
+
+``signoff run signoff/replay_top_eco.toml --only`` with the groups below ran
+on the final ECO (15:35 to 15:51 UTC). The following table gives the
+verdicts.
+
+============ ========= ====================================================
+Check        Verdict   Figures
+============ ========= ====================================================
+lock         PASS
+design       PASS      the patched sources in ``build/eco/src``
+size         PASS      33,556 synthesized cells
+structure    PASS
+equiv        PASS      final netlist against the ECO's synthesis
+frozen       PASS      1,550 cells added, 983 removed, none moved or
+                       resized, 5,887 nets rerouted
+placement    PASS
+macros       PASS
+grid         PASS
+routing      PASS      0 router violations
+electrical   PASS
+parasitics   PASS
+corners      PASS
+slack        FAIL      setup, func, SS: -506.5 ps, 27 of 25,994 endpoints,
+                       -4.65 ns in all; hold +0.93 ps at FF
+goals        ERROR     the ECO's five goals pass; the four bench goals of
+                       the limits have no figure without the bench
+============ ========= ====================================================
+
+The hold figure at FF is that of ``time_now[3]`` into
+``u_time_base.time_pin[3]``, a path of the base outside the ECO's logic.
+
+An earlier run of the same groups (14:57) found the ECO's AHB decode on
+nine ``ahb_haddr`` port nets ahead of their port buffers (electrical,
+``port_buffers``). The netlist patch now takes a port behind its buffer.
+In that run the existing bench failed its registers run, which expects an
+ERROR response from 0x010, the address that LEAD now takes. The bench of the
+ECO (``eco/lead_bench.patch``) changes that test.
+
+5 Not checked
+=============
+
+The whole sign-off of the ECO was not run, since setup fails, and neither
+were the timing audit (clocks, sdc, constrained, exceptions: about 30 minutes
+at this size), drc, lvs, power, ir, gatesim, coverage, mutants, rtl and
+levels. The bench of the ECO had not landed on this branch, so
+``designs/replay_top_eco.json`` still lists the base's twelve runs.
