@@ -93,8 +93,8 @@ final-top-eco: route-top-eco
 # ------------------------------------------------------------------------
 
 # The routed ECO netlist against the patched RTL, with the hints of the
-# ECO's synthesis. The lane's RTL is read for its ports only: it is a black
-# box at this level.
+# ECO's synthesis. The lane's RTL is read for its ports only, since the lane
+# is a black box at this level.
 equiv-top-eco: final-top-eco
 	$(REDO) $(ECO_DIR)/stamps/equiv.stamp $(ECO_DIR)/pnr/6_final.v $(ECO_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
 	  scripts/drop_port.py $(ECO_ROOT)/stamps/source.stamp -- \

@@ -386,6 +386,9 @@ def leaf_value(key):
     return value
 
 
+# Rounds of building, each refusing the routed nets that failed their proof
+ROUNDS = 10
+
 # Levels of logic that a reused routed net may have beyond the new net
 DEPTH_ALLOWANCE = 1
 
@@ -607,7 +610,7 @@ def make_patch(args):
     # A routed net that is taken for its simulated value alone is proved
     # afterwards, and one that fails is refused in the next round.
     refused = set()
-    for round_number in range(4):
+    for round_number in range(ROUNDS):
         plan = build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, eco_value, routed_sig,
                            by_structure, by_value, refused)
         checks = sorted(plan["assumed"].items())
@@ -620,7 +623,7 @@ def make_patch(args):
             break
         refused |= failed
     else:
-        raise SystemExit("eco_patch: routed nets taken by value still fail after four rounds")
+        raise SystemExit(f"eco_patch: routed nets taken by value still fail after {ROUNDS} rounds")
 
     write_patch(args, plan, eco_ends, changed, unlike, suspects, unproved, routed)
 
