@@ -70,9 +70,13 @@ equiv-top-eco``), and every chain shifts (``make scan-shift-top-eco``).
 3 Setup of the hold compare
 ===========================
 
-Setup is missed on the twelve ``eligible`` registers of the four ingress
-units. The path runs from ``check_lane`` through the port-time select and the
-64-bit subtraction to the new 63-bit comparison with LEAD:
+The sign-off's timing finds 27 endpoints that miss setup at SS: the twelve
+``eligible`` registers of the four ingress units (-506.5 to -174.5 ps), the
+four ``late_valid`` registers of the same units (-137.1 to -23.7 ps) and
+eleven bits of the register read data (-38.0 to -8.2 ps), all of which the
+base's flow timing met. The worst path runs from ``check_lane`` through the
+port-time select and the 64-bit subtraction to the new 63-bit comparison
+with LEAD, in the flow's final report:
 
 ::
 
@@ -92,10 +96,20 @@ repair can only resize and buffer the ECO's own cells, and it stopped at
 ECO: even a full new layout would start from an estimate of +45 ps, against
 which the base's layout is some 190 ps slower on the select alone.
 
+A trial with the comparison written as an OR of ``difference[62:18]`` and
+an 18-bit comparison of ``difference[17:0]`` with LEAD, the same function
+in a scratch patch that is not committed, gave +42 ps in synthesis and
+-394.0 ps after the ECO's repair, with 1,224 new gates. The form of the
+comparison alone does not close the path either. Closing it needs the
+comparison to take less of the cycle after the routed select, for example
+by moving it out of the cycle of the select and subtraction, which the
+architecture's rule that a held frame is checked against the LEAD in use in
+each cycle would have to allow. That choice belongs to the RTL.
+
 On the release 1.1 top, the first stitch of the new flops moved the
 functional loads of a repair buffer at the end of chain 34 onto the new
-flops, because the buffer also drove the scan output. The equivalence proof of that netlist failed, with
-10,199 points apart, first at ``u_lane0.beat_data[7]``, which is the bad
+flops, because the buffer also drove the scan output. The equivalence
+proof of that netlist failed, with 10,199 points apart, first at ``u_lane0.beat_data[7]``, which is the bad
 input on which the proof was seen to fail. The stitch now stops at the first
 net towards the port that has other loads.
 
