@@ -68,7 +68,7 @@ index 74a03bd..40334e5 100644
    wire        bad_access  = ~size_ok | ~aligned | ~listed | (core_hit & core_down);
  
 diff --git a/rtl/top/top_ingress.v b/rtl/top/top_ingress.v
-index 2ce31ca..21a3df8 100644
+index 2ce31ca..4202ec0 100644
 --- a/rtl/top/top_ingress.v
 +++ b/rtl/top/top_ingress.v
 @@ -17,6 +17,7 @@ module top_ingress (
@@ -87,19 +87,12 @@ index 2ce31ca..21a3df8 100644
    localparam [6:0]  LAST_COUNT = 7'd127;
  
    // ==========================================================================
-@@ -311,7 +311,14 @@ module top_ingress (
+@@ -311,7 +311,7 @@ module top_ingress (
  
    // Signed difference D = C - Q against the lead and late limits
    wire [63:0] difference = check_time - check_port_time;
 -  wire        ahead      = ~difference[63] & (difference[62:0] > LEAD_PS);
-+
-+  // D > LEAD is tested as C - LEAD - 1 - Q >= 0. The capture time meets the
-+  // lead while the port time is still being selected, so the test has one
-+  // subtractor after the select, as the constant lead had. For D >= 0 the
-+  // result cannot overflow.
-+  wire [63:0] lead_time  = check_time - {46'd0, lead} - 64'd1;
-+  wire [63:0] lead_slack = lead_time - check_port_time;
-+  wire        ahead      = ~difference[63] & ~lead_slack[63];
++  wire        ahead      = ~difference[63] & (difference[62:0] > {45'd0, lead});
    wire        behind     = difference[63] & ~(&difference[62:46]);
  
    assign check_hold = ~check_immediate & ahead;
