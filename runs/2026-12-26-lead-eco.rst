@@ -106,6 +106,15 @@ by moving it out of the cycle of the select and subtraction, which the
 architecture's rule that a held frame is checked against the LEAD in use in
 each cycle would have to allow. That choice belongs to the RTL.
 
+A third form, committed and then withdrawn, tests D > LEAD as
+C - LEAD - 1 - Q >= 0, so that the capture time meets the lead while the port
+time is still being selected and one subtraction follows the select. Laid out
+as the same ECO on the release 1.2 top (16:20 to 16:32), it missed by 601.6
+ps after repair. The worst path left the routed select at 1,160 ps, 595 ps
+after the launch, and the new cells added some 1,090 ps more, a ripple of
+AO21 and full-adder cells on weak drivers with slews up to 325 ps. The patch
+was returned to the first form, and the ECO rebuilt from it (16:37).
+
 On the release 1.1 top, the first stitch of the new flops moved the
 functional loads of a repair buffer at the end of chain 34 onto the new
 flops, because the buffer also drove the scan output. The equivalence
