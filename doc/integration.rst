@@ -17,10 +17,11 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-The figures in these notes come from the release run of release 1.1, the
-``make signoff`` of commit 5285dde from a clean checkout on 2026-12-26 (from
-11:25 UTC), with the sign-off command judging both levels by the release
-bars, and from ``make handoff`` on the same build.
+The figures in these notes come from the runs of release 1.2: the clean
+``make signoff`` of commit 52e6efe on 2026-12-26 (14:17 to 15:59 UTC), which
+recorded them, the release run of commit 32b9cde on the same build (16:00
+to 17:05), with the sign-off command judging both levels by the release bars,
+and ``make handoff`` on that build (17:06).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -115,26 +116,26 @@ layouts of the release run. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 467.6 to 571.4, mean 522.8
-     - 264.6 to 296.8
-     - 205.6 to 322.6
-     - 186.1 to 212.8, mean 199.3
+     - 485.6 to 591.3, mean 534.6
+     - 276.8 to 316.4
+     - 203.5 to 324.7
+     - 166.0 to 191.1, mean 178.5
    * - TT
-     - 324.2 to 403.7, mean 363.9
-     - 182.1 to 211.2
-     - 143.7 to 227.3
-     - 131.8 to 150.9, mean 141.2
+     - 345.8 to 426.4, mean 384.2
+     - 199.9 to 232.0
+     - 141.9 to 229.1
+     - 116.7 to 134.5, mean 125.7
    * - FF
-     - 243.3 to 310.2, mean 273.8
-     - 135.7 to 162.3
-     - 106.7 to 173.8
-     - 100.4 to 115.1, mean 107.7
+     - 264.1 to 331.4, mean 296.9
+     - 154.9 to 182.3
+     - 105.0 to 175.5
+     - 88.9 to 102.8, mean 96.0
 
 The top's tree reaches the lane clock pins earlier than its own registers by
 the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Their mean arrival is 6.4 ps after the top's at SS, 6.2
-ps at TT and 6.2 ps at FF, and the skew of ``core_clk`` over the registers of
-both levels is 151.8 ps, 114.3 ps and 92.8 ps at the three corners.
+clock as the top's. Their mean arrival is 15.6 ps after the top's at SS, 9.1
+ps at TT and 5.8 ps at FF, and the skew of ``core_clk`` over the registers of
+both levels is 157.8 ps, 116.9 ps and 95.9 ps at the three corners.
 
 4 Resets
 ========
@@ -189,16 +190,16 @@ register whose clock arrival is nearest the mean arrival over the top's own
 rising-edge registers of that clock, found at each corner. The lanes'
 registers are left out, because the lanes are macros at the top. Flat timing
 of the top with its lanes names the same register. In the release run that
-register's clock arrives 523.5 ps after the clock pin at SS, 365.5 ps at TT
-and 276.1 ps at FF, and the chip's registers on these interfaces must be timed
+register's clock arrives 539.8 ps after the clock pin at SS, 389.6 ps at TT
+and 301.9 ps at FF, and the chip's registers on these interfaces must be timed
 against that arrival.
 
 The sign-off reads a setup budget against that register's late clock
 arrival, for the launch at an input and the capture at an output. A timer
 that takes its early arrival on the capture side of an output reads the
-outputs stricter, by 69.3 ps at SS; the block's outputs meet their budgets in
-that reading too, by +2.1 ps at SS at the worst, ``scan_out[28]`` and
-``scan_out[29]`` from lane 7.
+outputs stricter. The block's outputs meet their budgets in that reading
+too, by +3.5 ps at SS at the worst, ``scan_out[30]`` and ``scan_out[29]``
+(+4.6 ps) from lane 7.
 
 6 Power
 =======
@@ -217,39 +218,43 @@ each net for the IR analysis.
 The following table gives the supply pins, the power layers and the share of
 the drop of each level.
 
-=========== ================= ============================================= ========
-Level       Supply pins       Power layers                                  IR share
-=========== ================= ============================================= ========
-replay_lane VDD and VSS on M6 M1 and M2 rails, M5 and M6 straps             1%
-replay_top  VDD and VSS on M9 M7 straps on the lanes' M6 pins, M8 and M9    2%
-                              mesh of 1.6 um straps, each net every 6.4 um
-=========== ================= ============================================= ========
+=========== ======================= ============================================= ========
+Level       Supply pins             Power layers                                  IR share
+=========== ======================= ============================================= ========
+replay_lane VDD and VSS on M6, 234  M1 and M2 rails, M5 and M6 straps             1%
+            sites a net
+replay_top  VDD and VSS on M9       M7 straps (5.4 um over the lanes) on the      2%
+                                    lanes' sites, M8 and M9 mesh of 1.6 um
+                                    straps, each net every 6.4 um
+=========== ======================= ============================================= ========
+
+The lane's supply pins are the landing sites, the pieces of its M6 straps
+under the top's M7 straps, at 3.78 + 5.4j um (VSS) and 4.868 + 5.4j um (VDD)
+from its west edge to the straps' centres, on each of its nine M6 straps of
+each net. The rest of each M6 strap is wiring inside the lane and an
+obstruction in its abstract. A top that uses the lane must land an M7 strap
+and a via array on every site, as the floorplan check of this block does.
 
 The static drop limit is 3% of the supply on each rail, counted from the bump
 sites. The drops of the two levels add, so the lane holds 1% and the top's
-grid 2%. The drop in the chip above the bump sites is not included. Each
-register file is taken at 1.5 mW, and the power estimates and local densities
-are derived in the Replay Distributor Specification, section 14.8. The
-following table gives the figures of the release run.
+grid 2%, and the boundary between them is at the landing sites. The drop in
+the chip above the bump sites is not included. Each register file is taken
+at 1.5 mW, and the power estimates and local densities are derived in the
+Replay Distributor Specification, section 14.8. The following table gives
+the figures of the release run.
 
 =================== ======= ================================================ ==============================
 Figure              Limit   Result                                           Source
 =================== ======= ================================================ ==============================
-lane static drop    1%      0.53%                                            lane sign-off
-top static drop     2%      1.02% VDD, 1.09% VSS, each lane's load shared    own solve, top_ir_spread
-                            over its M7 landings
-top static drop     2%      8.44% VDD, 7.63% VSS at the lanes' centres,      top sign-off, not passed
-                            each lane's load taken at single nodes
-lane plus top       3%      1.61% (VSS), with the shared loads               own check, ir_total
+lane static drop    1%      0.724% VDD, 0.683% VSS, at register files        lane sign-off
+top static drop     2%      0.789% VDD, 1.069% VSS, at the top's own cells;  top sign-off
+                            0.716% VDD, 0.737% VSS at the lanes
+lane plus top       3%      1.51% VDD, 1.75% VSS                             own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 556.5 mW at TT, 523.9 mW of it in the
-eight lanes at 65.5 mW each. The sign-off takes each lane's power at one node
-of each of its M6 straps, at the lane's centre, and most of the drop it reads
-there lies along the lane's own strap to the nearest M7 landings. The lane
-draws that current all along its straps, so the own solve shares it over the
-landings. The top's own cells read at most 0.75% (VDD) and 1.00% (VSS) in the
-sign-off's map.
+The workload of the power run draws 557.1 mW at TT, 523.9 mW of it in the
+eight lanes at 65.5 mW each. The top's sign-off shares each lane's power over
+its 234 sites a net.
 
 7 Scan
 ======
@@ -320,13 +325,12 @@ depth).
 10 Sign-off state
 =================
 
-The lane is signed off (SIGNOFF PASS in the release run). The block is not
-signed off. Every check of the top passes in the release run but the static
-IR drop, which stands as two ``tool:`` items of the sign-off pending list, with
-the own solve of section 6 standing in. Flat timing of the block with its
-lanes meets every budget in both modes at SS and FF, read as the sign-off
-reads the reference register (functional setup +52.1 ps at SS, hold +7.4 ps
-at FF) and in the stricter early-capture reading (+2.1 ps). The sign-off
-pending list holds each open item with its figure, and the status table of
-the repository README (Mackay-RPD Replay Distributor, section 1) is the
-reference for the current state.
+Both levels are signed off: SIGNOFF PASS for the lane and for the top in the
+release run. Flat timing of the block with its lanes meets every budget in
+both modes at SS and FF, read as the sign-off reads the reference register
+(functional setup +41.1 ps at SS, hold +1.4 ps at FF) and in the stricter
+early-capture reading (+3.5 ps). The hold margin of the top is small: the
+worst path holds at +1.4 ps at FF, in the sign-off and in flat timing. The
+sign-off pending list holds each open item with its figure, and the status
+table of the repository README (Mackay-RPD Replay Distributor, section 1) is
+the reference for the current state.

@@ -121,8 +121,32 @@ met every budget, but its hold margin at FF fell to +1.4 ps, in the sign-off
 and in flat timing, from the input ``time_now[3]`` to its pin register
 ``u_time_base.time_pin[3]`` against the input's port budget.
 
-5 Not checked
+5 Release run and hand-off
+==========================
+
+The release run, ``make signoff SIGNOFF_RUN=--release`` of commit 32b9cde
+(the clean run's commit and its recorded figures) on the same build, ran
+from 16:00 to 17:05. No stage was rebuilt.
+
+.. code-block:: text
+
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS replay_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS replay_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: PASS
+
+``make handoff`` on that build (17:06 to 17:07) wrote 23 files with the
+lane's new abstract, and the withdrawn-macro check passed on its 22 views;
+``make handoff-bad`` failed it on the planted copy as it should. ``make
+own-checks-bad`` ran on the same build (17:07 to 17:12); every check failed on
+its bad input, the landing check on 3,744 of 3,744 sites and the IR sum at
+4.48% with a lane at five times its drop.
+
+6 Not checked
 =============
 
-The clean run does not run ``make own-checks-bad``; section 3 gives the
-landing check's bad input, and the others are rerun on the release build.
+The top's hold margin of +1.4 ps at FF was not widened; the release bars
+accept it, and it is named in the README. The lane's register files are
+taken at 1.5 mW each, as the limits state, and the drop at their own pins
+inside the macro is not modelled.

@@ -58,6 +58,14 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 10:11   replay_top  sign-off  +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-third-closure, OPEN ir
 11:25   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-third-closure, PASS
 11:40   replay_top  release   +53.9     n/a       +7.4 FF   0        0     55,537   2026-12-26-third-closure, FAIL ir (tool rows)
+13:38   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, 117 sites, FAIL ir
+13:49   replay_top  sign-off  n/a       n/a       n/a       0        0     55,537   2026-12-26-power-boundary, --only ir, PASS
+14:04   replay_lane sign-off  n/a       n/a       n/a       0        0     20,163   2026-12-26-power-boundary, 234 sites, --only ir
+14:17   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, PASS
+14:46   replay_top  final     +28.9     0         +11.9     0        0     57,824   2026-12-26-power-boundary, M7 at 5.4 um
+14:47   replay_top  sign-off  +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
+16:00   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, PASS
+16:12   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
 14:39   replay_top  final     +28.9     0         +11.9     n/a      0     57,824   release 1.2 top, start of the LEAD ECO
 15:27   replay_top  eco patch -914.4    -17.22    +11.7     n/a      0     58,288   2026-12-26-lead-eco
 15:28   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco
