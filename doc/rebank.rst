@@ -136,9 +136,10 @@ pins, with one cycle of read latency.
 The testbench's workload test prints the latency of each lane as
 ``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
 from the stage table of the specification, section 7. The measured values come
-from the release run of release 1.1, the ``make signoff`` of commit 5285dde
-from a clean checkout on 2026-12-26, with both levels judged by the release
-bars (release 1.0, commit 9e03f43, gave the same values). The RTL column comes
+from the release run of release 1.2, the ``make signoff`` of commit 32b9cde
+on 2026-12-26 on the build of a clean checkout, with both levels judged by
+the release bars (releases 1.0 and 1.1, commits 9e03f43 and 5285dde, gave
+the same values). The RTL column comes
 from the testbench run of the top's sign-off. The final-netlist columns come
 from two gate-level runs, each from all ones and from three random start
 states: the lane's sign-off runs eight copies of the lane's final netlist
