@@ -138,7 +138,9 @@ from 16:00 to 17:05. No stage was rebuilt.
 
 ``make handoff`` on that build (17:06 to 17:07) wrote 23 files with the
 lane's new abstract, and the withdrawn-macro check passed on its 22 views;
-``make handoff-bad`` failed it on the planted copy as it should. ``make
+``make handoff-bad`` failed it on the planted copy as it should. After the
+rebank note cited release 1.2, ``make handoff`` ran again on the same build
+and copied only the note. ``make
 own-checks-bad`` ran on the same build (17:07 to 17:12); every check failed on
 its bad input, the landing check on 3,744 of 3,744 sites and the IR sum at
 4.48% with a lane at five times its drop.
