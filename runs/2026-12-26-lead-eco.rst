@@ -162,11 +162,42 @@ In that run the existing bench failed its registers run, which expects an
 ERROR response from 0x010, the address that LEAD now takes. The bench of the
 ECO (``eco/lead_bench.patch``) changes that test.
 
+4.1 Whole sign-off on the release build
+---------------------------------------
+
+The ECO was then rebuilt with ``make eco equiv-top-eco scan-shift-top-eco``
+on the build of the release 1.2 run (17:13 to 17:24; the proof is
+EQUIVALENT and the flow's setup -537.6 ps, as before), and the whole
+``signoff run signoff/replay_top_eco.toml`` ran on it from 17:24 to 18:07,
+with the ECO's bench of twelve runs, the LEAD cases included.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 197 s
+   PASS  mutants      2 of 2 items passed, 495 s
+   PASS  frozen       7 of 7 items passed, 526 s
+   PASS  gatesim      24 of 24 items passed, 706 s
+   OPEN  slack        41 of 42 items passed, 418 s
+           fail setup/func/SS: -0.50654 ns (at least 0), u_ingress1.check_lane[7]$_DFFE_PP_/QN
+           to u_ingress1.slot_store[2].eligible$_SDFFE_PP0P_/D; 27 of 25994 endpoints miss
+   PASS  drc          3 of 3 items passed, 2392 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for replay_top_eco
+   SIGNOFF FAIL replay_top_eco (not signed off): 29 passed; failed: record; open: slack
+
+Every check but slack and record passes, among them lvs, ir, power,
+routing, clocks and the timing audit. Slack stands open under its pending
+row, and the record check fails because no run of the ECO has recorded its
+figures; ``make signoff`` records them with ``--record``. The ECO's hold is
++0.93 ps at FF, on the base's path from ``time_now[3]``. Power is 557.5 mW
+against the base's 557.1 mW.
+
 5 Not checked
 =============
 
-The whole sign-off of the ECO was not run, since setup fails, and neither
-were the timing audit (clocks, sdc, constrained, exceptions: about 30 minutes
-at this size), drc, lvs, power, ir, gatesim, coverage, mutants, rtl and
-levels. The bench of the ECO had not landed on this branch, so
-``designs/replay_top_eco.json`` still lists the base's twelve runs.
+Release 1.3 is not declared: the ECO misses setup, and no clean ``make
+signoff`` of the base and the ECO together, nor a release run of them, was
+made. The ECO's figures were not recorded in ``runs/signoff.csv``.

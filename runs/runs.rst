@@ -66,6 +66,8 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 14:47   replay_top  sign-off  +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
 16:00   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, PASS
 16:12   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
+16:32   replay_top  eco final -601.6    -7.46     +11.9     n/a      0     58,892   2026-12-26-lead-eco, third compare form
+17:24   replay_top  eco s-off -506.5    n/a       +0.9 FF   0        0     58,391   2026-12-26-lead-eco, OPEN slack, FAIL record
 14:39   replay_top  final     +28.9     0         +11.9     n/a      0     57,824   release 1.2 top, start of the LEAD ECO
 15:27   replay_top  eco patch -914.4    -17.22    +11.7     n/a      0     58,288   2026-12-26-lead-eco
 15:28   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco
