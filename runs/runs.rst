@@ -62,13 +62,13 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 13:49   replay_top  sign-off  n/a       n/a       n/a       0        0     55,537   2026-12-26-power-boundary, --only ir, PASS
 14:04   replay_lane sign-off  n/a       n/a       n/a       0        0     20,163   2026-12-26-power-boundary, 234 sites, --only ir
 14:17   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, PASS
+14:39   replay_top  final     +28.9     0         +11.9     n/a      0     57,824   release 1.2 top, start of the LEAD ECO
 14:46   replay_top  final     +28.9     0         +11.9     0        0     57,824   2026-12-26-power-boundary, M7 at 5.4 um
 14:47   replay_top  sign-off  +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
+15:27   replay_top  eco patch -914.4    -17.22    +11.7     n/a      0     58,288   2026-12-26-lead-eco
+15:28   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco
 16:00   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-power-boundary, PASS
 16:12   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
 16:32   replay_top  eco final -601.6    -7.46     +11.9     n/a      0     58,892   2026-12-26-lead-eco, third compare form
 17:24   replay_top  eco s-off -506.5    n/a       +0.9 FF   0        0     58,391   2026-12-26-lead-eco, OPEN slack, FAIL record
-14:39   replay_top  final     +28.9     0         +11.9     n/a      0     57,824   release 1.2 top, start of the LEAD ECO
-15:27   replay_top  eco patch -914.4    -17.22    +11.7     n/a      0     58,288   2026-12-26-lead-eco
-15:28   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
