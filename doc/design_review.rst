@@ -262,8 +262,9 @@ specification (rows P1 to P3). Before the RTL patch of the lead, a second
 reader who had no part in the change was given only the requirements, the
 released specification and interface and the change, and worked ordinary
 traffic, limits and resets, and budgets through it (rows E1 to E11). Row P4
-was found by the lane's sign-off once the pins were drawn at the sites. The
-following table gives the faults.
+was found by the lane's sign-off once the pins were drawn at the sites, and
+row P5 by the ECO's layout and sign-off. The following table gives the
+faults.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,22 @@ following table gives the faults.
        pitch and in line with it, so each lane has 234 sites a net. Nothing
        else of either grid changes.
      - ir check of the lane's sign-off, and lanes/landing.
+   * - P5
+     - The hold compares D with ``LEAD`` after the port-time select, which
+       takes 534 to 595 ps in the routed top. The base meets timing there
+       because its comparison with a constant is one operator with the
+       subtraction. For a ``LEAD`` above 180,750 any exact form must compare
+       C and Q over their whole width after the select, and the ECO's new
+       cells for that, placed among locked ones, take about twice the base's
+       time: setup misses by 506.5 ps at SS on the ``eligible`` registers.
+     - high
+     - None within the ECO: five forms of the comparison were tried in
+       layout, from -394.0 to -601.6 ps, one without a converged route
+       (run record of the LEAD ECO, section 3). Closing it needs the
+       comparison out of the select's cycle, which changes when the released
+       design checks a frame, or a new layout of the top from the patched
+       RTL. Open, in the ECO's pending list.
+     - slack check of the ECO's sign-off.
    * - E1
      - The rule of P1 is sufficient but not necessary, and for sustained
        traffic no value meets it: back-to-back 1,518-byte frames on one

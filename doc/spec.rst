@@ -713,8 +713,10 @@ In release 1.2 the ingress hold compares with the constant ``LEAD_PS``.
 Release 1.3 adds the ``LEAD`` register (Replay Distributor Interface, section
 4.2), which resets to ``LEAD_PS``, and the hold compares with the register's
 value in its place. The register is 18 bits wide and zero-extended to the
-63-bit compare, so the compare keeps its structure and only its constant
-operand becomes the register.
+63-bit compare. A compare with a register is not built as the compare with
+a constant is, which synthesis makes one operator with the subtraction, and
+in the routed top of release 1.2 it misses setup after the port-time select
+(Design Review, row P5), so release 1.3 is not released.
 
 The lane compares times modulo 2^48, so a time is ahead when it leads by less
 than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within

@@ -122,6 +122,88 @@ proof of that netlist failed, with 10,199 points apart, first at ``u_lane0.beat_
 input on which the proof was seen to fail. The stitch now stops at the first
 net towards the port that has other loads.
 
+3.1 Two further forms
+---------------------
+
+Two more forms were laid out on the release 1.2 top on 2026-12-26 from
+18:49. Each is exact: with each, the bench of the ECO passed every run, the
+LEAD cases included (16 of 16 items, both runs between 18:49 and 19:30), and
+neither is committed. Both follow from the fact that ``LEAD`` is below 2^18, so D >
+``LEAD`` holds when D[62:18] is not zero or when D[17:0] exceeds it.
+
+*Sum in the time base.* Beside each port's ingress copy, the time base
+registers the copy's low 18 bits plus the ``LEAD`` register's next value (19
+bits), so that the sum stands for the same cycle as the copy, and each
+ingress unit compares {a < b, a} with the selected sum (a = C[17:0], b =
+Q[17:0]). The patch added 170 flops (152 sums and the 18 LEAD flops) and
+2,358 gates, and removed 1,150, with 431 changed endpoints. The sums sit
+among the crossbar's registers at mid-height, each read by all four ingress
+units, and the incremental detailed route did not converge: from its 14th
+to its 41st iteration (some 16 minutes, ending 26 minutes into the route)
+it held between 97 and 318 violations, shorts and spacing on M2, M3 and
+M5. The run was stopped there, without a
+timing figure.
+
+*Bounds from the capture time.* The low bits are compared through two
+bounds that come from the capture time and the register alone, ahead of the
+select: D[17:0] exceeds ``LEAD`` exactly when b lies below a - ``LEAD``, or
+below 2^18 + a - ``LEAD`` when a < b, taken as signed. In the RTL:
+
+::
+
+   wire [19:0] bound_same = {2'b00, low_time} - {2'b00, lead};
+   wire [19:0] bound_wrap = {2'b01, low_time} - {2'b00, lead};
+   wire        low_wrap   = low_time < low_port;
+   wire        ahead_same = ~bound_same[19] & ({2'b00, low_port} < bound_same);
+   wire        ahead_wrap = {2'b00, low_port} < bound_wrap;
+   wire        low_ahead  = low_wrap ? ahead_wrap : ahead_same;
+   wire        ahead      = ~difference[63] & ((|difference[62:18]) | low_ahead);
+
+A one-port copy of this form was proved equal to D > ``LEAD``, with the
+register as written, by the equivalence checker with registers free, and
+two broken copies (a <= b for the borrow; the bound's sign not looked at)
+were refused; those scratch files are not committed. Synthesis estimated
+the hold path at +38.9 ps. The patch added 18 flops and 1,882 gates and
+removed 1,151; setup was -758.8 ps after the patch and -562.0 ps after
+repair (``make eco`` 19:28 to 19:41), worse than the released form's
+-537.6 ps in the same flow. The worst path:
+
+::
+
+     562.0 ^ u_time_base.port_adder[7].ingress_copy[0]$_DFF_P_/CLK
+    1064.4 ^ _40476_/Y (AND3x2_ASAP7_75t_L)        routed select
+    1189.9 v _53385_/Y (INVx1_ASAP7_75t_L)         6 loads, 173 ps slew
+    1870.9 v eco_55976/SN (FAx1_ASAP7_75t_R)       carry and sum, new cells
+    2072.7 v eco_56010/Y (OR5x1_ASAP7_75t_L)       OR of D[62:18], new cells
+    2191.8 ^ u_ingress0.slot_store[1].eligible$_SDFFE_PP0P_/D
+    1629.8   data required time
+    -562.0   slack (VIOLATED)
+
+The bounds leave the low comparison off this path, but the OR of
+D[62:18] needs the bits of the subtraction, which the base's netlist never
+formed: its comparison with the constant was built as one operator with
+the subtraction. Synthesis therefore rebuilt the subtraction's carry and
+sum cells for the ECO (26 of its 42 operators were built as in the base's
+run), and these new cells, placed at the centres of their nets among
+locked ones, took 1,002 ps after the select where the base's own cells
+take some 520 ps. The base cell ``_53385_`` that ends the select gained
+the new loads, which it cannot be resized for.
+
+3.2 What limits the ECO
+-----------------------
+
+Every exact form must tell D in (180,750, ``LEAD``] from D of 2^18 or
+more when ``LEAD`` exceeds 180,750, so it compares C and Q over their whole
+width after the port-time select. The base's routed netlist holds that
+comparison only for the constant 180,750. New cells for it take about
+twice the base's time in this ECO, and the path after the select has about
+440 to 520 ps. Five forms have been tried in layout: -506.5 ps at sign-off and
+-537.6 ps in the flow (released form), -394.0 ps (OR form), -601.6 ps
+(C - LEAD - 1 - Q), no route (sum in the time base) and -562.0 ps
+(bounds). Closing it needs the comparison out of the select's cycle, which
+changes when the released design checks a frame, or a new layout of the
+top with the patched RTL rather than an ECO.
+
 4 Sign-off
 ==========
 
@@ -195,9 +277,33 @@ figures; ``make signoff`` records them with ``--record``. The ECO's hold is
 +0.93 ps at FF, on the base's path from ``time_now[3]``. Power is 557.5 mW
 against the base's 557.1 mW.
 
+4.2 Recording run
+-----------------
+
+With the released form back in ``eco/lead_rtl.patch``, ``make eco
+equiv-top-eco scan-shift-top-eco`` rebuilt the ECO on the same release 1.2
+build (19:44 to 19:52). The layout came out as at 17:24, -537.6 ps and
+58,391 cells, and the proof and scan-shift stamps found their inputs
+unchanged. ``signoff run signoff/replay_top_eco.toml --record`` then ran from
+19:55 to 20:52:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 620 s
+           fail setup/func/SS: -0.50654 ns (at least 0), u_ingress1.check_lane[7]$_DFFE_PP_/QN
+           to u_ingress1.slot_store[2].eligible$_SDFFE_PP0P_/D; 27 of 25994 endpoints miss
+   PASS  frozen       7 of 7 items passed, 866 s
+   PASS  drc          3 of 3 items passed, 3349 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       52 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN replay_top_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+The ECO's 52 figures are now in ``runs/signoff.csv``, so a later run
+compares with them. Setup is the only open item.
+
 5 Not checked
 =============
 
-Release 1.3 is not declared: the ECO misses setup, and no clean ``make
+Release 1.3 is not declared: the ECO misses setup. No clean ``make
 signoff`` of the base and the ECO together, nor a release run of them, was
-made. The ECO's figures were not recorded in ``runs/signoff.csv``.
+made, and the hand-off still takes the base's top.

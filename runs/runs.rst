@@ -71,4 +71,7 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 16:12   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-power-boundary, PASS
 16:32   replay_top  eco final -601.6    -7.46     +11.9     n/a      0     58,892   2026-12-26-lead-eco, third compare form
 17:24   replay_top  eco s-off -506.5    n/a       +0.9 FF   0        0     58,391   2026-12-26-lead-eco, OPEN slack, FAIL record
+19:41   replay_top  eco final -562.0    -4.67     +11.6     n/a      0     58,663   2026-12-26-lead-eco, bounds form
+19:52   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco, released form rebuilt
+19:55   replay_top  eco s-off -506.5    n/a       +0.9 FF   0        0     58,391   2026-12-26-lead-eco, --record, OPEN slack
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
