@@ -340,7 +340,8 @@ faults.
        (run record of the LEAD ECO, section 3). Closing it needs the
        comparison out of the select's cycle, which changes when the released
        design checks a frame, or a new layout of the top from the patched
-       RTL. Open, in the ECO's pending list.
+       RTL, which met setup by 62.7 ps at SS in a scratch layout. Open, in
+       the ECO's pending list.
      - slack check of the ECO's sign-off.
    * - E1
      - The rule of P1 is sufficient but not necessary, and for sustained

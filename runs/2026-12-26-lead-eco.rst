@@ -189,7 +189,29 @@ locked ones, took 1,002 ps after the select where the base's own cells
 take some 520 ps. The base cell ``_53385_`` that ends the select gained
 the new loads, which it cannot be resized for.
 
-3.2 What limits the ECO
+3.2 A new layout from the patched RTL
+-------------------------------------
+
+To tell a limit of the RTL from one of the ECO, the top was laid out anew
+from the patched RTL (the released form), in a scratch clone of commit
+529e8a9 with ``eco/lead_rtl.patch`` applied to ``rtl/`` and the lane's
+build of release 1.2 copied in: ``make final-top`` from 20:56 to 21:03
+(33,892 synthesized and 56,549 placed cells), then ``signoff run
+signoff/replay_top.toml --only slack`` from 21:04 to 21:08:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 250 s
+   figures: period_ns=1.205 setup_slack_ns=0.062742 hold_slack_ns=0.007889
+
+Setup holds by 62.7 ps at SS, on the input path from ``ing0_ifc[3]``, and
+the hold check is no longer the worst path; the flow's functional setup was
++43.2 ps. The patched RTL therefore meets timing when its cells are placed
+with the rest, and the miss is one of the ECO's placement among locked
+cells. This layout is not an ECO: every cell of the top moved, so it cannot
+be judged against the ``[frozen]`` table, and it was not signed off whole.
+
+3.3 What limits the ECO
 -----------------------
 
 Every exact form must tell D in (180,750, ``LEAD``] from D of 2^18 or
@@ -202,7 +224,8 @@ twice the base's time in this ECO, and the path after the select has about
 (C - LEAD - 1 - Q), no route (sum in the time base) and -562.0 ps
 (bounds). Closing it needs the comparison out of the select's cycle, which
 changes when the released design checks a frame, or a new layout of the
-top with the patched RTL rather than an ECO.
+top with the patched RTL rather than an ECO, which meets setup by 62.7 ps
+(section 3.2).
 
 4 Sign-off
 ==========

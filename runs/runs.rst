@@ -74,4 +74,6 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 19:41   replay_top  eco final -562.0    -4.67     +11.6     n/a      0     58,663   2026-12-26-lead-eco, bounds form
 19:52   replay_top  eco final -537.6    -5.74     +11.7     n/a      0     58,391   2026-12-26-lead-eco, released form rebuilt
 19:55   replay_top  eco s-off -506.5    n/a       +0.9 FF   0        0     58,391   2026-12-26-lead-eco, --record, OPEN slack
+21:03   replay_top  final     +43.2     0         +12.0     2        0     56,549   2026-12-26-lead-eco, new layout of patched RTL
+21:04   replay_top  sign-off  +62.7     n/a       +7.9      n/a      n/a   56,549   2026-12-26-lead-eco, same, --only slack
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
