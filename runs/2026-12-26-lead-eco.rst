@@ -189,6 +189,28 @@ locked ones, took 1,002 ps after the select where the base's own cells
 take some 520 ps. The base cell ``_53385_`` that ends the select gained
 the new loads, which it cannot be resized for.
 
+*Release 1.2 comparison kept.* Two more forms (21:17 to 21:38) keep the
+release 1.2 comparison B = D > 180,750 as it was, so that its routed cells
+can stay: up to 180,750 ps, D > ``LEAD`` is B, or D of at least 0 with its
+low bits above ``LEAD``; above it, B and either D[62:18] not zero or the low
+bits above ``LEAD``, with the low bits compared through the bounds above.
+With D[62:18] as an OR of the difference's bits, synthesis built 34 of its
+47 operators as in the base's run; the patch added 1,630 gates and removed
+966, and setup was -557.3 ps after repair: the OR needed the subtraction's
+sum bits, rebuilt as new cells after the select, and the select's last
+base cells slowed under their new loads (150 ps at one AND3 with a 273 ps
+slew). Written instead as an equality, D[62:18] is not zero for a D of at
+least 0 exactly when C[63:18] differs from Q[63:18] plus the low part's
+borrow, with no carry after the select. Synthesis built 30 of 51 operators
+as before; the patch added 2,392 gates and removed 932, and setup was
+-521.7 ps after repair (``make eco`` 21:29 to 21:38). The worst path now
+runs through the base's own carry cells of the subtraction to 1,591.5 ps,
+against 1,699.0 ps of clock arrival at the capture, and then through
+578 ps of new cells that rebuild the tail of the release 1.2 comparison,
+among them three full adders in a row (282 ps). Both forms were proved
+equal to D > ``LEAD`` on a one-port copy by the equivalence checker, and the
+bench passed on each; neither is committed.
+
 3.2 A new layout from the patched RTL
 -------------------------------------
 
@@ -215,17 +237,20 @@ be judged against the ``[frozen]`` table, and it was not signed off whole.
 -----------------------
 
 Every exact form must tell D in (180,750, ``LEAD``] from D of 2^18 or
-more when ``LEAD`` exceeds 180,750, so it compares C and Q over their whole
+more when ``LEAD`` exceeds 180,750, so it reads C and Q over their whole
 width after the port-time select. The base's routed netlist holds that
-comparison only for the constant 180,750. New cells for it take about
-twice the base's time in this ECO, and the path after the select has about
-440 to 520 ps. Five forms have been tried in layout: -506.5 ps at sign-off and
+reading only inside its comparison with the constant 180,750, which
+synthesis builds as one operator with the subtraction; once the hold's
+function changes, synthesis rebuilds at least the tail of that operator,
+and new cells placed among locked ones take about twice the time of the
+base's. Seven forms have been tried in layout: -506.5 ps at sign-off and
 -537.6 ps in the flow (released form), -394.0 ps (OR form), -601.6 ps
-(C - LEAD - 1 - Q), no route (sum in the time base) and -562.0 ps
-(bounds). Closing it needs the comparison out of the select's cycle, which
-changes when the released design checks a frame, or a new layout of the
-top with the patched RTL rather than an ECO, which meets setup by 62.7 ps
-(section 3.2).
+(C - LEAD - 1 - Q), no route (sum in the time base), -562.0 ps (bounds),
+-557.3 ps (release 1.2 comparison kept, OR of the high bits) and -521.7 ps
+(the same with an equality). Closing it needs the comparison out of the
+select's cycle, which changes when the released design checks a frame, or
+a new layout of the top with the patched RTL rather than an ECO, which
+meets setup by 62.7 ps (section 3.2).
 
 4 Sign-off
 ==========
