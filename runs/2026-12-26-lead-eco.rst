@@ -250,7 +250,12 @@ base's. Seven forms have been tried in layout: -506.5 ps at sign-off and
 (the same with an equality). Closing it needs the comparison out of the
 select's cycle, which changes when the released design checks a frame, or
 a new layout of the top with the patched RTL rather than an ECO, which
-meets setup by 62.7 ps (section 3.2).
+meets setup by 62.7 ps (section 3.2). Not tried: keeping the routed
+next-state net of each ``eligible`` register whole and adding the LEAD terms
+after it (for a lead up to 180,750 ps a hold on the low bits, above it a
+release when the low and high tests both fail), which leaves one or two new
+gates on the path but needs synthesis to keep that net and the registers'
+form as they were.
 
 4 Sign-off
 ==========
