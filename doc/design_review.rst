@@ -335,8 +335,8 @@ faults.
        cells for that, placed among locked ones, take about twice the base's
        time: setup misses by 506.5 ps at SS on the ``eligible`` registers.
      - high
-     - None within the ECO: seven forms of the comparison were tried in
-       layout, from -394.0 to -601.6 ps, one without a converged route
+     - None within the ECO: eight forms of the comparison were tried in
+       layout, from -394.0 to -721.5 ps, one without a converged route
        (run record of the LEAD ECO, section 3). Closing it needs the
        comparison out of the select's cycle, which changes when the released
        design checks a frame, or a new layout of the top from the patched

@@ -243,19 +243,24 @@ reading only inside its comparison with the constant 180,750, which
 synthesis builds as one operator with the subtraction; once the hold's
 function changes, synthesis rebuilds at least the tail of that operator,
 and new cells placed among locked ones take about twice the time of the
-base's. Seven forms have been tried in layout: -506.5 ps at sign-off and
+base's. Eight forms have been tried in layout: -506.5 ps at sign-off and
 -537.6 ps in the flow (released form), -394.0 ps (OR form), -601.6 ps
 (C - LEAD - 1 - Q), no route (sum in the time base), -562.0 ps (bounds),
 -557.3 ps (release 1.2 comparison kept, OR of the high bits) and -521.7 ps
-(the same with an equality). Closing it needs the comparison out of the
+(the same with an equality) and -721.5 ps (the next state kept whole,
+below). Closing it needs the comparison out of the
 select's cycle, which changes when the released design checks a frame, or
 a new layout of the top with the patched RTL rather than an ECO, which
-meets setup by 62.7 ps (section 3.2). Not tried: keeping the routed
-next-state net of each ``eligible`` register whole and adding the LEAD terms
-after it (for a lead up to 180,750 ps a hold on the low bits, above it a
-release when the low and high tests both fail), which leaves one or two new
-gates on the path but needs synthesis to keep that net and the registers'
-form as they were.
+meets setup by 62.7 ps (section 3.2).
+
+An eighth form (21:51 to 21:59) kept each ``eligible`` register's whole next
+state with the release 1.2 comparison as a kept net, and added the LEAD
+terms after it: for a lead up to 180,750 ps a further hold where the low
+bits exceed LEAD, above it a release where neither the high nor the low
+test holds. A one-port copy was proved equal to D > ``LEAD`` and the bench
+passed, but the routed top's next-state nets were not taken by the patch,
+synthesis rebuilt the comparison's tail once more, and setup was -721.5 ps
+after repair (2,349 gates added, 787 removed).
 
 4 Sign-off
 ==========

@@ -78,4 +78,5 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 21:04   replay_top  sign-off  +62.7     n/a       +7.9      n/a      n/a   56,549   2026-12-26-lead-eco, same, --only slack
 21:26   replay_top  eco final -557.3    -5.08     +10.7     n/a      n/a   58,583   2026-12-26-lead-eco, release 1.2 comparison kept
 21:38   replay_top  eco final -521.7    -5.34     +11.7     n/a      0     59,391   2026-12-26-lead-eco, same, high bits as equality
+21:59   replay_top  eco final -721.5    -6.77     +11.5     n/a      0     59,511   2026-12-26-lead-eco, next state kept whole
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
