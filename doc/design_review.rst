@@ -263,8 +263,11 @@ reader who had no part in the change was given only the requirements, the
 released specification and interface and the change, and worked ordinary
 traffic, limits and resets, and budgets through it (rows E1 to E11). Row P4
 was found by the lane's sign-off once the pins were drawn at the sites, and
-row P5 by the ECO's layout and sign-off. The following table gives the
-faults.
+row P5 by the ECO's layout and sign-off. The plan for closing P5 (Replay
+Distributor Architecture, section 12.3) was then read by a reader who had
+no part in it, given only the requirements, that plan and, for facts, the
+released RTL, specification, ECO patch and run record, who worked its three
+steps through (rows Q1 to Q3). The following table gives the faults.
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +439,50 @@ faults.
      - low
      - As P3.
      - As P3.
+   * - Q1
+     - With the comparison one cycle after the select, a frame whose sop is
+       accepted in cycle t is eligible at the end of t + 2 and popped at
+       t + 3. ``ready`` is a flop set from three entries, so with 2-beat
+       frames a stream accepts 4 beats in 5 cycles (0.8 a cycle), with
+       3-beat frames 0.75, and four streams fall to 3.0 to 3.9 beats a
+       cycle against the 4.0 goal. The lead rule's beat count at one beat a
+       cycle no longer holds either.
+     - high
+     - The pipelined check, if it is needed, adds a fourth slot a stream
+       (3-bit occupancy, ``ready`` from four entries, a 4:1 head select),
+       about 3,000 cells with the 256 port-time flops, with the ECO's goals
+       and frozen exceptions set for it before its run; the specification
+       and the model give any stage count that moves.
+     - Bench: each stream at one beat a cycle with 2-beat and 3-beat
+       frames, four streams at 4.0 beats a cycle, lead_burst and lead_short
+       at the model's figures.
+   * - Q2
+     - The cone's exceptions and the goals on cells moved and resized were
+       to come from the query's list and from counts made in the run, so
+       the frozen check would pass whatever the run touched. A bound to the
+       west strip excludes nothing, since every top cell lies there. With
+       the netlist not kept, a resized launch register
+       (``check_lane[7]``) passes unnoticed.
+     - medium
+     - The cone is queried once, on the released routed top, from the 12
+       ``eligible`` and 4 ``late_valid`` endpoints back to registers, port
+       buffers and map flops. The list and counts are committed and fix the
+       goals before the run; the frozen table also keeps the netlist, with
+       the patch's cells and the list excepted; a displacement limit
+       replaces the strip bound.
+     - The ECO's frozen and goals checks, and the frozen check seen to fail
+       once on a copy with a register off the list resized.
+   * - Q3
+     - The new layout that met setup by 62.7 ps moved every register and
+       rebuilt the clock tree, which the cone ECO may not. On the failing
+       path 71 ps of adverse skew (launch 565.1 ps, capture 1,699.0 ps less
+       the period) and the wire between the fixed time-base copies,
+       ``check_lane`` and ``eligible`` stay as they are.
+     - low
+     - Before the cone run, the path is read in the new layout and in the
+       start, and the locked skew and wire are set against the 1,080 ps
+       window.
+     - The path budget in the ECO's run record, before the cone run.
 
 The second reader also questioned the line-rate burst's whole number of
 cycles. The burst is 11 frames whose line bytes add up to 88 cycles, and the
