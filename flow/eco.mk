@@ -15,12 +15,14 @@ ECO_KIT_TCL  := $(ECO_FINAL)/kit_top.tcl
 ECO_TOP_RTL   = $$(LC_ALL=C ls $(ECO_SRC)/rtl/common/*.v $(ECO_SRC)/rtl/top/*.v | xargs)
 ECO_ALL_RTL   = $$(LC_ALL=C ls $(ECO_SRC)/rtl/common/*.v $(ECO_SRC)/rtl/lane/*.v $(ECO_SRC)/rtl/top/*.v | xargs)
 
-ECO_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK_TOP) NETLIST=$(ECO_NETLIST) \
+ECO_CONE     := eco/lead_cone.txt
+
+ECO_ENV = KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOK=$(PNR_HOOK_TOP) NETLIST=$(ECO_NETLIST) ECO_CONE=$(ECO_CONE) \
           SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(ECO_DIR)/pnr REPORTS_DIR=$(ECO_DIR)/reports \
           ABSTRACT_DIR=$(LANE_DIR)/abstract ECO_BASE_DIR=$(TOP_DIR)/pnr ECO_PATCH=$(ECO_PATCH) \
           ECO_BASE_SCAN=$(TOP_DIR)/reports/3_place_scan.rpt
 
-.PHONY: eco eco-source synth-top-eco patch-top-eco route-top-eco final-top-eco equiv-top-eco
+.PHONY: eco eco-source eco-cone synth-top-eco patch-top-eco route-top-eco final-top-eco equiv-top-eco
 
 eco: final-top-eco
 
@@ -58,10 +60,27 @@ ECO_LIBS = $$(sed -n 's/^set kit_libs_ss *{\(.*\)}/\1/p' $(KIT_TCL))
 patch-top-eco: synth-top-eco final-top
 	@mkdir -p $(ECO_DIR)/patch
 	$(REDO) $(ECO_DIR)/stamps/patch.stamp scripts/eco_patch.py $(TOP_NETLIST) $(ECO_NETLIST) \
-	  $(TOP_DIR)/pnr/6_final.v $(KIT_TCL) $(LANE_LEF) -- \
+	  $(TOP_DIR)/pnr/6_final.v $(KIT_TCL) $(LANE_LEF) $(ECO_CONE) -- \
 	  bash -o pipefail -c "$(PYTHON) scripts/eco_patch.py --base-synth $(TOP_NETLIST) --eco-synth $(ECO_NETLIST) \
-	  --routed $(TOP_DIR)/pnr/6_final.v --lef \"$(ECO_LEFS)\" --lib \"$(ECO_LIBS)\" --out $(ECO_DIR)/patch \
+	  --routed $(TOP_DIR)/pnr/6_final.v --lef \"$(ECO_LEFS)\" --lib \"$(ECO_LIBS)\" --cone $(ECO_CONE) --out $(ECO_DIR)/patch \
 	  2>&1 | tee $(ECO_DIR)/logs/patch.log"
+
+# ------------------------------------------------------------------------
+# Cone of the hold check
+# ------------------------------------------------------------------------
+
+# The cone is queried once on the released routed top and committed, so that
+# the ECO's free cells and its goals are fixed before its run. This target
+# queries the top that make has built again and fails if its cone differs
+# from the committed one.
+eco-cone: final-top
+	@mkdir -p $(ECO_ROOT)
+	env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=$(LANE_DIR)/abstract \
+	  CONE_DB=$(TOP_DIR)/pnr/6_final.odb CONE_OUT=$(ECO_ROOT)/cone.txt \
+	  $(PNR_RUN) -no_init scripts/eco_cone.tcl
+	@cmp -s $(ECO_ROOT)/cone.txt $(ECO_CONE) && echo "eco-cone: PASS, the built top's cone equals $(ECO_CONE)" \
+	  || { echo "eco-cone: FAIL, the built top's cone differs from $(ECO_CONE):"; \
+	       diff $(ECO_CONE) $(ECO_ROOT)/cone.txt | head -20; exit 1; }
 
 # ------------------------------------------------------------------------
 # Layout
@@ -69,9 +88,15 @@ patch-top-eco: synth-top-eco final-top
 
 ECO_STAGE_INPUTS = $(TOP_STAGE_INPUTS) flow/replay_top/setup.tcl
 
-route-top-eco: patch-top-eco
+route-top-eco: patch-top-eco eco-cone
 	$(call layout_stage,$(ECO_DIR),5_4_patch,flow/replay_top_eco/patch.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_PATCH) $(TOP_DIR)/pnr/6_final.odb $(TOP_DIR)/reports/3_place_scan.rpt)
-	$(call layout_stage,$(ECO_DIR),5_4_eco,flow/replay_top_eco/repair.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_DIR)/pnr/5_4_patch.odb)
+	$(call layout_stage,$(ECO_DIR),5_4_cone,flow/replay_top_eco/cone.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_CONE) $(ECO_DIR)/pnr/5_4_patch.odb)
+	$(call layout_stage,$(ECO_DIR),5_4_eco,flow/replay_top_eco/repair.tcl,$(ECO_ENV),$(ECO_STAGE_INPUTS) $(ECO_CONE) $(ECO_DIR)/pnr/5_4_cone.odb)
+	$(REDO) $(ECO_DIR)/stamps/frozen.stamp scripts/eco_frozen.py $(ECO_DIR)/patch/removed.txt $(ECO_DIR)/patch/flops.txt \
+	  $(ECO_DIR)/pnr/5_4_patch.rewired $(ECO_CONE) $(ECO_DIR)/pnr/5_4_eco.cone_changed -- \
+	  $(PYTHON) scripts/eco_frozen.py --removed $(ECO_DIR)/patch/removed.txt --flops $(ECO_DIR)/patch/flops.txt \
+	  --rewired $(ECO_DIR)/pnr/5_4_patch.rewired --cone $(ECO_CONE) --cone-changed $(ECO_DIR)/pnr/5_4_eco.cone_changed \
+	  --out $(ECO_DIR)/frozen.toml
 
 # The final stage, GDS merge and picture are the base's, on the ECO's folder.
 final-top-eco: route-top-eco

@@ -600,12 +600,43 @@ def make_patch(args):
             return 2
         return 1 if function_of(routed.insts[driver[0]][0]) == "BUF" else 0
 
+    # With a cone, the ECO may move and resize only the cone's cells, so the
+    # new logic reuses only routed nets that registers, blocks, ports, port
+    # buffers or cells of the cone drive: a net of a held gate elsewhere
+    # would put a cell on the new paths that the repair cannot touch.
+    cone = None
+    if args.cone:
+        cone = {line.split()[0] for line in Path(args.cone).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+        if not cone:
+            raise SystemExit(f"eco_patch: the cone list {args.cone} is empty")
+
+    def reusable(net):
+        if cone is None:
+            return True
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return True
+        name = driver[0]
+        if routed.is_boundary(name) or name in cone:
+            return True
+        master, pins_of = routed.insts[name]
+        return any(routed.driver.get(pin_net, ("",))[0] == "PORT"
+                   for pin, pin_net in pins_of.items() if pin_net and pins[master].get(pin) != "OUTPUT")
+
     by_structure = {}
     by_value = defaultdict(list)
+    held_nets = 0
     for net in sorted(set(routed.driver) | set(routed.loads), key=lambda net: (rank(net), net)):
+        if not reusable(net):
+            held_nets += 1
+            continue
         by_structure.setdefault(routed_sig(net), net)
         if rank(net) < 2 and informative(routed_value(net)):
             by_value[routed_value(net)].append(net)
+
+    if cone is not None:
+        print(f"cone: {len(cone)} cells; {held_nets} routed nets of held gates are not reused")
 
     # A routed net that is taken for its simulated value alone is proved
     # afterwards, and one that fails is refused in the next round.
@@ -723,9 +754,12 @@ def build_patch(eco, routed, pins, eco_ends, changed, name_in_routed, eco_sig, e
         new_cells[cell] = master
         created.append(cell)
         edits.append(("cell", cell, master))
+        # The inputs are built before the output is offered for reuse, so
+        # that no net in the gate's own fan-in can take its output (a double
+        # inversion has the signature of the net it inverts twice).
+        sources = {pin: build(pin_net) for pin, pin_net in gate_inputs(eco, gate).items()}
         add_output(cell, master, pins_of)
-        for pin, pin_net in gate_inputs(eco, gate).items():
-            source = build(pin_net)
+        for pin, source in sources.items():
             edits.append(("connect", cell, pin, source))
             connections[cell][pin] = source
         return taken[net]
@@ -798,13 +832,10 @@ def write_patch(args, plan, eco_ends, changed, unlike, suspects, unproved, route
             handle.write("eco_" + edit[0] + " " + " ".join("{" + word + "}" for word in edit[1:]) + "\n")
         for name, _, clock in plan["new_flops"]:
             handle.write(f"eco_flop {{{name}}} {{{' '.join(sorted(plan['peers'][clock]))}}}\n")
-    # Exceptions of the sign-off's [frozen] table
-    excepted = sorted(plan["removed"]) + sorted(name for name, _, _ in plan["new_flops"])
-    with open(out / "frozen.toml", "w") as handle:
-        handle.write("# eco_patch.py: dead gates of the old cones that the ECO removes, and its new flops\n")
-        handle.write("[frozen]\nexcept = [\n")
-        handle.write("".join(f'  "{name}",\n' for name in excepted))
-        handle.write("]\n")
+    # Start cells that the patch removes and its new flops, for the [frozen]
+    # exceptions that scripts/eco_frozen.py writes
+    (out / "removed.txt").write_text("".join(f"{name}\n" for name in sorted(plan["removed"])))
+    (out / "flops.txt").write_text("".join(f"{name}\n" for name, _, _ in sorted(plan["new_flops"])))
     masters = defaultdict(int)
     for cell in plan["created"]:
         masters[plan["new_cells"][cell]] += 1
@@ -838,6 +869,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cone", help="committed cone whose cells the ECO may move and resize; other gates' nets are not reused")
     args = parser.parse_args()
     sys.setrecursionlimit(200000)
     threading.stack_size(512 * 1024 * 1024)

@@ -21,6 +21,7 @@ set_thread_count $route_threads
 puts "ECO: [remove_fill_cells] fill cells removed"
 global_route -start_incremental
 
+set start_drivers [input_drivers]
 source $::env(ECO_PATCH)
 puts "ECO: [llength $eco_new_cells] new cells, [llength $eco_new_flops] of them flops, [remove_empty_nets] empty nets removed"
 set held [lock_start_cells]
@@ -53,6 +54,9 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
+set rewired [rewired_cells $start_drivers]
+puts "ECO: [llength $rewired] start cells connected anew"
+write_list $eco_rewired_file $rewired
 write_list $eco_cells_file $eco_new_cells
 write_list $eco_nets_file $touched
 save_stage 5_4_patch

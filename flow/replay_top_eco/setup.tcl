@@ -13,6 +13,36 @@ set eco_cells_file  $::env(RESULTS_DIR)/5_4_patch.cells
 set eco_nets_file   $::env(RESULTS_DIR)/5_4_patch.nets
 set eco_scan_report $::env(REPORTS_DIR)/5_4_patch_scan.rpt
 
+# The cone of the hold check, queried once on the released routed top and
+# committed (eco/lead_cone.txt, written by scripts/eco_cone.tcl). The repair
+# stage may move and resize these cells and the patch's, and no other start
+# cell.
+set eco_cone_file   [expr {[info exists ::env(ECO_CONE)] ? $::env(ECO_CONE) : "eco/lead_cone.txt"}]
+# The cone's cells are placed again by timing-driven placement and then
+# kept within this distance of their places in the start, in um, before
+# they are legalized within the second distance.
+set eco_cone_displacement 60
+set eco_cone_legalize     5
+# Setup margin of the ECO's repair. The top's routed rounds aim 50 ps above
+# zero for the lanes' scan port paths, which the ECO holds; the free cells
+# lie on the hold check's register paths, which the sign-off read 31 ps
+# better than the flow in the ECO's recording run (-506.5 against
+# -537.6 ps). At 50 ps the miss with its margin was over 8% of the period,
+# and the repair then takes no costlier steps.
+set eco_cone_setup_margin 20
+# Target density of that placement: above the strip's local use, so that
+# the free cells are not pushed out of it.
+set eco_cone_density      0.75
+# Cells that the cone stage and the routed repair add are named with these
+# prefixes, which no start cell has, so that the frozen table can except
+# them by the pattern eco_*, as it does the patch's gates.
+set eco_cone_prefix   eco_cone_
+set eco_repair_prefix eco_repair_
+set eco_clone_prefix  eco_clone_
+# Start cells whose inputs the patch stage connects anew (the changed
+# endpoints and the scan stitch), written by that stage
+set eco_rewired_file $::env(RESULTS_DIR)/5_4_patch.rewired
+
 set eco_new_cells {}
 set eco_new_flops {}
 set eco_touched   [dict create]
@@ -396,6 +426,376 @@ proc write_list {file items} {
   set handle [open $file w]
   puts $handle [join $items "\n"]
   close $handle
+}
+
+proc read_cone {file} {
+  if {![file isfile $file]} {
+    error "ECO: no cone list $file"
+  }
+  set names {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend names [lindex $line 0]
+  }
+  close $handle
+  if {[llength $names] == 0} {
+    error "ECO: the cone list $file is empty"
+  }
+  return $names
+}
+
+# ------------------------------------------------------------------------
+# Free and held cells of the repair stages
+# ------------------------------------------------------------------------
+
+# The free cells: the patch's new cells, the cone's cells that the patch
+# kept, and every cell that an earlier stage of the ECO added (eco_*).
+proc eco_free_cells {} {
+  global eco_cells_file eco_cone_file
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach name [read_list $eco_cells_file] {
+    dict set free $name 1
+  }
+  set cone [read_cone $eco_cone_file]
+  set gone 0
+  foreach name $cone {
+    if {[$block findInst $name] eq "NULL"} {
+      incr gone
+    } else {
+      dict set free $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+      dict set free [$inst getName] 1
+    }
+  }
+  puts "ECO: cone of [llength $cone] cells from $eco_cone_file, $gone of them removed by the patch; [dict size $free] cells free"
+  return $free
+}
+
+# Holds every other cell by dont_touch, and every net without a pin on a
+# free cell. A net that feeds an input of a held cell is held too, unless
+# the patch itself connects that cell anew: a held cell then keeps the
+# drivers of its inputs, so that the frozen netlist finds it unchanged.
+# Returns the cells and nets whose flags were set, to be cleared after.
+proc eco_hold {free} {
+  global eco_rewired_file
+  set block [ord::get_db_block]
+  set rewired [dict create]
+  foreach name [read_list $eco_rewired_file] {
+    if {$name ne ""} {
+      dict set rewired $name 1
+    }
+  }
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $free [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+  set held_nets {}
+  set guarded {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set touches_free 0
+    set feeds_held 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $free $name]} {
+        set touches_free 1
+      } elseif {[$iterm isInputSignal] && ![dict exists $rewired $name]} {
+        set feeds_held 1
+      }
+    }
+    if {!$touches_free || $feeds_held} {
+      if {$touches_free} {
+        lappend guarded $net
+      }
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  puts "ECO: [llength $held_cells] cells and [llength $held_nets] nets held, [llength $guarded] of these nets with free pins because they feed held cells"
+  return [list $held_cells $held_nets $guarded $free]
+}
+
+# A free gate on a late path whose net also feeds held cells may not be
+# buffered, since the held cells would get another driver. Such a gate is
+# cloned instead: the copy takes the same inputs and drives the free loads
+# on a net of its own, which the repair may then size and buffer, and the
+# held cells keep the gate as their driver. Only gates whose output's setup
+# slack is under the margin are cloned. Returns the number of clones.
+proc eco_clone_guarded {held margin prefix} {
+  set block [ord::get_db_block]
+  set free [lindex $held 3]
+  set count 0
+  set new_guarded {}
+  foreach net [lindex $held 2] {
+    set driver ""
+    set free_loads {}
+    set held_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[dict exists $free [[$iterm getInst] getName]]} {
+          lappend free_loads $iterm
+        } else {
+          incr held_loads
+        }
+      }
+    }
+    if {$driver eq "" || [llength $free_loads] == 0 || $held_loads == 0} {
+      lappend new_guarded $net
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![dict exists $free [$inst getName]] || [llength [$master getMTerms]] == 0
+        || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]} {
+      lappend new_guarded $net
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+    if {$pin eq "" || [get_property $pin slack_max] >= $margin} {
+      lappend new_guarded $net
+      continue
+    }
+    incr count
+    # The flags of held nets are lifted for the edit alone.
+    set flagged {}
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {$input_net ne "NULL" && [$input_net isDoNotTouch]} {
+        $input_net setDoNotTouch 0
+        lappend flagged $input_net
+      }
+    }
+    $net setDoNotTouch 0
+    set clone [odb::dbInst_create $block $master "${prefix}$count"]
+    foreach iterm [$inst getITerms] {
+      set input_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $input_net
+      }
+    }
+    set clone_net [odb::dbNet_create $block "${prefix}${count}_net"]
+    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+    foreach iterm $free_loads {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $net setDoNotTouch 1
+    foreach flagged_net $flagged {
+      $flagged_net setDoNotTouch 1
+    }
+    lassign [$inst getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    dict set free [$clone getName] 1
+    lappend new_guarded $net
+  }
+  return [list $count [list [lindex $held 0] [lindex $held 1] $new_guarded $free]]
+}
+
+# Setup repair by sizing alone: a free cell that drives a held cell may be
+# resized, which leaves the held cell's driver as it was, but not buffered.
+proc eco_size_only {held margin} {
+  set guarded [lindex $held 2]
+  foreach net $guarded {
+    $net setDoNotTouch 0
+  }
+  repair_functional_setup -setup_margin $margin -sequence "size,swap,vt_swap"
+  foreach net $guarded {
+    $net setDoNotTouch 1
+  }
+}
+
+# Fails if a held cell's inputs have other drivers than when the stage
+# began, unless the patch connects that cell anew: the stage may change
+# only free cells.
+proc eco_check_held {before free} {
+  global eco_rewired_file
+  set rewired [dict create]
+  foreach name [read_list $eco_rewired_file] {
+    dict set rewired $name 1
+  }
+  set changed {}
+  set count 0
+  foreach name [rewired_cells $before] {
+    if {[dict exists $rewired $name]} {
+      incr count
+    } elseif {![dict exists $free $name]} {
+      lappend changed $name
+    }
+  }
+  puts "ECO: $count cells that the patch connects anew have other drivers after this stage"
+  if {[llength $changed] > 0} {
+    error "ECO: [llength $changed] held cells have other drivers, such as [lrange $changed 0 4]"
+  }
+  puts "ECO: every held cell keeps the drivers of its inputs"
+}
+
+proc eco_release {held} {
+  lassign $held cells nets
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
+# The driver of each input pin of every cell, as instance/pin or port
+proc input_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]/[[$other getMTerm] getName]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set driver [$bterm getName]
+        }
+      }
+      lappend pins [[$iterm getMTerm] getName]=$driver
+    }
+    dict set drivers [$inst getName] $pins
+  }
+  return $drivers
+}
+
+# Start cells that still exist and whose inputs have other drivers now
+proc rewired_cells {before} {
+  set block [ord::get_db_block]
+  set after [input_drivers]
+  set names {}
+  dict for {name pins} $before {
+    if {[dict exists $after $name] && [dict get $after $name] ne $pins} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Place, master and input drivers of each cell of the cone, as the cone
+# stage finds them, and the cells of the cone that differ at the end of the
+# ECO or are gone: the frozen table excepts those, and only those.
+proc cone_state {drivers} {
+  global eco_cone_file
+  set block [ord::get_db_block]
+  set state [dict create]
+  foreach name [read_cone $eco_cone_file] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set pins [expr {[dict exists $drivers $name] ? [dict get $drivers $name] : {}}]
+    dict set state $name [list [$inst getLocation] [[$inst getMaster] getName] $pins]
+  }
+  return $state
+}
+
+proc write_cone_state {file state} {
+  set handle [open $file w]
+  dict for {name entry} $state {
+    puts $handle [list $name {*}$entry]
+  }
+  close $handle
+}
+
+proc read_cone_state {file} {
+  set state [dict create]
+  set handle [open $file]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    dict set state [lindex $line 0] [lrange $line 1 end]
+  }
+  close $handle
+  return $state
+}
+
+proc changed_cone_cells {start now} {
+  set names {}
+  dict for {name entry} $start {
+    if {![dict exists $now $name] || [dict get $now $name] ne $entry} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc inst_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Gives the cells added since the names were taken the prefix.
+proc eco_rename_added {names prefix} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names [$inst getName]] && ![is_filler [$inst getMaster]]} {
+      incr count
+      $inst rename "${prefix}$count"
+    }
+  }
+  return $count
+}
+
+# Connections and places of every net
+proc net_shapes {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+# Nets whose pins were added, removed, moved or resized lose their wires
+# and are routed again.
+proc route_changed {before stage} {
+  global filler_masters
+  set after [net_shapes]
+  set changed {}
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  puts "ECO: $stage changed [llength $changed] nets, [destroy_wires $changed] with wires"
+  global_route -end_incremental
+  eco_route $stage
+  filler_placement $filler_masters
+  global_connect
+  check_placement -verbose
 }
 
 proc read_list {file} {
