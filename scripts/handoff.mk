@@ -12,7 +12,11 @@ HANDOFF_RUN      = $(CHECK_PYTHON) $(HANDOFF_PY) --dir $(HANDOFF_DIR)
 HANDOFF_LANE     = $(HANDOFF_DIR)/replay_lane
 HANDOFF_TOP      = $(HANDOFF_DIR)/replay_top
 LANE_VIEWS_DIR  := build/replay_lane/abstract
-TOP_RESULTS     := build/replay_top/pnr
+# The top's layout that is handed off: the ECO's (release 1.3 and later) or,
+# with HANDOFF_TOP_FROM=replay_top, the base's. Either is named replay_top.
+HANDOFF_TOP_FROM ?= replay_top_eco
+HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP_FROM)
+TOP_RESULTS      = $(HANDOFF_TOP_BUILD)/pnr
 
 .PHONY: handoff no-withdrawn-handoff handoff-bad
 
@@ -42,12 +46,12 @@ handoff:
 	@mkdir -p $(HANDOFF_STAGES)
 
 # layouts, netlists, constraints and note
-	$(call handoff_stage,gds,build/replay_lane/final/replay_lane.gds build/replay_top/final/replay_top.gds, \
+	$(call handoff_stage,gds,build/replay_lane/final/replay_lane.gds $(HANDOFF_TOP_BUILD)/final/replay_top.gds, \
 	  $(HANDOFF_RUN) copy --stage gds build/replay_lane/final/replay_lane.gds=replay_lane/replay_lane.gds \
-	  build/replay_top/final/replay_top.gds=replay_top/replay_top.gds)
-	$(call handoff_stage,netlist,build/replay_lane/pnr/6_final.v build/replay_top/pnr/6_final.v, \
+	  $(HANDOFF_TOP_BUILD)/final/replay_top.gds=replay_top/replay_top.gds)
+	$(call handoff_stage,netlist,build/replay_lane/pnr/6_final.v $(TOP_RESULTS)/6_final.v, \
 	  $(HANDOFF_RUN) copy --stage netlist build/replay_lane/pnr/6_final.v=replay_lane/replay_lane.v \
-	  build/replay_top/pnr/6_final.v=replay_top/replay_top.v)
+	  $(TOP_RESULTS)/6_final.v=replay_top/replay_top.v)
 	$(call handoff_stage,sdc,$(wildcard constraints/replay_lane/*.sdc constraints/replay_top/*.sdc), \
 	  $(HANDOFF_RUN) copy --stage sdc $(foreach level,replay_lane replay_top,$(foreach mode,func shift, \
 	  constraints/$(level)/$(mode).sdc=$(level)/$(level)_$(mode).sdc)))
@@ -64,10 +68,10 @@ handoff:
 	  $(wildcard $(HANDOFF_SIGNOFF)/replay_lane/report.json $(HANDOFF_SIGNOFF)/replay_lane/parasitics/*.spef), \
 	  $(HANDOFF_RUN) spef --stage lane_spef --level replay_lane --def build/replay_lane/pnr/6_final.def \
 	  --signoff $(HANDOFF_SIGNOFF)/replay_lane --flow-spef build/replay_lane/pnr/6_final.spef)
-	$(call handoff_stage,top_spef,build/replay_top/pnr/6_final.def build/replay_top/pnr/6_final.spef \
-	  $(wildcard $(HANDOFF_SIGNOFF)/replay_top/report.json $(HANDOFF_SIGNOFF)/replay_top/parasitics/*.spef), \
-	  $(HANDOFF_RUN) spef --stage top_spef --level replay_top --def build/replay_top/pnr/6_final.def \
-	  --signoff $(HANDOFF_SIGNOFF)/replay_top --flow-spef build/replay_top/pnr/6_final.spef)
+	$(call handoff_stage,top_spef,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.spef \
+	  $(wildcard $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_FROM)/report.json $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_FROM)/parasitics/*.spef), \
+	  $(HANDOFF_RUN) spef --stage top_spef --level replay_top --def $(TOP_RESULTS)/6_final.def \
+	  --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_FROM) --flow-spef $(TOP_RESULTS)/6_final.spef)
 
 # top views, one corner a session
 	$(call handoff_top_views,ss,replay_top/replay_top_ss.lib replay_top/replay_top.lef)
