@@ -165,7 +165,8 @@ ci: lint bench mutants coverage kit synth-lane $(CI_LAYOUT) equiv-lane synth-top
 # --------------------------------------------------------------------------
 # Each level is rebuilt to GDS, then judged whole, one run at a time, and
 # the own checks run on the final views. The ECO of the routed top follows,
-# with its proof and scan shift, and is judged by its own configuration.
+# with its proof and scan shift, and is judged by its own configuration,
+# then timed flat with its lanes.
 # The verdicts are collected at the end, so one run shows every miss;
 # runs/signoff.csv takes the new figures. SIGNOFF_RUN=--release judges
 # every level by the release bars instead, against the figures that an
@@ -183,4 +184,5 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco equiv-top-eco scan-shift-top-eco || status=1; \
 	$(SIGNOFF) run signoff/replay_top_eco.toml $(SIGNOFF_RUN) || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	exit $$status

@@ -16,7 +16,7 @@ CHECK_REDO   := scripts/redo-if-changed
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
               floorplan-targets ir-total no-withdrawn-macro bank-select
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) flat-timing-eco
 
 # --------------------------------------------------------------------------
 # All checks
@@ -63,17 +63,18 @@ four-state:
 # timer, which reads the port reference as the top's sign-off does;
 # flat-timing-early runs in the layout flow's timer, which takes the
 # reference's early clock arrival on an output's capture side.
-# FLAT_TIMER, FLAT_NAME and FLAT_DIR choose the session for one of them.
+# FLAT_TIMER, FLAT_NAME, FLAT_DIR and FLAT_TOP choose the session for one of them.
 FLAT_TIMER ?= $(CHECK_STA)
 FLAT_NAME  ?= flat_timing
 FLAT_DIR   ?= $(CHECKS)/flat_timing
+FLAT_TOP   ?= replay_top
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in ss ff; do \
-	    FLAT_NAME=$(FLAT_NAME) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    FLAT_NAME=$(FLAT_NAME) FLAT_TOP=$(FLAT_TOP) FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	      $(FLAT_TIMER) scripts/flat_timing.tcl >$(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
 	  done; \
 	  wait; \
@@ -86,6 +87,12 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# The same flat timing of the functional ECO's top with its lanes, from the
+# ECO's sign-off folder.
+flat-timing-eco:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \
+	  FLAT_NAME=flat_timing_eco FLAT_DIR=$(CHECKS)/flat_timing_eco FLAT_TOP=replay_top_eco
 
 flat-timing-early:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \

@@ -38,14 +38,17 @@ proc fail {message} {
 # The final netlists and parasitics are those that each level's sign-off
 # read, so that the flat session sees the same wires as the two sign-offs.
 set signoff_dir  [env_or FLAT_SIGNOFF build/signoff]
+# The top's sign-off folder: the base's, or with FLAT_TOP=replay_top_eco
+# the functional ECO's.
+set top_level    [env_or FLAT_TOP replay_top]
 set spef_corner  [string toupper $corner]
 set estimate     [expr {$top_stage ne "6_final"}]
 if {$estimate} {
   set top_netlist build/replay_top/pnr/$top_stage.v
 } else {
-  set top_netlist $signoff_dir/replay_top/layout/final.v
+  set top_netlist $signoff_dir/$top_level/layout/final.v
 }
-set top_spef     $signoff_dir/replay_top/parasitics/$spef_corner.spef
+set top_spef     $signoff_dir/$top_level/parasitics/$spef_corner.spef
 set lane_netlist $signoff_dir/replay_lane/layout/final.v
 set lane_spef    [env_or FLAT_LANE_SPEF $signoff_dir/replay_lane/parasitics/$spef_corner.spef]
 set sdc          constraints/replay_top/$mode.sdc
