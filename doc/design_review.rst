@@ -338,13 +338,13 @@ steps through (rows Q1 to Q3). The following table gives the faults.
        cells for that, placed among locked ones, take about twice the base's
        time: setup misses by 506.5 ps at SS on the ``eligible`` registers.
      - high
-     - None within the ECO: eight forms of the comparison were tried in
-       layout, from -394.0 to -721.5 ps, one without a converged route
-       (run record of the LEAD ECO, section 3). Closing it needs the
-       comparison out of the select's cycle, which changes when the released
-       design checks a frame, or a new layout of the top from the patched
-       RTL, which met setup by 62.7 ps at SS in a scratch layout. Open, in
-       the ECO's pending list.
+     - Eight forms of the comparison with every start cell held missed,
+       from -394.0 to -721.5 ps, one without a converged route (run record
+       of the LEAD ECO, section 3). Closed by the first step of the
+       architecture's section 12.3, the cone ECO (rows Q2 and Q3): the
+       committed cone of the hold check is placed again and repaired, every
+       other cell and its drivers held, and setup holds by 5.6 ps at SS
+       (run record of the cone ECO, section 5).
      - slack check of the ECO's sign-off.
    * - E1
      - The rule of P1 is sufficient but not necessary, and for sustained

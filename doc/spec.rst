@@ -715,8 +715,11 @@ Release 1.3 adds the ``LEAD`` register (Replay Distributor Interface, section
 value in its place. The register is 18 bits wide and zero-extended to the
 63-bit compare. A compare with a register is not built as the compare with
 a constant is, which synthesis makes one operator with the subtraction, and
-in the routed top of release 1.2 it misses setup after the port-time select
-(Design Review, row P5), so release 1.3 is not released.
+in the routed top of release 1.2 its new cells missed setup after the
+port-time select while every start cell was held (Design Review, row P5).
+The ECO therefore also places again and resizes the cells of the hold
+check's cone, a list fixed on the released top (Design Review, rows Q2 and
+Q3); the check's cycle and function are those of release 1.2.
 
 The lane compares times modulo 2^48, so a time is ahead when it leads by less
 than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within

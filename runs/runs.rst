@@ -6,8 +6,9 @@
 Run Table
 ===========
 
-Each row is one run on 2026-12-25 (UTC), or on 2026-12-26 from the row at
-00:33 on, at the slow corner (SS, 0.63 V,
+Each row is one run on 2026-12-25 (UTC), on 2026-12-26 from the row at
+00:33 on, or on 2026-12-27 from the row at 00:07 of the cone ECO on, at the
+slow corner (SS, 0.63 V,
 100 C) with 36 ps of setup uncertainty and 5% derates. Slacks before the
 clock tree are with ideal clocks. "Func" slack holds ``scan_en`` and
 ``scan_mode`` at 0, as the functional mode of the sign-off does. Overflow is
@@ -79,4 +80,14 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 21:26   replay_top  eco final -557.3    -5.08     +10.7     n/a      n/a   58,583   2026-12-26-lead-eco, release 1.2 comparison kept
 21:38   replay_top  eco final -521.7    -5.34     +11.7     n/a      0     59,391   2026-12-26-lead-eco, same, high bits as equality
 21:59   replay_top  eco final -721.5    -6.77     +11.5     n/a      0     59,511   2026-12-26-lead-eco, next state kept whole
+22:57   replay_top  eco final -26.7     -0.07     +11.8     n/a      n/a   59,067   2026-12-26-cone-eco, first cone run, no guards
+23:13   replay_top  eco final -62.6     -0.40     +3.7      n/a      n/a   58,708   2026-12-26-cone-eco, held cells keep drivers
+23:29   replay_top  eco final -48.6     -0.14     +3.8      n/a      n/a   58,880   2026-12-26-cone-eco, patch reuses cone nets only
+23:34   replay_top  eco final -3.9      -0.01     +4.4      n/a      n/a   58,859   2026-12-26-cone-eco, 20 ps margin, 40 um (loop)
+23:42   replay_top  eco s-off +7.9      n/a       +1.9 FF   n/a      n/a   58,859   2026-12-26-cone-eco, same, --only slack, void
+23:51   replay_top  eco final -24.5     -0.07     +3.6      n/a      n/a   58,839   2026-12-26-cone-eco, loop mended
+00:00   replay_top  eco final -23.3     -0.08     +3.4      n/a      n/a   59,325   2026-12-26-cone-eco, late gates cloned
+00:07   replay_top  eco s-off -5.9      n/a       +1.2 FF   n/a      n/a   59,325   2026-12-26-cone-eco, same, --only slack
+00:12   replay_top  eco final -0.3      -0.00     +4.6      n/a      0     59,138   2026-12-26-cone-eco, 60 um
+00:19   replay_top  eco s-off +5.6      n/a       +1.6 FF   n/a      n/a   59,138   2026-12-26-cone-eco, --only slack,frozen, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
