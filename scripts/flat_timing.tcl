@@ -149,7 +149,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # sdc_port_reference, and its arrival in both sessions is reported.
 set ::clock_tree_built [expr {!$estimate}]
 if {!$estimate} {
-  set facts $signoff_dir/replay_top/timing/$mode/$spef_corner/sta.tsv
+  set facts $signoff_dir/$top_level/timing/$mode/$spef_corner/sta.tsv
   if {![file isfile $facts]} {
     fail "missing $facts, the top's sign-off timing of $mode at $spef_corner"
   }
