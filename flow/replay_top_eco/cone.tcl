@@ -94,6 +94,8 @@ lassign [eco_clone_guarded $held $eco_cone_setup_margin $eco_clone_prefix] clone
 unset_case_analysis [get_ports scan_en]
 set free [lindex $held 3]
 puts "ECO: $clones gates on late paths cloned for their free loads"
+lassign [eco_split_guarded $held $port_buffer_cell $eco_split_prefix] splits held
+set free [lindex $held 3]
 
 # ------------------------------------------------------------------------
 # Repair on placement estimates

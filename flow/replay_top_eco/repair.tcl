@@ -26,6 +26,8 @@ set before [net_shapes]
 
 set locked [lock_start_cells $free]
 global_route -start_incremental
+lassign [eco_split_guarded $held $port_buffer_cell ${eco_split_prefix}routed_] splits held
+set free [lindex $held 3]
 repair_design_all -slew_margin $slew_margin
 repair_functional_setup -setup_margin $eco_cone_setup_margin
 set_false_path -hold -to [get_ports egr*]

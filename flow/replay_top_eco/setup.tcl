@@ -39,6 +39,7 @@ set eco_cone_density      0.75
 set eco_cone_prefix   eco_cone_
 set eco_repair_prefix eco_repair_
 set eco_clone_prefix  eco_clone_
+set eco_split_prefix  eco_split_
 # Start cells whose inputs the patch stage connects anew (the changed
 # endpoints and the scan stitch), written by that stage
 set eco_rewired_file $::env(RESULTS_DIR)/5_4_patch.rewired
@@ -605,6 +606,82 @@ proc eco_clone_guarded {held margin prefix} {
     lappend new_guarded $net
   }
   return [list $count [list [lindex $held 0] [lindex $held 1] $new_guarded $free]]
+}
+
+# A held net that misses its slew or load limit cannot be buffered, since
+# its held loads would get another driver. Where such a net also has free
+# loads, these are moved behind one new buffer at their centre, which takes
+# their load off the net, and the held loads keep their driver; the repair
+# may then size and buffer the new net. Returns the number of buffers.
+proc eco_split_guarded {held buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set free [lindex $held 3]
+  set guarded [dict create]
+  foreach net [lindex $held 2] {
+    dict set guarded [$net getName] $net
+  }
+  set report [file join $::env(REPORTS_DIR) eco_limits.rpt]
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000 -digits 1 > $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)/(\w+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[dict exists $guarded [$net getName]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set count 0
+  dict for {name net} $nets {
+    set free_loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $free [[$iterm getInst] getName]]} {
+        lappend free_loads $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $free_loads] == 0} {
+      continue
+    }
+    incr count
+    $net setDoNotTouch 0
+    set buffer [odb::dbInst_create $block $master "${prefix}$count"]
+    set buffer_net [odb::dbNet_create $block "${prefix}${count}_net"]
+    foreach iterm $free_loads {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $buffer_net
+      }
+    }
+    $net setDoNotTouch 1
+    $buffer setLocation [expr {$sum_x / [llength $free_loads]}] [expr {$sum_y / [llength $free_loads]}]
+    $buffer setPlacementStatus PLACED
+    dict set free [$buffer getName] 1
+  }
+  puts "ECO: [dict size $nets] held nets miss a slew or load limit; $count of them had their free loads put behind a buffer"
+  return [list $count [list [lindex $held 0] [lindex $held 1] [lindex $held 2] $free]]
 }
 
 # Setup repair by sizing alone: a free cell that drives a held cell may be
