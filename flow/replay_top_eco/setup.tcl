@@ -610,9 +610,10 @@ proc eco_clone_guarded {held margin prefix} {
 
 # A held net that misses its slew or load limit cannot be buffered, since
 # its held loads would get another driver. Where such a net also has free
-# loads, these are moved behind one new buffer at their centre, which takes
-# their load off the net, and the held loads keep their driver; the repair
-# may then size and buffer the new net. Returns the number of buffers.
+# loads, these are moved behind one new buffer beside the net's driver,
+# which takes their load and their wire off the net, and the held loads
+# keep their driver; the repair may then size and buffer the new net.
+# Returns the number of buffers.
 proc eco_split_guarded {held buffer_cell prefix} {
   set block [ord::get_db_block]
   set free [lindex $held 3]
@@ -647,17 +648,15 @@ proc eco_split_guarded {held buffer_cell prefix} {
   set count 0
   dict for {name net} $nets {
     set free_loads {}
-    set sum_x 0
-    set sum_y 0
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $free [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [dict exists $free [[$iterm getInst] getName]]} {
         lappend free_loads $iterm
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
       }
     }
-    if {[llength $free_loads] == 0} {
+    if {[llength $free_loads] == 0 || $driver eq ""} {
       continue
     }
     incr count
@@ -676,7 +675,8 @@ proc eco_split_guarded {held buffer_cell prefix} {
       }
     }
     $net setDoNotTouch 1
-    $buffer setLocation [expr {$sum_x / [llength $free_loads]}] [expr {$sum_y / [llength $free_loads]}]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set free [$buffer getName] 1
   }
