@@ -17,11 +17,18 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-The figures in these notes come from the runs of release 1.2: the clean
-``make signoff`` of commit 52e6efe on 2026-12-26 (14:17 to 15:59 UTC), which
-recorded them, the release run of commit 32b9cde on the same build (16:00
-to 17:05), with the sign-off command judging both levels by the release bars,
-and ``make handoff`` on that build (17:06).
+These notes describe release 1.3, whose top is release 1.2's routed top
+with the ``LEAD`` register added as a functional ECO (Replay Distributor
+Interface, section 4.2). The ECO keeps the outline, pins, clock trees,
+power grid and lanes of release 1.2, so the figures of those come from the
+runs of release 1.2: the clean ``make signoff`` of commit 52e6efe on
+2026-12-26 (14:17 to 15:59 UTC), the release run of commit 32b9cde on the
+same build (16:00 to 17:05) and ``make handoff`` on that build (17:06). The
+clean ``make signoff`` of release 1.3 (2026-12-27, from 00:39 UTC) rebuilt
+the lane and the base top with the same figures. The figures that the ECO
+changes (the top's timing, power, drop and scan chain 34) come from that
+run's sign-off of the ECO, and the hand-off views from ``make handoff`` on
+its build (03:52 to 03:53).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -252,8 +259,9 @@ top static drop     2%      0.789% VDD, 1.069% VSS, at the top's own cells;  top
 lane plus top       3%      1.51% VDD, 1.75% VSS                             own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 557.1 mW at TT, 523.9 mW of it in the
-eight lanes at 65.5 mW each. The top's sign-off shares each lane's power over
+The workload of the power run draws 557.5 mW at TT with the ECO
+(557.1 mW in release 1.2), 523.9 mW of it in the eight lanes at 65.5 mW
+each. The top's sign-off shares each lane's power over
 its 234 sites a net.
 
 7 Scan
@@ -269,7 +277,7 @@ scan reports of both levels give in the release run.
 Level        Chains       Scan indices   Clock      Length (flops)
 ============ ============ ============== ========== ==========================
 ``u_laneK``  4 each       4K to 4K + 3   core_clk   1,038, and 1,039 on 4K + 3
-replay_top   7            32 to 38       core_clk   1,624 or 1,625
+replay_top   7            32 to 38       core_clk   1,624 or 1,625; 1,643 on 34
 replay_top   1            39             fab_clk    100
 ============ ============ ============== ========== ==========================
 
@@ -277,9 +285,10 @@ replay_top   1            39             fab_clk    100
 In shift mode both clock ports carry the tester's shift clock at 100 MHz
 (10 ns). ``scan_en`` also opens the clock gates, and ``scan_mode`` bypasses
 the reset synchronizers. The tester holds ``core_rst_n`` and ``fab_rst_n``
-released while it shifts. The longest chain, 1,625 flops, takes 16.25 us to
-load. In the release run the scan shift simulation passed a pattern through
-all 40 chains.
+released while it shifts. The ECO appends its 18 ``LEAD`` flops to chain
+34, which is then the longest, 1,643 flops, and takes 16.43 us to load. The
+scan shift simulation of the ECO's netlist passed a pattern through all 40
+chains.
 
 8 Memories
 ==========
@@ -325,12 +334,14 @@ depth).
 10 Sign-off state
 =================
 
-Both levels are signed off: SIGNOFF PASS for the lane and for the top in the
-release run. Flat timing of the block with its lanes meets every budget in
-both modes at SS and FF, read as the sign-off reads the reference register
-(functional setup +41.1 ps at SS, hold +1.4 ps at FF) and in the stricter
-early-capture reading (+3.5 ps). The hold margin of the top is small: the
-worst path holds at +1.4 ps at FF, in the sign-off and in flat timing. The
+The lane and the ECO's top are signed off: SIGNOFF PASS for the ECO in the
+clean run of release 1.3, SIGNOFF PASS for the lane there and in the
+release run of release 1.2. Flat timing of the ECO's top with its lanes
+meets every budget in both modes at SS and FF, read as the sign-off reads
+the reference register: functional setup +19.4 ps at SS and hold +1.3 ps
+at FF. Both margins are small. The worst setup path runs from a port-time copy
+of the time base through the ingress unit's port-time select to the hold
+comparison with ``LEAD`` (``u_ingress1.slot_store[*].eligible``). The
 sign-off pending list holds each open item with its figure, and the status
 table of the repository README (Mackay-RPD Replay Distributor, section 1) is
 the reference for the current state.

@@ -93,7 +93,9 @@ by incremental timing-driven placement (target density 0.75), keeps each
 within 60 um of its place in x and in y, and legalizes within 5 um. A free
 gate on a late path (setup slack under the 20 ps margin) whose net also
 feeds held cells is cloned: the copy drives the free loads, and the held
-cells keep the gate. The stage then repairs slew, setup and hold on
+cells keep the gate. A held net that misses its slew or load limit and has
+free loads gets a buffer beside its driver for those loads, which takes
+their load and wire off the held net. The stage then repairs slew, setup and hold on
 placement estimates, sizes the drivers of the guarded nets without
 buffering them, and routes only the nets whose pins changed. A routed
 repair stage (``repair.tcl``) does the same repair, without placement, on
@@ -110,13 +112,16 @@ Make eco   What changed                                             Cone stage  
 ========== ======================================================== =========== ===========
 22:54      first cone run: 30 um, margin 50 ps, no net guards       n/a         -26.7 ps
 22:58      held cells keep their drivers (net guards)               -232.7 ps   -232.7 ps
-23:05      the patch stage's own list of rewired cells (scan stitch) -62.4 ps    -62.6 ps
+23:05      the patch stage's own list of rewired cells, scan too    -62.4 ps    -62.6 ps
 23:20      the patch reuses only nets of cone, register, port and   -49.5 ps    -48.6 ps
            port-buffer drivers
 23:28      setup margin 20 ps, displacement limit 40 um             -7.4 ps     -3.9 ps
 23:46      a gate's inputs built before its output is reused        -29.1 ps    -24.5 ps
 23:56      late gates on guarded nets cloned (125 clones)           -25.8 ps    -23.3 ps
 00:07      displacement limit 60 um (48 clones)                     -17.9 ps    -0.3 ps
+02:38      free loads of held nets over a limit behind a buffer at  -17.9 ps    -9.9 ps
+           their centre (20 and 16 nets)
+02:52      the same buffers beside the held net's driver            +4.9 ps     +4.7 ps
 ========== ======================================================== =========== ===========
 
 The first run met more of the path but re-drove held cells: repair buffers
@@ -150,18 +155,19 @@ gates gave -5.9 ps in the sign-off (slack alone, 00:01 to 00:07), with 221
 free cells held at 40 um. At 60 um only 38 were held, and the last run's
 flow timing read -0.3 ps.
 
-In that run the placement moved 5,062 of 5,127 free cells, 9.7 um on
-average, held 38 at 60 um, and the placer's repair took out 64; 48 gates
-were cloned. Flow timing at SS: -823.7 ps after the patch, -40.5 ps placed
-(estimates), -17.9 ps with the cone routed, -0.3 ps after the routed
-repair; hold +4.6 ps; 59,138 placed cells. The netlist was proved equal to
-the patched RTL (``make equiv-top-eco``, EQUIVALENT, 00:13) and every chain
-shifts (chain 34 has 1,643 flops).
+In the last run (02:52, on the clean build of section 5.1) the placement
+moved 5,062 of 5,127 free cells, 9.7 um on average, held 38 at 60 um, and
+the placer's repair took out 64; 48 gates were cloned and 20 held nets got
+a buffer for their free loads, 2 more in the routed repair. Flow timing at
+SS: -837.7 ps after the patch, -40.5 ps placed (estimates), +4.9 ps with
+the cone routed, +4.7 ps final; hold +4.1 ps; 58,888 placed cells. The
+netlist was proved equal to the patched RTL (``make equiv-top-eco``,
+EQUIVALENT, 02:57) and every chain shifts (chain 34 has 1,643 flops).
 
 ``scripts/cone_picture.py`` drew the picture below from the two final DEFs
-(the strip from y = 220 to 460 um; cone cells red, the ECO's new cells
-yellow, the 16 hold-check registers blue): the released top on the left,
-the ECO on the right. The cone's cells gather along the ingress units'
+of the clean build, release 1.2's top on the left and the ECO of 02:52 on
+the right (the strip from y = 220 to 460 um; cone cells red, the ECO's new
+cells yellow, the 16 hold-check registers blue). The cone's cells gather along the ingress units'
 registers, and the new cells of the register read and decode lie to the
 north, beside the register block.
 
@@ -195,26 +201,108 @@ off the committed cone.
 5 Sign-off
 ==========
 
-``signoff run signoff/replay_top_eco.toml --only slack,frozen`` on the last
-run (00:13 to 00:19):
+``signoff run signoff/replay_top_eco.toml --only slack,frozen`` on the run
+of 00:07 (00:13 to 00:19) passed both: setup +5.6 ps at SS, hold +1.6 ps at
+FF. The electrical check was not in that run.
+
+5.1 Clean run
+-------------
+
+``make signoff`` ran in a fresh clone of commit 165ed93 with an empty build
+folder from 00:39 to 02:40 (2026-12-27). Its checkout was moved to commit
+468c54c at 00:48, which changes only ``scripts/flat_timing.tcl`` (the
+ECO's flat timing read the base's sign-off folder), before the run reached
+that check. It rebuilt the lane, the base top and the ECO from the
+committed files:
 
 .. code-block:: text
 
-   PASS  frozen       8 of 8 items passed, 254 s
-   PASS  slack        42 of 42 items passed, 293 s
-   figures: period_ns=1.205 setup_slack_ns=0.005583 hold_slack_ns=0.001598
+   SIGNOFF PASS replay_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS replay_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   own-checks: PASS
+   eco-cone: PASS, the built top's cone equals eco/lead_cone.txt
+   SIGNOFF FAIL replay_top_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+   flat_timing_eco func ss: PASS, setup 5.6 ps, hold 10.1 ps, top from 6_final
+   flat_timing_eco func ff: PASS, setup 251.3 ps, hold 1.6 ps, top from 6_final
 
-Setup holds by 5.6 ps at SS and hold by 1.6 ps at FF. The frozen figures
-against the goals fixed from the cone:
+The lane's and the base top's recorded figures equal those of release 1.2
+(``runs/signoff.csv`` did not change), and the ECO's final DEF is byte for
+byte the one of the cone clone's run of 00:07. The ECO failed electrical:
 
-=================== ========== ==========
-Figure              ECO        Goal
-=================== ========== ==========
-cells_moved         3,322      <= 3,757
-cells_resized       1,262      <= 3,757
-cells_added         2,437      <= 3,500
-cells_removed       1,123      <= 1,500
-nets_rerouted       11,215     <= 11,869
-=================== ========== ==========
+.. code-block:: text
 
-(whole sign-off and release runs: filled in below)
+   FAIL  electrical   1 of 13 items passed, 290 s
+         fail slew/func/SS: 64 pins over; worst eco_38953/B1 0.8245 ns (at most 0.32),
+         u_crossbar.lane_launch[1].beat[276]$_DFF_P_/SI 0.7681 ns (at most 0.32)
+         fail capacitance/func/SS: 1 pins over; worst u_registers.lane_rdata_arrival[96]$_DFF_P_/QN
+         47.15 fF (at most 46.08)
+
+These were held nets to which the patch had added loads: the guards kept
+the repair from buffering them. The register ``lane_rdata_arrival[96]``
+drives the scan input of a crossbar flop and the read-data gates that the
+patch rebuilt in the north. The ECO stages were then run again on the
+clean build (``make eco`` after each fix, ``--only electrical,slack,frozen``
+after each): with the free loads behind a buffer at their centre (02:38 to
+02:45), slack passed at +1.8 ps but electrical still failed (47 pins at SS,
+47.71 fF at the register), since the long wire to the free loads stayed on
+the held net; with the buffer beside the net's driver (02:52 to 02:58), all
+three passed (02:58 to 03:04):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 271 s
+   PASS  electrical   13 of 13 items passed, 330 s
+   PASS  slack        42 of 42 items passed, 332 s
+   figures: period_ns=1.205 setup_slack_ns=0.019444 hold_slack_ns=0.00126
+
+5.2 Whole sign-off of the ECO
+-----------------------------
+
+``signoff run signoff/replay_top_eco.toml --record`` on the rebuilt ECO of
+the clean build, from 03:04 to 03:46:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 932 s
+   PASS  power        4 of 4 items passed, 950 s
+   PASS  lvs          7 of 7 items passed, 1140 s
+   PASS  ir           2 of 2 items passed, 1362 s
+   PASS  routing      6 of 6 items passed, 1507 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       52 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS replay_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every check passes, bench (16 of 16, the LEAD cases included), coverage,
+mutants, gatesim, equiv, rtl, drc, lvs, electrical and the timing checks
+among them; the ECO's 52 figures in ``runs/signoff.csv`` are those of this
+run. ``make flat-timing-eco`` on the same folder (03:46 to 03:52) passed in both
+modes at SS and FF: functional setup +19.4 ps at SS, hold +1.3 ps at FF. ``make handoff`` then took the ECO's top from this build
+(03:52 to 03:53). The release run of release 1.3, which judges the three levels
+by the release bars against these figures, was not made in this session.
+
+6 Release 1.3 against release 1.2
+=================================
+
+=============================== ==================== ==================== =================
+Figure                          Release 1.2 top      Release 1.3 (ECO)    Goal or limit
+=============================== ==================== ==================== =================
+Cone of the hold check          n/a                  3,757 cells,         fixed before the
+                                                     5,369 nets           run
+Cells moved                     n/a                  3,313                <= 3,757
+Cells resized                   n/a                  1,162                <= 3,757
+Cells added                     n/a                  2,197                <= 3,500
+Cells removed                   n/a                  1,133                <= 1,500
+Nets rerouted                   n/a                  10,827               <= 11,869
+Placed cells                    57,824               58,888
+Synthesized cells               33,493               33,556               <= 36,000
+Setup, SS (sign-off)            +41.1 ps             +19.4 ps             >= 0
+Hold, FF (sign-off)             +1.4 ps              +1.3 ps              >= 0
+Power, TT workload              557.1 mW             557.5 mW             report
+Static drop VDD / VSS           0.789% / 1.069%      0.801% / 1.085%      <= 2%
+Longest scan chain              1,625 flops          1,643 flops (34)
+=============================== ==================== ==================== =================
+
+The release 1.2 figures are those of the clean run's sign-off of the base
+top (the same as release 1.2's own runs); the frozen figures compare the
+ECO's final DEF with that top.

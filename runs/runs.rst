@@ -90,4 +90,11 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 00:07   replay_top  eco s-off -5.9      n/a       +1.2 FF   n/a      n/a   59,325   2026-12-26-cone-eco, same, --only slack
 00:12   replay_top  eco final -0.3      -0.00     +4.6      n/a      0     59,138   2026-12-26-cone-eco, 60 um
 00:19   replay_top  eco s-off +5.6      n/a       +1.6 FF   n/a      n/a   59,138   2026-12-26-cone-eco, --only slack,frozen, PASS
+00:49   replay_lane sign-off  +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-cone-eco, clean run of release 1.3, PASS
+01:36   replay_top  sign-off  +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-cone-eco, clean run, base top, PASS
+02:37   replay_top  eco s-off +5.6      n/a       +1.6 FF   0        0     59,138   2026-12-26-cone-eco, clean run, FAIL electrical
+02:44   replay_top  eco final -9.9      -0.03     +3.5      n/a      n/a   58,892   2026-12-26-cone-eco, split buffers at the loads
+02:51   replay_top  eco s-off +1.8      n/a       +1.1 FF   n/a      n/a   58,892   2026-12-26-cone-eco, same, --only, FAIL electrical
+02:57   replay_top  eco final +4.7      0         +4.1      n/a      0     58,888   2026-12-26-cone-eco, split buffers at the driver
+03:04   replay_top  eco s-off +19.4     n/a       +1.3 FF   n/a      n/a   58,888   2026-12-26-cone-eco, same, --only electrical,slack,frozen
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

@@ -113,16 +113,16 @@ replay_top_eco,bench_release_latency_lane7,5
 replay_top_eco,bench_release_latency_spread,0
 replay_top_eco,bench_short_run_late_frames,27
 replay_top_eco,bench_short_run_on_time_frames,639
-replay_top_eco,cell_area_um2,8700.66
+replay_top_eco,cell_area_um2,8754.11
 replay_top_eco,core_area_um2,125318
 replay_top_eco,die_area_um2,127052
-replay_top_eco,excepted_endpoints,716
+replay_top_eco,excepted_endpoints,720
 replay_top_eco,exceptions,15
-replay_top_eco,hold_slack_ns,0.00093
+replay_top_eco,hold_slack_ns,0.00126
 replay_top_eco,max_delays_ns,11.205
 replay_top_eco,period_ns,1.205
-replay_top_eco,power_mw,557.464
-replay_top_eco,setup_slack_ns,-0.506537
+replay_top_eco,power_mw,557.473
+replay_top_eco,setup_slack_ns,0.019444
 replay_top_eco,synth_cells,33556
-replay_top_eco,timed_endpoints,56654
-replay_top_eco,wire_length_um,1.03619e+06
+replay_top_eco,timed_endpoints,56656
+replay_top_eco,wire_length_um,1.02706e+06
