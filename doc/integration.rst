@@ -26,9 +26,11 @@ runs of release 1.2: the clean ``make signoff`` of commit 52e6efe on
 same build (16:00 to 17:05) and ``make handoff`` on that build (17:06). The
 clean ``make signoff`` of release 1.3 (2026-12-27, from 00:39 UTC) rebuilt
 the lane and the base top with the same figures. The figures that the ECO
-changes (the top's timing, power, drop and scan chain 34) come from that
-run's sign-off of the ECO, and the hand-off views from ``make handoff`` on
-its build (03:52 to 03:53).
+changes (the top's timing, power, drop and scan chain 34) come from the
+ECO's sign-off on that build (03:04 to 03:46) and its flat timing with the
+lanes (03:46 to 03:52), and the hand-off views from ``make handoff`` on the
+same build (03:52 to 03:53). Release 1.3 is signed off but not yet declared:
+its release run has not been made.
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
