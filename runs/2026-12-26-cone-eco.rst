@@ -278,8 +278,11 @@ mutants, gatesim, equiv, rtl, drc, lvs, electrical and the timing checks
 among them; the ECO's 52 figures in ``runs/signoff.csv`` are those of this
 run. ``make flat-timing-eco`` on the same folder (03:46 to 03:52) passed in both
 modes at SS and FF: functional setup +19.4 ps at SS, hold +1.3 ps at FF. ``make handoff`` then took the ECO's top from this build
-(03:52 to 03:53). The release run of release 1.3, which judges the three levels
-by the release bars against these figures, was not made in this session.
+(03:52 to 03:53). The ECO alone was then judged by the release bars on the same build
+(``signoff run signoff/replay_top_eco.toml --release``, 03:54 to 04:34):
+SIGNOFF PASS, its figures within 2% of those recorded. The release run of
+release 1.3, ``make signoff SIGNOFF_RUN=--release``, which judges all three
+levels so, was not made in this session.
 
 6 Release 1.3 against release 1.2
 =================================
