@@ -29,8 +29,10 @@ the lane and the base top with the same figures. The figures that the ECO
 changes (the top's timing, power, drop and scan chain 34) come from the
 ECO's sign-off on that build (03:04 to 03:46) and its flat timing with the
 lanes (03:46 to 03:52), and the hand-off views from ``make handoff`` on the
-same build (03:52 to 03:53). Release 1.3 is signed off but not yet declared:
-its release run has not been made.
+same build (03:52 to 03:53). Release 1.3 is declared at commit d76cc67:
+its release run (``make signoff SIGNOFF_RUN=--release``, 04:48 to 06:35 on
+the same build) judged the lane, the base top and the ECO by the release
+bars against those figures, SIGNOFF PASS for all three.
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -336,9 +338,9 @@ depth).
 10 Sign-off state
 =================
 
-The lane and the ECO's top are signed off: SIGNOFF PASS for the ECO in the
-clean run of release 1.3, SIGNOFF PASS for the lane there and in the
-release run of release 1.2. Flat timing of the ECO's top with its lanes
+The lane and the ECO's top are signed off: SIGNOFF PASS for both in the
+clean run of release 1.3 and again under the release bars in its release
+run (2026-12-27, 04:48 to 06:35 UTC). Flat timing of the ECO's top with its lanes
 meets every budget in both modes at SS and FF, read as the sign-off reads
 the reference register: functional setup +19.4 ps at SS and hold +1.3 ps
 at FF. Both margins are small. The worst setup path runs from a port-time copy

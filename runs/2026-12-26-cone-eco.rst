@@ -280,9 +280,34 @@ run. ``make flat-timing-eco`` on the same folder (03:46 to 03:52) passed in both
 modes at SS and FF: functional setup +19.4 ps at SS, hold +1.3 ps at FF. ``make handoff`` then took the ECO's top from this build
 (03:52 to 03:53). The ECO alone was then judged by the release bars on the same build
 (``signoff run signoff/replay_top_eco.toml --release``, 03:54 to 04:34):
-SIGNOFF PASS, its figures within 2% of those recorded. The release run of
-release 1.3, ``make signoff SIGNOFF_RUN=--release``, which judges all three
-levels so, was not made in this session.
+SIGNOFF PASS, its figures within 2% of those recorded.
+
+5.3 Release run
+---------------
+
+``make signoff SIGNOFF_RUN=--release`` ran on the same build with the
+checkout at commit d76cc67, which changes only documents against 7b44505,
+from 04:48 to 06:35 (2026-12-27). Every stage's inputs were unchanged, so
+no layout stage ran again; each level was judged whole by the release
+bars against the figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS replay_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS replay_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: PASS
+   PASS  record       54 of 54 items passed, 0 s
+   SIGNOFF PASS replay_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   flat_timing_eco func ss: PASS, setup 19.4 ps, hold 11.1 ps, top from 6_final
+   flat_timing_eco func ff: PASS, setup 251.2 ps, hold 1.3 ps, top from 6_final
+   flat_timing_eco shift ss: PASS, setup 6147.2 ps, hold 11.1 ps, top from 6_final
+   flat_timing_eco shift ff: PASS, setup 6575.7 ps, hold 1.3 ps, top from 6_final
+
+The figures equal the recorded ones: lane setup +83.0 ps at SS and hold
++10.7 ps at FF, base top +41.1 ps and +1.4 ps, ECO +19.4 ps and +1.3 ps
+with 557.47 mW. Release 1.3 is declared at commit d76cc67 on this run.
 
 6 Release 1.3 against release 1.2
 =================================

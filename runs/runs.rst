@@ -97,4 +97,9 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 02:51   replay_top  eco s-off +1.8      n/a       +1.1 FF   n/a      n/a   58,892   2026-12-26-cone-eco, same, --only, FAIL electrical
 02:57   replay_top  eco final +4.7      0         +4.1      n/a      0     58,888   2026-12-26-cone-eco, split buffers at the driver
 03:04   replay_top  eco s-off +19.4     n/a       +1.3 FF   n/a      n/a   58,888   2026-12-26-cone-eco, same, --only electrical,slack,frozen
+03:46   replay_top  eco s-off +19.4     n/a       +1.3 FF   0        0     58,888   2026-12-26-cone-eco, whole, --record, PASS
+04:34   replay_top  eco rel.  +19.4     n/a       +1.3 FF   0        0     58,888   2026-12-26-cone-eco, ECO alone, --release, PASS
+04:59   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-cone-eco, release 1.3, PASS
+05:43   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-cone-eco, release 1.3, base, PASS
+06:30   replay_top  eco rel.  +19.4     n/a       +1.3 FF   0        0     58,888   2026-12-26-cone-eco, release 1.3, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
