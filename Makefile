@@ -75,6 +75,17 @@ equiv-lane: synth-lane
 	    bash -o pipefail -c "$(EQUIV_SCRIPT) replay_lane $$netlist $(LANE_DIR)/synth/stages $(LANE_DIR)/equiv \
 	    $(LANE_RTL) 2>&1 | tee $(LANE_DIR)/logs/equiv.log"
 
+# The top's routed netlist against the RTL, with the hints of the top's
+# synthesis. The lane's RTL is read for its ports only, since the lane is a
+# black box at this level and proved at its own.
+.PHONY: equiv-top
+equiv-top:
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/stamps
+	$(REDO) $(TOP_DIR)/stamps/equiv.stamp $(TOP_DIR)/pnr/6_final.v $(TOP_DIR)/synth/stages $(KIT_VIEWS) $(TOOL_FILES) \
+	    scripts/drop_port.py $(TOP_RTL) -- \
+	    bash -o pipefail -c "$(EQUIV_SCRIPT) replay_top $(TOP_DIR)/pnr/6_final.v $(TOP_DIR)/synth/stages $(TOP_DIR)/equiv \
+	    $(TOP_RTL) 2>&1 | tee $(TOP_DIR)/logs/equiv.log"
+
 # --------------------------------------------------------------------------
 # Lint and bench
 # --------------------------------------------------------------------------
@@ -137,7 +148,6 @@ early-top:
 # --------------------------------------------------------------------------
 -include flow/flow.mk
 -include flow/top.mk
--include flow/eco.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 
@@ -163,10 +173,9 @@ ci: lint bench mutants coverage kit synth-lane $(CI_LAYOUT) equiv-lane synth-top
 # --------------------------------------------------------------------------
 # Sign-off of every level
 # --------------------------------------------------------------------------
-# Each level is rebuilt to GDS, then judged whole, one run at a time, and
-# the own checks run on the final views. The ECO of the routed top follows,
-# with its proof and scan shift, and is judged by its own configuration,
-# then timed flat with its lanes.
+# Each level is rebuilt to GDS, then judged whole, one run at a time, the
+# top's routed netlist is proved equal to its RTL, and the own checks run on
+# the final views.
 # The verdicts are collected at the end, so one run shows every miss;
 # runs/signoff.csv takes the new figures. SIGNOFF_RUN=--release judges
 # every level by the release bars instead, against the figures that an
@@ -180,9 +189,7 @@ signoff:
 	$(MAKE) --no-print-directory final-lane abstract-lane || status=1; \
 	$(SIGNOFF) run signoff/replay_lane.toml $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory equiv-top || status=1; \
 	$(SIGNOFF) run signoff/replay_top.toml $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco equiv-top-eco scan-shift-top-eco || status=1; \
-	$(SIGNOFF) run signoff/replay_top_eco.toml $(SIGNOFF_RUN) || status=1; \
-	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	exit $$status

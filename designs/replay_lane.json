@@ -44,8 +44,8 @@
       "+test=fab_reset +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=short_frames +seed=1",
-      "+test=merged_reclaim +seed=1"
+      "+test=short_frames+merged_reclaim +seed=1",
+      "+test=lead_registers+lead_hold_write+lead_burst+lead_merged+lead_merged_largest+lead_short+lead_long+lead_zero+lead_back_to_back+lead_offset+lead_cut +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -535,16 +535,18 @@ of the Design Review that each run covers.
      - A random mix of the cases above, for further seeds.
      -
 
-The bench runs these as 12 simulations: long_frames with reorder and
-sparse_early with offset_halves share one, and random runs with two seeds.
+The bench runs these as 11 simulations: long_frames with reorder,
+sparse_early with offset_halves and short_frames with merged_reclaim share
+one each, and random runs with two seeds. The twelfth runs the cases of the
+``LEAD`` register below.
 
-Release 1.3 adds the cases below for the ``LEAD`` register. They come with
-the testbench patch of the ECO. Each writes ``LEAD``, has the model predict
-every frame and the end of each hold, and writes the reset value back at its
-end. The short lead is 70 cycles (84,350 ps), and ``+lead_ps=`` gives
-another. The ECO's design runs all of them in one simulation, and
-short_frames and merged_reclaim share another, so that it keeps 12. The
-following table lists them.
+Release 1.3 adds the cases below for the ``LEAD`` register; release 1.3
+carried them as a patch of the testbench, and from release 1.4 they are part
+of it. Each writes ``LEAD``, has the model predict every frame and the end
+of each hold, and writes the reset value back at its end. The short lead is
+70 cycles (84,350 ps), and ``+lead_ps=`` gives another. Both levels run all
+of them in one simulation, the twelfth, and short_frames and merged_reclaim
+share another, so that the bench keeps 12. The following table lists them.
 
 .. list-table::
    :header-rows: 1
@@ -717,9 +719,11 @@ value in its place. The register is 18 bits wide and zero-extended to the
 a constant is, which synthesis makes one operator with the subtraction, and
 in the routed top of release 1.2 its new cells missed setup after the
 port-time select while every start cell was held (Design Review, row P5).
-The ECO therefore also places again and resizes the cells of the hold
-check's cone, a list fixed on the released top (Design Review, rows Q2 and
-Q3); the check's cycle and function are those of release 1.2.
+The ECO of release 1.3 therefore also placed again and resized the cells of
+the hold check's cone, a list fixed on the released top (Design Review, rows
+Q2 and Q3); the check's cycle and function are those of release 1.2. From
+release 1.4 the register is part of the RTL and the top is laid out anew
+from it (section 15).
 
 The lane compares times modulo 2^48, so a time is ahead when it leads by less
 than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within
@@ -925,3 +929,15 @@ Changes after the freeze:
   The lanes and their views do not change. Reason: a fixed lead of 150
   cycles holds FIFO space for longer than a recording with shorter frames
   needs (Design Review, rows C7 and C8).
+- Release 1.4 folds release 1.3's functional ECO into the RTL. Its RTL and
+  testbench patches are applied unchanged to the RTL, the testbench and the
+  test inputs, so the ``LEAD`` register is in the RTL exactly as the
+  interface gives it, and both levels run the twelve simulations of the
+  ECO's design. The ECO's patches, cone list, flow, configuration and
+  targets are retired from the head, and both levels are laid out anew.
+  Release 1.3 (commit d76cc67) stays the signed-off release, rebuilt from
+  its own commit, until release 1.4 is declared. Reason: release 1.4 gates
+  the register files' clocks, which changes the lane and lays both levels
+  out anew, and a new layout must carry release 1.3's function in its own
+  RTL rather than as a patch on a routed database (Design Review, rows G3
+  and S2).

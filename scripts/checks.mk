@@ -16,7 +16,7 @@ CHECK_REDO   := scripts/redo-if-changed
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
               floorplan-targets ir-total no-withdrawn-macro bank-select
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) flat-timing-eco
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
 # --------------------------------------------------------------------------
 # All checks
@@ -87,12 +87,6 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
-
-# The same flat timing of the functional ECO's top with its lanes, from the
-# ECO's sign-off folder.
-flat-timing-eco:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \
-	  FLAT_NAME=flat_timing_eco FLAT_DIR=$(CHECKS)/flat_timing_eco FLAT_TOP=replay_top_eco
 
 flat-timing-early:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing \

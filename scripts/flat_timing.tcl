@@ -38,8 +38,7 @@ proc fail {message} {
 # The final netlists and parasitics are those that each level's sign-off
 # read, so that the flat session sees the same wires as the two sign-offs.
 set signoff_dir  [env_or FLAT_SIGNOFF build/signoff]
-# The top's sign-off folder: the base's, or with FLAT_TOP=replay_top_eco
-# the functional ECO's.
+# The top's sign-off folder, by the name of its configuration.
 set top_level    [env_or FLAT_TOP replay_top]
 set spef_corner  [string toupper $corner]
 set estimate     [expr {$top_stage ne "6_final"}]

@@ -12,9 +12,8 @@ HANDOFF_RUN      = $(CHECK_PYTHON) $(HANDOFF_PY) --dir $(HANDOFF_DIR)
 HANDOFF_LANE     = $(HANDOFF_DIR)/replay_lane
 HANDOFF_TOP      = $(HANDOFF_DIR)/replay_top
 LANE_VIEWS_DIR  := build/replay_lane/abstract
-# The top's layout that is handed off: the ECO's (release 1.3 and later) or,
-# with HANDOFF_TOP_FROM=replay_top, the base's. Either is named replay_top.
-HANDOFF_TOP_FROM ?= replay_top_eco
+# The top's layout that is handed off, from its build folder.
+HANDOFF_TOP_FROM ?= replay_top
 HANDOFF_TOP_BUILD = build/$(HANDOFF_TOP_FROM)
 TOP_RESULTS      = $(HANDOFF_TOP_BUILD)/pnr
 

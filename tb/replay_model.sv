@@ -12,7 +12,8 @@ package replay_model_pkg;
 
   localparam longint    PERIOD_PS       = 1205;
   localparam longint    PATH_LATENCY_PS = 10845;
-  localparam longint    LEAD_PS         = 180750;
+  localparam longint    LEAD_RESET_PS   = 180750;
+  localparam longint    LEAD_LIMIT_PS   = 262143;
   localparam longint    LATE_LIMIT_PS   = 64'sh0000_4000_0000_0000;
   localparam int        WINDOW_DEPTH    = 16;
   localparam int        FIFO_BEATS      = 128;
@@ -34,6 +35,12 @@ package replay_model_pkg;
   // which its frame can be released, while the lane's buffer has room and no
   // other stream holds the lane
   localparam int WINDOW_ENTRY_CYCLES = 10;
+
+  // Cycles from the end of a hold to the frame's fourth beat taken at the
+  // pins, with its lane free: two for the grant and the registered ready,
+  // and one more because a held frame need not be checked every cycle.
+  localparam int HOLD_EXIT_FIRST = 2;
+  localparam int HOLD_EXIT_LAST  = 3;
 
   // ========================================================================
   // Types
@@ -120,6 +127,8 @@ package replay_model_pkg;
     capture_kind_e   kind;
     longint unsigned capture_left;
     longint          hold_end_cycle;
+    longint          hold_open_cycle;
+    longint          fourth_beat_cycle;
     int              lane_load;
 
     // egress
@@ -155,6 +164,8 @@ package replay_model_pkg;
       kind           = KIND_TIMED;
       capture_left   = 0;
       hold_end_cycle = -1;
+      hold_open_cycle   = -1;
+      fourth_beat_cycle = -1;
       lane_load      = 0;
       started        = 0;
       done           = 0;
@@ -215,6 +226,10 @@ package replay_model_pkg;
     bit [31:0]       frames_sent [PORTS];
     bit [31:0]       late_frames [PORTS];
     bit [15:0]       mark_high_snapshot [PORTS];
+    longint          lead;
+    longint          lead_previous;
+    longint          lead_change_begin;
+    longint          lead_change_end;
 
     longint          drop_cycles [$];
     longint          truncate_cycles [$];
@@ -281,8 +296,12 @@ package replay_model_pkg;
         map_port[i]  = 0;
         map_valid[i] = 0;
       end
-      drop_unmapped    = 0;
-      truncated_frames = 0;
+      drop_unmapped     = 0;
+      truncated_frames  = 0;
+      lead              = LEAD_RESET_PS;
+      lead_previous     = LEAD_RESET_PS;
+      lead_change_begin = -100;
+      lead_change_end   = -100;
       drop_cycles.delete();
       truncate_cycles.delete();
       for (int k = 0; k < PORTS; k++) begin
@@ -325,9 +344,11 @@ package replay_model_pkg;
       time_ring_cycle[cycle & 63] = cycle;
       current_cycle               = cycle;
       for (int i = held.size() - 1; i >= 0; i--) begin
-        longint lead;
-        lead = longint'(held[i].capture - (time_at(cycle - 4) + offset[held[i].port]));
-        if (lead <= LEAD_PS) begin
+        longint ahead;
+        ahead = longint'(held[i].capture - (time_at(cycle - 4) + offset[held[i].port]));
+        if (held[i].hold_open_cycle < 0 && ahead <= lead_highest(cycle))
+          held[i].hold_open_cycle = cycle;
+        if (ahead <= lead_lowest(cycle)) begin
           held[i].hold_end_cycle = cycle;
           held.delete(i);
         end
@@ -374,11 +395,67 @@ package replay_model_pkg;
     endfunction
 
     // ======================================================================
+    // Ingress lead
+    // ======================================================================
+
+    // A write of LEAD is in use from the cycle after the core cycle that
+    // performs it, which is known only to lie inside its transfer. Inside
+    // that window a hold check may see either value.
+    function bit lead_ambiguous(longint cycle);
+      return (cycle > lead_change_begin) && (cycle <= lead_change_end + 1);
+    endfunction
+
+    function longint lead_at(longint cycle, bit newer);
+      if (lead_ambiguous(cycle))
+        return newer ? lead : lead_previous;
+      if (cycle <= lead_change_begin)
+        return lead_previous;
+      return lead;
+    endfunction
+
+    function longint lead_lowest(longint cycle);
+      longint first;
+      longint second;
+      first  = lead_at(cycle, 0);
+      second = lead_at(cycle, 1);
+      return (first < second) ? first : second;
+    endfunction
+
+    function longint lead_highest(longint cycle);
+      longint first;
+      longint second;
+      first  = lead_at(cycle, 0);
+      second = lead_at(cycle, 1);
+      return (first > second) ? first : second;
+    endfunction
+
+    function void lead_write_begin(longint value, longint cycle);
+      lead_previous     = lead;
+      lead              = value & LEAD_LIMIT_PS;
+      lead_change_begin = cycle;
+      lead_change_end   = cycle + 1000000;
+    endfunction
+
+    function void lead_write_end(longint cycle);
+      lead_change_end = cycle;
+    endfunction
+
+    function void lead_write_abandoned(longint cycle);
+      if (lead_change_end > cycle) begin
+        lead              = lead_previous;
+        lead_change_begin = -100;
+        lead_change_end   = -100;
+      end
+    endfunction
+
+    // ======================================================================
     // Registers
     // ======================================================================
 
     function bit address_listed(bit [11:0] address);
       if (address == 12'h000 || address == 12'h004 || address == 12'h008)
+        return 1;
+      if (address == 12'h010)
         return 1;
       if (address == 12'h020 || address == 12'h024)
         return 1;
@@ -410,6 +487,8 @@ package replay_model_pkg;
         return ID_VALUE;
       if (address == 12'h008)
         return {29'd0, irq_enable};
+      if (address == 12'h010)
+        return 32'(lead);
       if (address >= 12'h100 && address < 12'h180)
         return map_value((address - 12'h100) >> 2);
       if (address >= 12'h200 && address < 12'h240) begin
@@ -452,7 +531,7 @@ package replay_model_pkg;
 
     function void ingress_sop(frame_item frame, longint cycle);
       longint unsigned queue_time;
-      longint          lead;
+      longint          ahead;
       frame.accepted  = 1;
       frame.sop_cycle = cycle;
       frame.previous  = last_in_stream[frame.stream];
@@ -464,7 +543,8 @@ package replay_model_pkg;
         frame.dropped  = 1;
         drop_unmapped  = drop_unmapped + 1;
         drop_cycles.push_back(cycle);
-        frame.hold_end_cycle = cycle;
+        frame.hold_end_cycle  = cycle;
+        frame.hold_open_cycle = cycle;
         return;
       end
       frame.port      = map_port[frame.ifc];
@@ -473,22 +553,29 @@ package replay_model_pkg;
       // Capture time rules, checked in the cycle after the sop beat with the
       // time_now of four cycles before that check
       queue_time = time_at(cycle - 3) + offset[frame.port];
-      lead       = longint'(frame.capture - queue_time);
+      ahead      = longint'(frame.capture - queue_time);
       if (frame.flags[2]) begin
-        frame.kind           = KIND_IMMEDIATE;
-        frame.capture_left   = queue_time;
-        frame.hold_end_cycle = cycle;
-      end else if (lead < -LATE_LIMIT_PS) begin
-        frame.kind           = KIND_REWRITTEN;
-        frame.capture_left   = queue_time - LATE_LIMIT_PS;
-        frame.hold_end_cycle = cycle;
+        frame.kind            = KIND_IMMEDIATE;
+        frame.capture_left    = queue_time;
+        frame.hold_end_cycle  = cycle;
+        frame.hold_open_cycle = cycle;
+      end else if (ahead < -LATE_LIMIT_PS) begin
+        frame.kind            = KIND_REWRITTEN;
+        frame.capture_left    = queue_time - LATE_LIMIT_PS;
+        frame.hold_end_cycle  = cycle;
+        frame.hold_open_cycle = cycle;
       end else begin
         frame.kind         = KIND_TIMED;
         frame.capture_left = frame.capture;
-        if (lead > LEAD_PS)
+
+        // Held while ahead of the lead in use at the check, either value
+        // inside a write's window
+        if (ahead > lead_lowest(cycle + 1))
           held.push_back(frame);
         else
           frame.hold_end_cycle = cycle;
+        if (ahead <= lead_highest(cycle + 1))
+          frame.hold_open_cycle = cycle;
       end
       pending[frame.port].push_back(frame);
     endfunction
@@ -504,14 +591,25 @@ package replay_model_pkg;
     endfunction
 
     function void ingress_eop(frame_item frame, longint cycle);
-      int load;
+      int     load;
+      longint oldest;
       frame.eop_cycle = cycle;
       if (frame.dropped)
         return;
-      load = 0;
+      load   = 0;
+      oldest = cycle;
       for (int i = 0; i < pending[frame.port].size(); i++)
-        if (!pending[frame.port][i].started)
+        if (!pending[frame.port][i].started) begin
           load += pending[frame.port][i].lane_beats();
+          if (pending[frame.port][i].sop_cycle < oldest)
+            oldest = pending[frame.port][i].sop_cycle;
+        end
+
+      // Space is reclaimed in order, so a frame sent behind one that still
+      // waits keeps its space
+      for (int i = 0; i < recent[frame.port].size(); i++)
+        if (recent[frame.port][i].sop_cycle > oldest)
+          load += recent[frame.port][i].lane_beats();
       frame.lane_load = load;
     endfunction
 
@@ -831,6 +929,16 @@ package replay_model_pkg;
     // and its start time.
     function void predict_late(frame_item frames [$], int port, longint entry_bound [$],
                                ref bit late [$], ref longint unsigned start [$]);
+      longint releases [$];
+      longint targets [$];
+      predict_release(frames, port, entry_bound, late, start, releases, targets);
+    endfunction
+
+    // As predict_late, and also the cycle in which each frame is released
+    // and the cycle in which its scheduled start called for release
+    function void predict_release(frame_item frames [$], int port, longint entry_bound [$],
+                                  ref bit late [$], ref longint unsigned start [$],
+                                  ref longint releases [$], ref longint targets [$]);
       longint saved_left;
       longint saved_cycle;
       longint entry [$];
@@ -843,11 +951,15 @@ package replay_model_pkg;
       free_cycle[port] = 0;
       late.delete();
       start.delete();
+      releases.delete();
+      targets.delete();
       foreach (frames[i]) begin
         entry.push_back(max_cycle(frames[i].eop_cycle + WINDOW_ENTRY_CYCLES, entry_bound[i]));
         released.push_back(0);
         late.push_back(0);
         start.push_back(0);
+        releases.push_back(-1);
+        targets.push_back(-1);
       end
       left_to_release = frames.size();
       cycle = entry[0];
@@ -872,6 +984,8 @@ package replay_model_pkg;
           if (result.outcome != OUTCOME_EARLY) begin
             late[head]       = (result.outcome == OUTCOME_LATE);
             start[head]      = (result.start_release + PATH_LATENCY_PS) & MASK48;
+            releases[head]   = cycle;
+            targets[head]    = result.target_cycle;
             released[head]   = 1;
             left_to_release--;
             free_left[port]  = signed48(result.start_release - result.lane_time) + frames[head].line_ps();

@@ -15,6 +15,7 @@ module replay_tb;
   `include "lane_fill.svh"
   `include "late_cases.svh"
   `include "sustained_runs.svh"
+  `include "lead_cases.svh"
 
   // ========================================================================
   // Clocks
@@ -484,6 +485,8 @@ module replay_tb;
           accepted_beats++;
         if (!frame.dropped && frame.port >= 0 && stream_beat[s] < FIFO_BEATS)
           lane_in_beats[frame.port]++;
+        if (stream_beat[s] == 3)
+          frame.fourth_beat_cycle = cycle - 1;
         stream_beat[s]++;
         if (trace && (stream_beat[s] == 1 || stream_beat[s] == frame.beats()))
           $display("TRACE cycle %0d: stream %0d frame %0d beat %0d taken, port %0d, capture %h, time %h",
@@ -766,13 +769,15 @@ module replay_tb;
     ahb_hsize  = 3'd2;
   endtask
 
-  // Offset steps are known only to lie inside their transfer
+  // Offset steps and lead writes are known only to lie inside their transfer
   function automatic void address_taken(bit write, bit [11:0] address, bit [31:0] data);
     int port;
     if (write && address >= 12'h200 && address < 12'h240 && address[2] && address[1:0] == 0 && core_rst_n) begin
       port = (address - 12'h200) >> 3;
       model.time_offset_begin(port, {data, model.offset_low_staged[port]}, cycle);
     end
+    if (write && address == 12'h010 && core_rst_n)
+      model.lead_write_begin(longint'(data), cycle);
   endfunction
 
   function automatic void transfer_done(bit write, bit [11:0] address, bit [31:0] data,
@@ -788,6 +793,15 @@ module replay_tb;
         model.offset[port]              = model.offset_previous[port];
         model.offset_change_begin[port] = -100;
         model.offset_change_end[port]   = -100;
+      end
+    end
+    if (write && address == 12'h010) begin
+      if (result.response != RESPONSE_OKAY)
+        model.lead_write_abandoned(result.last);
+      else begin
+        if (model.lead_change_end < result.first)
+          model.lead_write_begin(longint'(data), result.first);
+        model.lead_write_end(result.last);
       end
     end
     if (write && result.response == RESPONSE_OKAY && !offset_high) begin
@@ -1021,6 +1035,7 @@ module replay_tb;
   endtask
 
   task automatic check_configuration();
+    reg_check(12'h010);
     for (int i = 0; i < 32; i++)
       reg_check(12'h100 + 12'(4 * i));
     for (int k = 0; k < 8; k++) begin
@@ -1270,8 +1285,8 @@ module replay_tb;
       void'(make_frame(0, 4 * (i % 2), 500, 3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
     wait_drain(3000);
 
-    // The lead covers a frame of 128 beats offered exactly LEAD_PS ahead
-    full_size = make_frame(2, 6, 4096, 3'b000, CAPTURE_AHEAD, LEAD_PS, EXPECT_ON_TIME);
+    // The lead at reset covers a frame of 128 beats offered exactly that far ahead
+    full_size = make_frame(2, 6, 4096, 3'b000, CAPTURE_AHEAD, model.lead, EXPECT_ON_TIME);
     wait_drain(600);
     if (full_size.truncated)
       fail("a 4,096-byte frame was cut");
@@ -1843,26 +1858,42 @@ module replay_tb;
     return (first_late < 0) ? frames.size() : first_late;
   endfunction
 
+  task automatic test_short_frames();
+    short_run("");
+  endtask
+
   // Frames due back to back at line rate from the cycle in which the first
   // one passes the hold. The FIFO fills first, then drains by 215 ps of
   // line a frame, and once it and the lead are used up frames leave late.
-  task automatic test_short_frames();
+  // Figure names take the prefix.
+  task automatic short_run(string prefix);
     frame_item       frames [$];
     longint unsigned capture;
     int              on_time;
+    int              late_count;
 
     map_identity();
-    capture = port_time_now(0) + LEAD_PS + 20 * PERIOD_PS;
+    lane_peak[0] = 0;
+    capture = port_time_now(0) + model.lead + 20 * PERIOD_PS;
     for (int i = 0; i < SHORT_RUN_FRAMES; i++)
       frames.push_back(make_frame(0, 0, SHORT_RUN_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
                                   capture + longint'(i) * line_time_ps(SHORT_RUN_LENGTH), EXPECT_AUTO));
     wait_drain(3 * SHORT_RUN_FRAMES + 600);
 
     on_time = check_predicted_late(frames, 0, "sustained 65-byte frames");
-    $display("FIGURE short_run_on_time_frames %0d", on_time);
+    late_count = 0;
+    foreach (frames[i])
+      if (frames[i].late)
+        late_count++;
+    note($sformatf("sustained 65-byte frames at a lead of %0d ps: %0d on time before the first late one, %0d late",
+                   model.lead, on_time, late_count));
+    $display("FIGURE %sshort_run_on_time_frames %0d", prefix, on_time);
+    $display("FIGURE %sshort_run_late_frames %0d", prefix, late_count);
     if (on_time == frames.size())
       fail($sformatf("no frame of the sustained run of %0d was late", frames.size()));
-    if (lane_peak[0] < FIFO_BEATS - 2)
+
+    // Below the reset lead the lead runs out before the FIFO fills
+    if (model.lead >= LEAD_RESET_PS && lane_peak[0] < FIFO_BEATS - 2)
       fail($sformatf("lane 0 held at most %0d beats in the sustained run", lane_peak[0]));
     check_counters();
   endtask
@@ -1876,6 +1907,11 @@ module replay_tb;
   // the same port, due before it, fill the rest of the FIFO, and those that
   // do not fit wait at ingress until the long frame has been released.
   task automatic test_merged_reclaim();
+    merged_run("");
+  endtask
+
+  // Figure names take the prefix
+  task automatic merged_run(string prefix);
     frame_item       long_frame;
     frame_item       frames [$];
     longint unsigned due;
@@ -1897,9 +1933,9 @@ module replay_tb;
     lane_peak[0]   = 0;
     lane_stalls[0] = 0;
 
-    // The long frame passes the hold 150 cycles before it is due, and the
+    // The long frame passes the hold one lead before it is due, and the
     // short frames follow its last beat
-    due = port_time_now(0) + LEAD_PS + 20 * PERIOD_PS;
+    due = port_time_now(0) + model.lead + 20 * PERIOD_PS;
     long_frame = make_frame(0, 0, MERGED_LONG_LENGTH, 3'b000, CAPTURE_ABSOLUTE, due, EXPECT_AUTO);
     while (long_frame.eop_cycle < 0)
       @(cycle_done);
@@ -1964,15 +2000,373 @@ module replay_tb;
       if (i > 0 && early_bound[i] >= 0 && frames[i].start_cycle < long_frame.start_cycle)
         fail($sformatf("merged port: frame %0d, with no room before the long frame is read, left before it", frames[i].id));
     end
-    if (lane_stalls[0] == 0)
+    if (waiting > 0 && lane_stalls[0] == 0)
       fail("stream 1 was never refused behind the long frame");
+    hold_exit_check(long_frame, "merged port");
 
     note($sformatf("merged port: %0d short frames due before the long frame, %0d of them waited for its space",
                    count, waiting));
     note($sformatf("merged port: %0d frames left a cycle or more after their capture time, up to %0d ps; LATE counted %0d",
                    displaced, worst_delay, late_count));
-    $display("FIGURE merged_displaced_frames %0d", displaced);
-    $display("FIGURE merged_late_frames %0d", late_count);
+    $display("FIGURE %smerged_displaced_frames %0d", prefix, displaced);
+    $display("FIGURE %smerged_late_frames %0d", prefix, late_count);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Ingress lead register
+  // ------------------------------------------------------------------------
+
+  task automatic set_lead(longint value);
+    reg_write(12'h010, 32'(value));
+  endtask
+
+  function automatic longint short_lead();
+    int value;
+    value = int'(LEAD_SHORT_PS);
+    if ($value$plusargs("lead_ps=%d", value))
+      ;
+    return longint'(value);
+  endfunction
+
+  // One frame against the model's release from its arrival. Returns the
+  // cycles by which it left late, or minus the cycles it had to spare.
+  function automatic longint check_release(frame_item frame, string label);
+    frame_item       one [$];
+    longint          no_bound [$];
+    bit              late [$];
+    longint unsigned start [$];
+    longint          releases [$];
+    longint          targets [$];
+    one.push_back(frame);
+    no_bound.push_back(-1);
+    model.predict_release(one, frame.port, no_bound, late, start, releases, targets);
+    if (!frame.started) begin
+      fail($sformatf("%s: frame %0d never left", label, frame.id));
+      return 0;
+    end
+    if (frame.late != late[0])
+      fail($sformatf("%s: frame %0d left %s, the model predicts %s", label, frame.id,
+                     frame.late ? "late" : "on time", late[0] ? "late" : "on time"));
+    else if (late[0] && frame.release_cycle != releases[0])
+      fail($sformatf("%s: frame %0d was released late in cycle %0d, the model predicts cycle %0d",
+                     label, frame.id, frame.release_cycle, releases[0]));
+    else if (!late[0] && frame.start_time != start[0])
+      fail($sformatf("%s: frame %0d started at %h, the model predicts %h", label, frame.id,
+                     frame.start_time, start[0]));
+    if (late[0])
+      return releases[0] - targets[0];
+    return -(releases[0] - (frame.eop_cycle + WINDOW_ENTRY_CYCLES));
+  endfunction
+
+  function automatic string margin_text(longint margin);
+    if (margin > 0)
+      return $sformatf("late by %0d cycles", margin);
+    return $sformatf("on time with %0d cycles to spare", -margin);
+  endfunction
+
+  // The fourth beat of a held frame is taken only after its hold ends
+  function automatic void hold_exit_check(frame_item frame, string label);
+    if (frame.fourth_beat_cycle < 0 || frame.hold_open_cycle < 0 || frame.hold_end_cycle < 0)
+      fail($sformatf("%s: frame %0d never passed the hold", label, frame.id));
+    else if (frame.fourth_beat_cycle < frame.hold_open_cycle + HOLD_EXIT_FIRST ||
+             frame.fourth_beat_cycle > frame.hold_end_cycle + HOLD_EXIT_LAST)
+      fail($sformatf("%s: frame %0d took its fourth beat in cycle %0d, the model ends its hold between cycles %0d and %0d",
+                     label, frame.id, frame.fourth_beat_cycle, frame.hold_open_cycle, frame.hold_end_cycle));
+    else
+      note($sformatf("%s: frame %0d held until cycle %0d to %0d, fourth beat taken in cycle %0d",
+                     label, frame.id, frame.hold_open_cycle, frame.hold_end_cycle, frame.fourth_beat_cycle));
+  endfunction
+
+  // Reads after reset, after writes and after each reset alone, and errors
+  task automatic test_lead_registers();
+    ahb_result_t result;
+
+    // Reset value
+    reg_read(12'h010, result);
+    if (result.data != 32'(LEAD_RESET_PS))
+      fail($sformatf("LEAD reads %0d after reset, expected %0d", result.data, LEAD_RESET_PS));
+    reg_check(12'h010);
+
+    // Written values, 18 bits kept
+    for (int i = 0; i < LEAD_VALUE_COUNT; i++) begin
+      set_lead(LEAD_VALUES[i]);
+      reg_check(12'h010);
+    end
+    ahb_write_read(12'h010, 32'h0001_2345);
+
+    // Errors change nothing
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        reg_expect_error(0, 12'h010, 3'(size));
+        reg_expect_error(1, 12'h010, 3'(size));
+      end
+    for (int low = 1; low < 4; low++)
+      reg_expect_error(1, 12'h010 + 12'(low), 3'd2);
+    reg_expect_error(1, 12'h014, 3'd2);
+    reg_expect_error(1, 12'h00C, 3'd2);
+    reg_check(12'h010);
+
+    // A fabric reset alone keeps the value
+    set_lead(12345);
+    fab_reset_pulse(8);
+    repeat (8) @(negedge fab_clk);
+    reg_check(12'h010);
+
+    // A core reset alone restores the reset value
+    core_reset_pulse(16);
+    wait_core_available(40);
+    reg_read(12'h010, result);
+    if (result.data != 32'(LEAD_RESET_PS))
+      fail($sformatf("LEAD reads %0d after a core reset alone, expected %0d", result.data, LEAD_RESET_PS));
+    reg_check(12'h010);
+
+    // A write during a core reset is refused
+    set_lead(777);
+    fork
+      core_reset_pulse(16);
+      begin
+        @(negedge core_rst_n);
+        repeat (2) @(negedge fab_clk);
+        reg_raw(1, 12'h010, 32'd999, 0, result);
+        if (result.response != RESPONSE_ERROR || result.waits != 1)
+          fail($sformatf("write of LEAD during a core reset: response %0d after %0d waits, expected ERROR at once",
+                         result.response, result.waits));
+      end
+    join
+    wait_core_available(40);
+    reg_check(12'h010);
+    note($sformatf("LEAD reads %0d after the core reset", model.lead));
+  endtask
+
+  // LEAD written while a frame waits at the hold, and a frame past the
+  // hold when LEAD falls to 0
+  task automatic test_lead_hold_write();
+    frame_item raised;
+    frame_item lowered;
+    frame_item passed;
+
+    map_identity();
+
+    // Raised above the frame's lead, so it passes after the write
+    raised = make_frame(1, 1, HELD_LENGTH, 3'b000, CAPTURE_AHEAD, HELD_AHEAD_PS, EXPECT_ON_TIME);
+    while (raised.sop_cycle < 0)
+      @(cycle_done);
+    wait_cycles(4);
+    set_lead(LEAD_LIMIT_PS);
+    wait_drain(600);
+    hold_exit_check(raised, "LEAD raised while held");
+
+    // Lowered while held, so the frame waits for the new value
+    lowered = make_frame(1, 1, HELD_LENGTH, 3'b000, CAPTURE_AHEAD, HELD_AHEAD_PS + 80 * PERIOD_PS, EXPECT_ON_TIME);
+    while (lowered.sop_cycle < 0)
+      @(cycle_done);
+    wait_cycles(4);
+    set_lead(short_lead());
+    wait_drain(600);
+    hold_exit_check(lowered, "LEAD lowered while held");
+
+    // A frame past the hold keeps its time
+    passed = make_frame(1, 1, HELD_LENGTH, 3'b000, CAPTURE_AHEAD, 60 * PERIOD_PS, EXPECT_ON_TIME);
+    while (passed.eop_cycle < 0)
+      @(cycle_done);
+    set_lead(0);
+    wait_drain(400);
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+  endtask
+
+  // Stream 0 carries a long frame for port 0 and then one for port 4,
+  // captured a few cycles apart. The first passes the hold one lead before
+  // it is due, and the stream waits behind it.
+  task automatic burst_pair(string label, output longint first_margin, output longint second_margin);
+    frame_item pair [2];
+    pair[0] = make_frame(0, 0, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                         port_time_now(0) + model.lead + 20 * PERIOD_PS, EXPECT_AUTO);
+    pair[1] = make_frame(0, 4, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                         port_time_now(4) + model.lead + 20 * PERIOD_PS + BURST_PAIR_GAP_PS, EXPECT_AUTO);
+    wait_drain(800);
+    hold_exit_check(pair[0], label);
+    first_margin  = check_release(pair[0], label);
+    second_margin = check_release(pair[1], label);
+    note($sformatf("%s at a lead of %0d ps: first frame %s, second frame %s",
+                   label, model.lead, margin_text(first_margin), margin_text(second_margin)));
+  endtask
+
+  task automatic test_lead_burst();
+    longint first_margin;
+    longint second_margin;
+
+    map_identity();
+    reg_write(12'h008, 32'h1);
+
+    // Reset lead: both on time
+    burst_pair("two-port burst", first_margin, second_margin);
+    $display("FIGURE burst_pair_spare_cycles %0d", -second_margin);
+    if (second_margin > 0)
+      fail("second frame of the pair late at the reset lead");
+
+    // Short lead: the second frame is late and counted
+    set_lead(short_lead());
+    burst_pair("two-port burst", first_margin, second_margin);
+    $display("FIGURE burst_pair_late_cycles %0d", second_margin);
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+    reg_check(12'h004);
+  endtask
+
+  // merged_reclaim and short_frames at the short lead
+  task automatic test_lead_merged();
+    set_lead(short_lead());
+    merged_run("lead_");
+    set_lead(LEAD_RESET_PS);
+  endtask
+
+  task automatic test_lead_short();
+    set_lead(short_lead());
+    short_run("lead_");
+    set_lead(LEAD_RESET_PS);
+  endtask
+
+  // A frame of 128 beats passes the hold one lead before it is due
+  task automatic test_lead_long();
+    frame_item full_size;
+    longint    margin;
+
+    map_identity();
+    set_lead(short_lead());
+    full_size = make_frame(2, 2, 4096, 3'b000, CAPTURE_ABSOLUTE, port_time_now(2) + model.lead + 20 * PERIOD_PS,
+                           EXPECT_AUTO);
+    wait_drain(800);
+    hold_exit_check(full_size, "4,096-byte frame");
+    margin = check_release(full_size, "4,096-byte frame");
+    note($sformatf("4,096-byte frame at a lead of %0d ps: %s", model.lead, margin_text(margin)));
+    $display("FIGURE long_frame_late_cycles %0d", margin);
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+  endtask
+
+  // With LEAD at 0 a timed frame is held until it is due, so it always
+  // leaves late, while an immediate frame passes. The first frame of each
+  // stream has more than three beats, so its hold shows at the pins.
+  task automatic test_lead_zero();
+    frame_item frames [$];
+    frame_item immediate;
+    int        late_count;
+
+    map_identity();
+    set_lead(0);
+    for (int i = 0; i < 16; i++)
+      frames.push_back(make_frame(i % 4, (i % 4) + 4 * ((i / 4) % 2), (i < 4) ? 129 + random_below(472) : 1 + random_below(600),
+                                  3'(random_below(4)) & 3'b010, CAPTURE_AHEAD, 20000 + random_below(100000), EXPECT_LATE));
+    wait_drain(1500);
+    for (int i = 0; i < 4; i++)
+      hold_exit_check(frames[i], "LEAD at 0");
+
+    // An immediate frame alone, far ahead
+    immediate = make_frame(1, 5, 200, 3'b100, CAPTURE_AHEAD, 500000, EXPECT_AUTO);
+    wait_drain(600);
+
+    late_count = 0;
+    foreach (frames[i]) begin
+      if (!frames[i].started)
+        continue;
+      if (frames[i].late)
+        late_count++;
+    end
+    if (!immediate.started || immediate.start_cycle - immediate.sop_cycle > 60)
+      fail($sformatf("the immediate frame left %0d cycles after its first beat with LEAD at 0",
+                     immediate.start_cycle - immediate.sop_cycle));
+    note($sformatf("LEAD at 0: %0d of %0d timed frames late", late_count, frames.size()));
+    $display("FIGURE lead_zero_late_frames %0d", late_count);
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+  endtask
+
+  // merged_reclaim at the largest lead
+  task automatic test_lead_merged_largest();
+    set_lead(LEAD_LIMIT_PS);
+    merged_run("lead_largest_");
+    set_lead(LEAD_RESET_PS);
+  endtask
+
+  // Back-to-back 1,518-byte frames on one port from one stream at the short
+  // lead. Their due times move apart as fast as their beats arrive, so each
+  // is on time.
+  task automatic test_lead_back_to_back();
+    frame_item       frames [$];
+    longint unsigned capture;
+    int              on_time;
+
+    map_identity();
+    set_lead(short_lead());
+    capture = port_time_now(3) + model.lead + 20 * PERIOD_PS;
+    for (int i = 0; i < BACK_TO_BACK_FRAMES; i++)
+      frames.push_back(make_frame(3, 3, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                                  capture + longint'(i) * line_time_ps(BURST_PAIR_LENGTH), EXPECT_AUTO));
+    wait_drain(60 * BACK_TO_BACK_FRAMES + 400);
+    hold_exit_check(frames[0], "back-to-back 1,518-byte frames");
+    on_time = check_predicted_late(frames, 3, "back-to-back 1,518-byte frames");
+    $display("FIGURE back_to_back_on_time_frames %0d", on_time);
+    if (on_time != frames.size())
+      fail($sformatf("back-to-back 1,518-byte frames: only %0d of %0d on time at a lead of %0d ps",
+                     on_time, frames.size(), model.lead));
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+  endtask
+
+  // Two frames of one stream due in the same cycle on two ports whose
+  // offsets differ by 1 us, so their capture times lie 830 cycles apart.
+  // The second waits behind the beats of the first.
+  task automatic test_lead_offset();
+    frame_item pair [2];
+    longint    first_margin;
+    longint    second_margin;
+
+    map_identity();
+    set_offset(1, model.offset[0] + OFFSET_PAIR_AHEAD_PS);
+    set_lead(short_lead());
+    pair[0] = make_frame(0, 0, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                         port_time_now(0) + model.lead + 20 * PERIOD_PS, EXPECT_AUTO);
+    pair[1] = make_frame(0, 1, BURST_PAIR_LENGTH, 3'b000, CAPTURE_ABSOLUTE,
+                         port_time_now(1) + model.lead + 20 * PERIOD_PS, EXPECT_AUTO);
+    wait_drain(800);
+    hold_exit_check(pair[0], "offset pair");
+    first_margin  = check_release(pair[0], "offset pair");
+    second_margin = check_release(pair[1], "offset pair");
+    note($sformatf("offset pair at a lead of %0d ps: first frame %s, second frame %s",
+                   model.lead, margin_text(first_margin), margin_text(second_margin)));
+    $display("FIGURE offset_pair_late_cycles %0d", second_margin);
+
+    set_lead(LEAD_RESET_PS);
+    check_counters();
+  endtask
+
+  // A frame behind one cut at 128 beats waits for the discarded tail, so it
+  // can be late at any lead
+  task automatic test_lead_cut();
+    frame_item cut;
+    frame_item behind;
+    longint    margin;
+
+    map_identity();
+    set_lead(LEAD_LIMIT_PS);
+    cut    = make_frame(2, 2, 9000, 3'b000, CAPTURE_ABSOLUTE, port_time_now(2) + model.lead + 20 * PERIOD_PS,
+                        EXPECT_AUTO);
+    behind = make_frame(2, 6, 64, 3'b000, CAPTURE_ABSOLUTE,
+                        port_time_now(6) + model.lead + 20 * PERIOD_PS + BURST_PAIR_GAP_PS, EXPECT_AUTO);
+    wait_drain(800);
+    hold_exit_check(cut, "frame behind a cut frame");
+    margin = check_release(behind, "frame behind a cut frame");
+    note($sformatf("frame behind a cut frame at a lead of %0d ps: %s", model.lead, margin_text(margin)));
+    $display("FIGURE behind_cut_late_cycles %0d", margin);
+
+    set_lead(LEAD_RESET_PS);
     check_counters();
   endtask
 
@@ -2683,6 +3077,17 @@ module replay_tb;
           "random":         test_random();
           "short_frames":   test_short_frames();
           "merged_reclaim": test_merged_reclaim();
+          "lead_registers": test_lead_registers();
+          "lead_hold_write": test_lead_hold_write();
+          "lead_burst":     test_lead_burst();
+          "lead_merged":    test_lead_merged();
+          "lead_short":     test_lead_short();
+          "lead_long":      test_lead_long();
+          "lead_zero":      test_lead_zero();
+          "lead_merged_largest": test_lead_merged_largest();
+          "lead_back_to_back": test_lead_back_to_back();
+          "lead_offset":    test_lead_offset();
+          "lead_cut":       test_lead_cut();
           default:          fail($sformatf("unknown test %s", names[i]));
         endcase
     end

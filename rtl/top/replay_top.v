@@ -188,6 +188,7 @@ module replay_top (
   // ==========================================================================
 
   wire [127:0]  map;
+  wire [17:0]   lead;
   wire [3:0]    pop;
   wire [3:0]    head_valid;
   wire [31:0]   head_lane;
@@ -211,6 +212,7 @@ module replay_top (
     .ing_time        (ing0_time),
     .map             (map),
     .port_time       (ingress_time),
+    .lead            (lead),
     .pop             (pop[0]),
     .head_valid      (head_valid[0]),
     .head_lane       (head_lane[7:0]),
@@ -235,6 +237,7 @@ module replay_top (
     .ing_time        (ing1_time),
     .map             (map),
     .port_time       (ingress_time),
+    .lead            (lead),
     .pop             (pop[1]),
     .head_valid      (head_valid[1]),
     .head_lane       (head_lane[15:8]),
@@ -259,6 +262,7 @@ module replay_top (
     .ing_time        (ing2_time),
     .map             (map),
     .port_time       (ingress_time),
+    .lead            (lead),
     .pop             (pop[2]),
     .head_valid      (head_valid[2]),
     .head_lane       (head_lane[23:16]),
@@ -283,6 +287,7 @@ module replay_top (
     .ing_time        (ing3_time),
     .map             (map),
     .port_time       (ingress_time),
+    .lead            (lead),
     .pop             (pop[3]),
     .head_valid      (head_valid[3]),
     .head_lane       (head_lane[31:24]),
@@ -360,6 +365,7 @@ module replay_top (
     .response_data   (response_data),
     .map             (map),
     .offset          (offset),
+    .lead            (lead),
     .unmapped_event  (unmapped_event),
     .truncated_event (truncated_event),
     .late_event      (late_event),

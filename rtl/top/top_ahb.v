@@ -85,10 +85,11 @@ module top_ahb (
   wire        aligned     = ahb_haddr[1:0] == 2'd0;
   wire        fabric_hit  = (word[9:2] == 8'd0) & (word[1:0] != 2'd3);
   wire        counter_hit = (word == 10'd8) | (word == 10'd9);
+  wire        lead_hit    = word == 10'd4;
   wire        map_hit     = word[9:5] == 5'b00010;
   wire        offset_hit  = word[9:4] == 6'b001000;
   wire        lane_hit    = word[9:5] == 5'b00110;
-  wire        core_hit    = counter_hit | map_hit | offset_hit | lane_hit;
+  wire        core_hit    = counter_hit | lead_hit | map_hit | offset_hit | lane_hit;
   wire        listed      = fabric_hit | core_hit;
   wire        bad_access  = ~size_ok | ~aligned | ~listed | (core_hit & core_down);
 

@@ -17,6 +17,7 @@ module top_ingress (
   input  [63:0]  ing_time,
   input  [127:0] map,
   input  [511:0] port_time,
+  input  [17:0]  lead,
   input          pop,
   output         head_valid,
   output [7:0]   head_lane,
@@ -26,7 +27,6 @@ module top_ingress (
   output reg     truncated_event
 );
 
-  localparam [62:0] LEAD_PS    = 63'd180750;
   localparam [6:0]  LAST_COUNT = 7'd127;
 
   // ==========================================================================
@@ -311,7 +311,7 @@ module top_ingress (
 
   // Signed difference D = C - Q against the lead and late limits
   wire [63:0] difference = check_time - check_port_time;
-  wire        ahead      = ~difference[63] & (difference[62:0] > LEAD_PS);
+  wire        ahead      = ~difference[63] & (difference[62:0] > {45'd0, lead});
   wire        behind     = difference[63] & ~(&difference[62:46]);
 
   assign check_hold = ~check_immediate & ahead;

@@ -15,6 +15,7 @@ module top_registers (
   output reg [31:0]  response_data,
   output     [127:0] map,
   output     [511:0] offset,
+  output reg [17:0]  lead,
   input      [3:0]   unmapped_event,
   input      [3:0]   truncated_event,
   input      [7:0]   late_event,
@@ -31,6 +32,8 @@ module top_registers (
 
   localparam [1:0] LANE_WAIT    = 2'd3;
   localparam [2:0] STRETCH_LAST = 3'd7;
+
+  localparam [17:0] LEAD_RESET = 18'd180750;
 
   // ==========================================================================
   // Handshake core end
@@ -65,6 +68,7 @@ module top_registers (
 
   // Address decode
   wire       counter_region = address[9:1] == 9'b000000100;
+  wire       lead_region    = address == 10'd4;
   wire       map_region     = address[9:5] == 5'b00010;
   wire       offset_region  = address[9:4] == 6'b001000;
   wire       lane_region    = address[9:5] == 5'b00110;
@@ -77,6 +81,7 @@ module top_registers (
   wire write_offset_low  = perform & write & offset_region & ~offset_high;
   wire write_offset_high = perform & write & offset_region & offset_high;
   wire read_lane         = perform & ~write & lane_region;
+  wire write_lead        = perform & write & lead_region;
 
   // Access sequence
   always @(posedge core_clk) begin
@@ -140,6 +145,15 @@ module top_registers (
           map_table[4*entry +: 4] <= wdata[3:0];
         end
       end
+    end
+  end
+
+  // Ingress lead
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      lead <= LEAD_RESET;
+    end else if (write_lead) begin
+      lead <= wdata[17:0];
     end
   end
 
@@ -265,6 +279,8 @@ module top_registers (
       response_data <= 32'd0;
     end else if (perform & ~write & counter_region) begin
       response_data <= counter_value;
+    end else if (perform & ~write & lead_region) begin
+      response_data <= {14'd0, lead};
     end else if (perform & ~write & map_region) begin
       response_data <= map_value;
     end else if (perform & ~write & offset_region) begin

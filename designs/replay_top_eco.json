@@ -1,80 +1,0 @@
-{
-  "top": "replay_top",
-  "files": [
-    "build/eco/src/rtl/common/*.v",
-    "build/eco/src/rtl/lane/*.v",
-    "build/eco/src/rtl/top/*.v"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.205,
-      "target_ns": 1.205
-    },
-    {
-      "port": "fab_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "fab_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "replay_tb",
-    "files": [
-      "build/eco/src/tb/*.sv"
-    ],
-    "inc": [
-      "build/eco/src/tests/cases"
-    ],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=long_frames+reorder +seed=1",
-      "+test=late_immediate +seed=1",
-      "+test=wrap +seed=1",
-      "+test=sparse_early+offset_halves +seed=1",
-      "+test=registers +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=fab_reset +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=short_frames+merged_reclaim +seed=1",
-      "+test=lead_registers+lead_hold_write+lead_burst+lead_merged+lead_merged_largest+lead_short+lead_long+lead_zero+lead_back_to_back+lead_offset+lead_cut +seed=1"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/replay_model.sv",
-  "macros": [
-    "fakeregfile_64x64",
-    "replay_lane"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/replay_top/setup.tcl",
-    "sdc": [
-      "constraints/replay_top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "setup_slack_ns",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
