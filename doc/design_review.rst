@@ -487,3 +487,150 @@ steps through (rows Q1 to Q3). The following table gives the faults.
 The second reader also questioned the line-rate burst's whole number of
 cycles. The burst is 11 frames whose line bytes add up to 88 cycles, and the
 specification now lists them.
+
+5 Review of the changes for release 1.4
+=======================================
+
+A first plan for release 1.4 moved the lanes west to x = 59.40 um, for a
+strip of 56.16 um and a die of 120,684 um2. It was reviewed against the
+requirements and, for facts, the released project (rows S1 to S5). Row S1
+showed that its premise was false, so the change was withdrawn. Release 1.4
+instead gates the clocks of the register files, on a new base that carries
+the function of release 1.3 in its RTL (Replay Distributor Architecture,
+section 13). The gating and the fold of the ECO into the base were reviewed
+against the requirements and, for facts, the released RTL, flow, kit views
+and run records (rows G1 to G5). The architecture was then fixed. No
+requirement was eased. The following table gives the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The strip's width was to follow from a vertical usage of 40%, but the
+       40% and 39% figures are whole-layer averages of the placed congestion
+       map, not the load at the worst cut. At the first placement a strip of
+       53.46 um overflowed on 35,956 edges within 100 um of mid-height. At
+       66.96 um the placed estimates still overflowed on 136 to 256 edges,
+       and the one new layout of the ECO's patched RTL left 2 overflowing
+       edges. A rule of 80% at the cut, scaled from the averages, would have
+       accepted a strip of 34.56 um.
+     - high
+     - Withdrawn. The strip stays at 66.96 um, which the lane buses at
+       mid-height set. A later change of outline is sized by trial layouts
+       through global route with no overflow, and the usage at the cut is
+       only reported.
+     - First-placement and new-layout records of the top in the run
+       records. No new outline was laid out.
+   * - S2
+     - The hand-off was to take the new top by default whether or not it
+       had signed off, although release 1.3 was to stay current if the new
+       top missed.
+     - medium
+     - The hand-off's default top moves only in the commit that declares a
+       release, after its release run, or in the commit that retires the
+       ECO (row G3).
+     - ``make handoff`` of each release from its signed-off views.
+   * - S3
+     - A die 204.66 um wide leaves an east tile 4.66 um wide. Its bump sites
+       move west onto the straps at or below x = 196.66 um, so its VDD pad
+       overlaps the VSS pad of the next tile by 12.8 x 3.5 um in all twelve
+       rows.
+     - medium
+     - Withdrawn with the outline. In any new outline, a partial tile that
+       cannot hold a pad at the bump spacing is counted with its neighbour.
+     - None. The outline is unchanged.
+   * - S4
+     - Settings of its own for the new top and byte-identical inputs for
+       releases 1.2 and 1.3 could not both hold. Every top stage sources the
+       base setup by its path, the floorplan stops with "strip needs
+       66.960 um" unless the bus share is raised to 0.474, and any file
+       added under flow/lib changes the key of every lane stage.
+     - medium
+     - Withdrawn. A derivative level gets a flow folder of its own, whose
+       setup sources the base setup and then sets its own values.
+     - None. The change was withdrawn.
+   * - S5
+     - The plan described a strip tree with a trunk to the lanes, but that
+       trunk was tried and dropped. The release has one tree, with a delay
+       buffer ahead of each lane clock pin that gives the egress ports their
+       hold at FF.
+     - low
+     - The Replay Distributor Specification, section 9, describes the tree
+       as built.
+     - ``make clock-skew``, the clock skew across levels.
+   * - G1
+     - A gate that drives one macro clock pin (25 fF) gets no buffer,
+       because the tree builder skips a net with one sink and does not
+       upsize ICG cells. An ICGx1 gives 228 ps of slew at TT and 371 ps at
+       SS on that pin, against 60 ps at TT for clock pins and 227 ps for the
+       macro, and 186 ps of delay at SS, which worsens hold at FF on the 780
+       macro input pins. One gate for the four pins of a bank would load
+       100 fF, where an ICGx1 is limited to 46 fF.
+     - high
+     - Each gate is followed by a leaf buffer of the size that release 1.3
+       hangs beside each macro, or is sized for one pin. The slew at the 20
+       macro clock pins and the delay of each gate and buffer are reported
+       at TT, SS and FF.
+     - Clocks and electrical checks of the lane's sign-off, and the table
+       of the 20 macro clock-pin slews and the gate and buffer delays at
+       TT, SS and FF from ``make macro-clocks`` in the run record of
+       release 1.4.
+   * - G2
+     - The lane's clock-tree step of release 1.3 takes ``rclk`` and
+       ``wclk`` of every macro off their nets and joins them to a new buffer
+       on the nearest leaf net. On the gated netlist it would leave the 20
+       gates driving nothing and the lane at 65.5 mW again, and CI, which
+       stops before the clock tree, would not show it.
+     - medium
+     - Each macro clock pin stays on its own gate. The gate, with its
+       buffer, is placed at the pin and hung on the leaf net that fed the
+       macro's buffer in release 1.3.
+     - ``make macro-gates``, run by the layout flow after the lane's clock
+       tree, which traces every ``rclk`` and ``wclk`` through buffers to a
+       gate enabled by that macro's ``ren_in`` or ``wen_in`` and was seen to
+       fail on the lane of release 1.3. The lane's power goal
+       (``power_mw``).
+   * - G3
+     - The eleven LEAD tests run only in the ECO's twelfth run. With the ECO
+       retired, no run at the head writes ``LEAD``, a thirteenth run would
+       exceed the bench's limit of twelve, and ``make handoff`` still names
+       the retired ECO's top.
+     - medium
+     - Both levels take the ECO's list of runs, with short_frames and
+       merged_reclaim in one run and the LEAD run twelfth. The hand-off
+       takes the base top again in the commit that retires the ECO.
+     - ``signoff run --only design,bench`` at both levels, each carrying
+       the twelve runs, with the LEAD run passing. ``make handoff`` on the
+       build of release 1.4, which takes the top of the new base.
+   * - G4
+     - The lane's floorplan derives the core from the netlist's cell area at
+       every build. With 8.5 um2 more of cells and scan swap the core steps
+       up a row, to a die of 10,122 um2 against the locked 10,046.21 um2 and
+       a top of 127,983 um2 against the locked 127,500 um2. Twenty ICGx1
+       take 5.25 um2, and twenty buffers beside them would cross the step.
+     - low
+     - The lane's floorplan takes the frozen outline of 140.94 x 71.28 um as
+       fixed values and reports the utilization that it gives.
+     - Die-area goals of both levels, and the utilization line of the
+       lane's floorplan report.
+   * - G5
+     - The plan watched the +89.4 ps path into ``u_read.stream_bank``,
+       which runs through the release comparison and through neither a
+       macro nor a bank select, so the gates cannot move it. The paths that
+       they move are the read data (+722.9 and +704.6 ps) and the addresses
+       and enables into the macros (+692.5 and +649.7 ps). The bank-select
+       row of the status table (Mackay-RPD Replay Distributor, section 1)
+       gives the +89.4 ps path too.
+     - low
+     - The run record gives each group of the bank-select report
+       separately, with the macros' clock arrival. The bank-select figure
+       is the worst path through a bank select.
+     - ``make bank-select`` on the lane of release 1.4, which reports each
+       group and takes the worst path through a bank select as the figure.
+       The bank-select row of the status table.
