@@ -364,13 +364,15 @@ Ports                        Edge    Placement
 9 Clock structure
 =================
 
-``core_clk`` enters on the west edge at mid-height. A balanced trunk in the
-strip feeds the strip's registers and the eight lane clock pins, which sit at
-the middle of each lane's west edge. The top's tree is built against the lane
-insertion delay that the lane's timing views give. The clock therefore reaches
-a lane pin earlier than the strip's registers by that delay, and the launch
-register and the lane's input register of each lane bus see the same clock
-arrival. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
+``core_clk`` enters on the west edge at mid-height. One tree from that pin
+feeds the strip's registers and the eight lane clock pins, which sit at the
+middle of each lane's west edge. The tree is built against the lane insertion
+delay that the lane's timing views give, so it reaches a lane pin earlier than
+the strip's registers by that delay, and the launch register and the lane's
+input register of each lane bus see nearly the same clock arrival. A buffer
+(BUFx4) ahead of each lane clock pin then moves each lane about 40 ps later at
+SS and 15 ps at FF, which gives the egress ports their hold at FF. A designed
+trunk down the strip was laid out against this tree and did no better. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
 of the period). The cycle of 1,205 ps less 36 ps of uncertainty and the 60 ps
 of skew leaves 1,109 ps for the launch flop, the wire and the capture flop's
 setup.
