@@ -74,14 +74,7 @@ if {$level eq "replay_top"} {
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-# An ECO builds the operators as the base's run did (SYNTH_LIKE names that
-# run's choices), so that only the changed logic differs from the netlist
-# that the routed top was made from.
-set like_options {}
-if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
-    set like_options [list -like $::env(SYNTH_LIKE)]
-}
-synthesize -effort high -stages $out_dir/stages {*}$like_options
+synthesize -effort high -stages $out_dir/stages
 
 # --------------------------------------------------------------------------
 # Reports and netlist
