@@ -902,6 +902,124 @@ A grid sized for the block average would drop about 1.37% in the lane and
 2.47% in the top, 3.85% in all. Sized for its local density, the lane's grid
 keeps to 1% and the top's to 2%, which is the 3% limit.
 
+14.9 Register-file clock gating power
+-------------------------------------
+
+Release 1.4 gates the clocks of the register files. The read clock of
+each fakeregfile_64x64 passes an ICGx1_ASAP7_75t_R opened by the macro's read
+enable, and its write clock one opened by its write enable, with ``scan_en``
+on the test enable of both. Each gate drives a BUFx12_ASAP7_75t_R leaf buffer,
+the size that release 1.3 places beside each macro, so a lane has 20 gates and
+20 gated leaf buffers. They replace the 10 leaf buffers of release 1.3, each of
+which drives both clock pins of one macro from the free core clock.
+
+The register file's Liberty model exists for the typical corner only. It
+charges 1.345 pJ on each edge of each clock pin whatever the enables are, and
+the macro's other pins add only microwatts. The sign-off's workload activity
+has 1.658 x 10^9 core clock edges per second (a period of 1.206 ns, because
+the testbench's half period is rounded to its 1 ps step), so an ungated clock
+pin takes 1.345 pJ x 1.658 x 10^9 /s = 2.230 mW and a macro 4.461 mW. A gated
+pin sees one rising and one falling edge in each cycle whose enable is high at
+the clock edge, and takes 2.230 mW times its enable rate.
+
+The rates are measured by ``make enable-rates``. It runs the workload test
+(``+test=workload +seed=1``) on the RTL in the project's simulator and counts
+the core cycles with ``ren_in`` and with ``wen_in`` high at the rising edge in
+every register file, from the release of ``core_rst_n`` to the end of the run,
+3,380 cycles in all. In every register file the reads equal the writes,
+because every beat and descriptor written in the run is read before its end.
+The following table gives the cycles and rates of each lane. The four slices
+of a FIFO bank share their enables.
+
+====== ============== ============== ============== ==============
+Lane   FIFO bank 0    FIFO bank 1    Descriptor 0   Descriptor 1
+====== ============== ============== ============== ==============
+0      629 (18.61%)   629 (18.61%)   38 (1.124%)    38 (1.124%)
+1      582 (17.22%)   581 (17.19%)   38 (1.124%)    38 (1.124%)
+2      562 (16.63%)   561 (16.60%)   35 (1.036%)    35 (1.036%)
+3      610 (18.05%)   609 (18.02%)   37 (1.095%)    36 (1.065%)
+4      500 (14.79%)   499 (14.76%)   38 (1.124%)    37 (1.095%)
+5      514 (15.21%)   513 (15.18%)   38 (1.124%)    38 (1.124%)
+6      564 (16.69%)   564 (16.69%)   35 (1.036%)    35 (1.036%)
+7      521 (15.41%)   520 (15.38%)   36 (1.065%)    36 (1.065%)
+====== ============== ============== ============== ==============
+
+Release 1.3's lane sign-off takes its activity from a gate-level workload run
+of ``u_lane0`` in the sign-off's own simulator. Over that run of 4,113 ns it
+gives ``ren_in`` and ``wen_in`` a duty of 16.74% on the FIFO slices and
+1.085% on the descriptor banks, which is 571 and 37 cycles of 1.206 ns against
+the 629 and 38 counted here. The same count made in the sign-off's simulator
+gives exactly 571 and 37 (in 3,386 cycles). The testbench's frame sizes
+follow the order in which the simulator schedules its processes, and that
+run checks 608 frames in 3,410 cycles against 588 frames in 3,404 cycles here.
+The difference therefore lies in the workload, not in the count. The rates
+measured here are the higher of the two, so the prediction below is the more
+cautious one.
+
+The prediction keeps release 1.3's signed-off figures for everything that the
+gating leaves unchanged. A macro with read rate r_r and write rate r_w then
+takes
+
+   P = P(release 1.3) - 2.230 mW x ((1 - r_r) + (1 - r_w))
+
+where P(release 1.3) is the macro's power in that sign-off with the 1.5 mW
+that the sign-off adds for each macro. A FIFO slice of ``u_lane0`` comes to
+6.1038 - 2.2303 x 2 x 0.8139 = 2.4733 mW, and a descriptor bank to
+6.0901 - 2.2303 x 2 x 0.9888 = 1.6796 mW.
+
+The gates and buffers were evaluated once from their TT Liberty tables in
+a session of the sign-off's static timer that the project does not keep, so
+these small figures are estimates too. Each gate's clock input toggles in every cycle, and
+its output, its buffer and the macro's clock pin twice in each enabled cycle.
+The input slew is 35 ps (27 to 50 ps at the leaf buffers of release 1.3), and
+each gated net carries 1.4 fF of wire, the mean of release 1.3's leaf nets,
+besides the 25 fF clock pin. The two gates' clock inputs (2 x 2.139 fF) load
+the clock tree by 3.07 fF more than the buffer that they replace (1.204 fF),
+which adds 0.5 x 3.07 fF x (0.7 V)^2 x 1.658 x 10^9 /s = 1.25 uW for each
+macro. The following table gives the power of one gate and one buffer.
+
+============================= ========== ==========
+Enable rate                   ICGx1      BUFx12
+============================= ========== ==========
+18.61% (FIFO, ``u_lane0``)    0.813 uW   2.797 uW
+1.124% (descriptor)           0.320 uW   0.170 uW
+0 (gate closed)               0.286 uW   0.001 uW
+============================= ========== ==========
+
+The lane's sign-off measures ``u_lane0``, and the top takes each lane at the
+lane's sign-off power, so the prediction uses the rates of ``u_lane0``. The
+top's own logic is that of release 1.3's top, which carries the ``LEAD``
+register as the next release does, 557.47 - 8 x 65.49 = 33.54 mW. The
+following table gives the prediction at TT in the workload. Figures that rest
+on the register file's typical-only model are marked as estimates.
+
+============================ ======== ======= =========== ===================
+Part                         Count    Rate    Release 1.3 Predicted
+============================ ======== ======= =========== ===================
+FIFO bank 0 slices           4        18.61%  24.41 mW    9.89 mW (estimate)
+FIFO bank 1 slices           4        18.61%  24.41 mW    9.89 mW (estimate)
+Descriptor banks             2        1.124%  12.18 mW    3.36 mW (estimate)
+Register files               10               61.00 mW    23.13 mW (estimate)
+Macro leaf buffers           10 to 20         0.253 mW    0.045 mW
+Clock gates                  20                           0.014 mW
+Added load on the clock tree                              0.012 mW
+Rest of the lane                              4.24 mW     4.24 mW
+Lane                                          65.49 mW    27.45 mW (estimate)
+Top's own logic                               33.54 mW    33.54 mW
+Block, top and 8 lanes                        557.47 mW   253.11 mW (estimate)
+============================ ======== ======= =========== ===================
+
+The lane comes to 65.492 - 60.999 + 23.134 - 0.2525 + 0.0454 + 0.0143 +
+0.0125 = 27.447 mW, and the block to 33.540 + 8 x 27.4466 = 253.113 mW. Of
+the register files' 23.13 mW, 15 mW is the sign-off's 1.5 mW for each macro.
+The gating saves 38.0 mW in a lane, 58% of its power.
+
+``u_lane0`` is the busiest lane of the run. Each lane with its own rates would
+come to 26.07 to 27.45 mW (26.71 mW on average), and the block to 247.2 mW.
+With the counts of the sign-off's simulator (571 and 37 of 3,386 cycles) the
+lane comes to about 26.8 mW. The power goals of the lane's and the top's
+sign-off are set at most 10% above the predicted lane and block.
+
 
 15 RTL freeze
 =============

@@ -16,7 +16,7 @@ CHECK_REDO   := scripts/redo-if-changed
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
               floorplan-targets ir-total no-withdrawn-macro bank-select
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) enable-rates enable-rates-bad
 
 # --------------------------------------------------------------------------
 # All checks
@@ -178,3 +178,22 @@ bank-select:
 	grep "^bank_select_slack" $(CHECKS)/bank_select/bank_select.log || { echo "bank_select_slack: FAIL, no verdict"; status=1; }; \
 	exit $$status
 
+# --------------------------------------------------------------------------
+# Register file enable rates
+# --------------------------------------------------------------------------
+# Cycles with each macro's read and write enable high in the workload test,
+# on the RTL. ENABLE_ACTIVITY names a lane sign-off's activity file to set
+# u_lane0 beside.
+ENABLE_ACTIVITY ?=
+
+enable-rates:
+	$(CHECK_PYTHON) scripts/enable_rates.py $(if $(ENABLE_ACTIVITY),--activity $(ENABLE_ACTIVITY))
+
+# The probe names a ninth lane that the top does not have.
+enable-rates-bad:
+	@mkdir -p $(CHECKS)/enable_rates_bad
+	@sed 's/u_lane7)/u_lane8)/' tests/enable_rates_probe.sv > $(CHECKS)/enable_rates_bad/probe.sv
+	@if $(CHECK_PYTHON) scripts/enable_rates.py --probe $(CHECKS)/enable_rates_bad/probe.sv \
+	  --out $(CHECKS)/enable_rates_bad; \
+	  then echo "enable-rates-bad: FAIL, the rates passed a probe of a lane that does not exist"; exit 1; fi; \
+	echo "enable-rates-bad: PASS, the rates failed on a probe of a lane that does not exist"

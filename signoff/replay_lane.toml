@@ -84,3 +84,13 @@ input_ns  = [0.0, 0.845]
 output_ns = [0.0, 0.845]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ==========================================================================
+# Power
+# ==========================================================================
+# Register-file clock gating: 10% above the lane's predicted 27.45 mW
+# (Replay Distributor Specification, section 14.9).
+
+[[goal]]
+figure = "power_mw"
+max    = 30.1

@@ -78,3 +78,13 @@ reason = "request and acknowledge levels of the register handshake, the core dom
 scheme = "qualified"
 from   = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata", "u_registers.response_data"]
 reason = "held stable from before the request (or acknowledge) level changes until the other side has taken them, and loaded only after the synchronized level"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+# Register-file clock gating: 10% above the block's predicted 253.11 mW
+# (Replay Distributor Specification, section 14.9).
+
+[[goal]]
+figure = "power_mw"
+max    = 278.4
