@@ -286,8 +286,13 @@ word and the other bank's word to the second. The FIFO never reads an entry in
 the cycle in which it is written, because a frame is read only after its
 descriptor has passed the queue and the window.
 
-Each macro sits behind the wrapper ``rpd_sram_64x64``, with both its clocks on
-``core_clk`` and its write mask tied high. The instances are named
+Each macro sits behind the wrapper ``rpd_sram_64x64``, with its write mask
+tied high. From release 1.4 the wrapper gates the read clock by the read
+enable and the write clock by the write enable, each through the clock-gate
+wrapper ``rpd_clock_gate`` with ``scan_en`` as its test enable, so a macro's
+clock pins switch only in the cycles in which it reads or writes, and in
+shift mode every macro sees ``core_clk``. The macro reads and writes only at
+an edge with its enable high, so the function is unchanged. The instances are named
 ``u_fifo_b<bank>_s<slice>`` (bank 0 to 1, slice 0 to 3) and
 ``u_desc_b<bank>``, and the layout flow finds them by these names. The kit's
 Verilog model of fakeregfile_64x64 has other ports than its LEF and Liberty,
@@ -390,8 +395,11 @@ takes the early arrival on the capture side of an output reads the outputs
 stricter by the spread of that arrival (69.3 ps at SS in releases 1.0 and
 1.1); the block's outputs are also timed so, as a second reading.
 
-Inside the lane, clock gates drive the wide data registers and the macros hang
-on the register tree. ``fab_clk`` has a small tree at the north end of the
+Inside the lane, clock gates drive the wide data registers. From release 1.4
+each register-file clock pin has a gate of its own, opened by that macro's
+read or write enable, with a leaf-size buffer between gate and pin. The gate
+is placed at the pin and fed from the leaf net nearest to it, so the macros
+hang on the register tree as leaves. ``fab_clk`` has a small tree at the north end of the
 strip. The slew at the pins of both trees is measured on the final layout.
 
 10 Scan
@@ -1061,3 +1069,11 @@ Changes after the freeze:
   out anew, and a new layout must carry release 1.3's function in its own
   RTL rather than as a patch on a routed database (Design Review, rows G3
   and S2).
+- Release 1.4 gates each register file's read clock by its read enable and
+  its write clock by its write enable (section 6), 20 clock gates a lane in
+  the wrapper ``rpd_sram_64x64``, with ``scan_en`` as their test enable. The
+  wrapper gains a ``scan_enable`` port, and the lane connects it to
+  ``scan_en``. The function and the reference model do not change. Reason:
+  the register files' clock pins switch on every edge of ``core_clk``
+  whatever their enables, and in release 1.3 they take most of each lane's
+  power in the workload (section 14.9).

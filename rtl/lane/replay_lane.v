@@ -111,6 +111,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b0_s0 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[0]),
     .read_address  (fifo_read_address_bank0),
     .read_data     (fifo_read_data_bank0[63:0]),
@@ -121,6 +122,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b0_s1 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[0]),
     .read_address  (fifo_read_address_bank0),
     .read_data     (fifo_read_data_bank0[127:64]),
@@ -131,6 +133,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b0_s2 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[0]),
     .read_address  (fifo_read_address_bank0),
     .read_data     (fifo_read_data_bank0[191:128]),
@@ -141,6 +144,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b0_s3 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[0]),
     .read_address  (fifo_read_address_bank0),
     .read_data     (fifo_read_data_bank0[255:192]),
@@ -151,6 +155,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b1_s0 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[1]),
     .read_address  (fifo_read_address_bank1),
     .read_data     (fifo_read_data_bank1[63:0]),
@@ -161,6 +166,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b1_s1 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[1]),
     .read_address  (fifo_read_address_bank1),
     .read_data     (fifo_read_data_bank1[127:64]),
@@ -171,6 +177,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b1_s2 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[1]),
     .read_address  (fifo_read_address_bank1),
     .read_data     (fifo_read_data_bank1[191:128]),
@@ -181,6 +188,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_fifo_b1_s3 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (fifo_read_enable[1]),
     .read_address  (fifo_read_address_bank1),
     .read_data     (fifo_read_data_bank1[255:192]),
@@ -197,6 +205,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_desc_b0 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (queue_read_enable[0]),
     .read_address  (queue_read_address),
     .read_data     (queue_read_data_bank0),
@@ -207,6 +216,7 @@ module replay_lane #(
 
   rpd_sram_64x64 u_desc_b1 (
     .clock         (core_clk),
+    .scan_enable   (scan_en),
     .read_enable   (queue_read_enable[1]),
     .read_address  (queue_read_address),
     .read_data     (queue_read_data_bank1),
