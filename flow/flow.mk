@@ -76,8 +76,13 @@ place-lane: floorplan-lane
 	$(call layout_picture,$(LANE_DIR),3_place,)
 	$(call floorplan_check,replay_lane,$(LANE_DIR),3_place,)
 
+# Every register-file clock pin must still hang on a gate of its own enable
+# once the tree is built.
 cts-lane: place-lane
 	$(call layout_stage,$(LANE_DIR),4_cts,flow/replay_lane/cts.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/3_place.odb)
+	$(REDO) $(LANE_DIR)/stamps/4_cts_macro_gates.stamp $(LANE_DIR)/pnr/4_cts.odb scripts/check_macro_gates.tcl -- \
+	  env MACRO_GATES_DB=$(LANE_DIR)/pnr/4_cts.odb $(PNR_RUN) -no_init -log $(LANE_DIR)/logs/4_cts_macro_gates.log \
+	  scripts/check_macro_gates.tcl
 
 route-lane: cts-lane
 	$(call layout_stage,$(LANE_DIR),5_route,flow/replay_lane/route.tcl,$(LANE_ENV),$(KIT_TCL) $(LANE_SDC) $(LANE_DIR)/pnr/4_cts.odb)

@@ -44,11 +44,11 @@ proc layer_number {name} {
 # ------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------
-# The specification's numbers for each level: utilization that sizes the
-# lane, top signal and supply layers, scan chains and pin edges.
+# The specification's numbers for each level: the lane's frozen outline,
+# top signal and supply layers, scan chains and pin edges.
 
 set targets [dict create \
-  replay_lane [dict create utilization 0.52 aspect 0.5 signal_top M6 supply_pins M6 chains 4 \
+  replay_lane [dict create die {140.94 71.28} aspect 0.5 signal_top M6 supply_pins M6 chains 4 \
     edges {west {beat_* credit* port_time* reg_* late_event core_rst_n scan_* core_clk} east {egr_*}} \
     macros fakeregfile_64x64 macro_count 10 macro_faces {R0 W MY E}] \
   replay_top [dict create signal_top M7 supply_top M9 chains 8 lane_count 8 channel 10.0 \
@@ -65,9 +65,10 @@ verdict [expr {[layer_number $top_signal] <= [layer_number [dict get $target sig
   settings/signal_layers "$signal_layers, limit [dict get $target signal_top]"
 verdict [expr {$scan_chains == [dict get $target chains]}] settings/scan_chains \
   "$scan_chains, target [dict get $target chains]"
-if {[dict exists $target utilization]} {
-  verdict [expr {$design_utilization == [dict get $target utilization]}] settings/utilization \
-    "$design_utilization, target [dict get $target utilization]"
+if {[dict exists $target die]} {
+  lassign [dict get $target die] frozen_width frozen_height
+  verdict [expr {[$die dx] == [dbu $frozen_width] && [$die dy] == [dbu $frozen_height]}] outline/die \
+    [format "%.3f x %.3f um, frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 }
 
 # ------------------------------------------------------------------------
@@ -81,7 +82,7 @@ if {$level eq "replay_lane"} {
   verdict [expr {abs($aspect - [dict get $target aspect]) < 0.05}] outline/aspect \
     [format "%.3f (height over width), target %.2f" $aspect [dict get $target aspect]]
   verdict [expr {$utilization >= 0.50 && $utilization <= 0.60}] outline/utilization \
-    [format "%.1f%% placed, sized at 52%% before repair" [expr {100 * $utilization}]]
+    [format "%.1f%% placed in the frozen outline" [expr {100 * $utilization}]]
 } else {
   set strip [dict get $area row_utilization]
   verdict [expr {$strip <= 0.70}] outline/utilization \

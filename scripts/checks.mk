@@ -14,7 +14,7 @@ CHECK_STA    ?= sta -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
-              floorplan-targets ir-total no-withdrawn-macro bank-select
+              floorplan-targets ir-total no-withdrawn-macro bank-select macro-gates macro-clocks
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) enable-rates enable-rates-bad
 
@@ -166,16 +166,54 @@ own-checks-bad:
 	grep "lanes/landing" $(CHECKS)/moved_straps/check.rpt; \
 	if ! grep -q "^FAIL lanes/landing" $(CHECKS)/moved_straps/check.rpt; \
 	  then echo "own-checks-bad: floorplan check passed M7 straps half a pitch off the lane pins"; status=1; fi; \
+	mkdir -p $(CHECKS)/swap_gate_enable; \
+	if SWAP_OUT=$(CHECKS)/swap_gate_enable/4_cts.odb $(CHECK_PNR) tests/swap_gate_enable.tcl \
+	  > $(CHECKS)/swap_gate_enable/swap.log 2>&1; then \
+	  if MACRO_GATES_DB=$(CHECKS)/swap_gate_enable/4_cts.odb $(CHECK_PNR) scripts/check_macro_gates.tcl \
+	      > $(CHECKS)/swap_gate_enable/macro_gates.log 2>&1 \
+	    || ! grep -q "^u_fifo_b1_s2.u_macro *rclk .*ENA from" $(CHECKS)/swap_gate_enable/macro_gates.log; \
+	    then echo "own-checks-bad: macro gate check passed a register file with its gate enables swapped"; status=1; fi; \
+	  grep "^macro_gates" $(CHECKS)/swap_gate_enable/macro_gates.log; \
+	else grep "^swap_gate_enable" $(CHECKS)/swap_gate_enable/swap.log; \
+	  echo "own-checks-bad: no lane copy with swapped gate enables"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------
 # Bank-select slack
 # --------------------------------------------------------------------------
+# Setup at SS and hold into the register files at FF, one session each.
 bank-select:
 	@mkdir -p $(CHECKS)/bank_select
-	@$(CHECK_PNR) scripts/bank_select_slack.tcl > $(CHECKS)/bank_select/bank_select.log 2>&1; status=$$?; \
-	grep "^bank_select_slack" $(CHECKS)/bank_select/bank_select.log || { echo "bank_select_slack: FAIL, no verdict"; status=1; }; \
+	@status=0; \
+	for corner in ss ff; do \
+	  log=$(CHECKS)/bank_select/bank_select_$$corner.log; \
+	  KIT_TCL=$(KIT_TCL) BANK_SELECT_CORNER=$$corner $(CHECK_PNR) scripts/bank_select_slack.tcl >$$log 2>&1 || status=1; \
+	  grep "^bank_select_\(slack\|hold\)" $$log || { echo "bank_select $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Register-file clocks
+# --------------------------------------------------------------------------
+MACRO_GATES_DB ?= build/replay_lane/pnr/6_final.odb
+
+macro-gates:
+	@mkdir -p $(CHECKS)/macro_gates
+	@log=$(CHECKS)/macro_gates/macro_gates.log; \
+	MACRO_GATES_DB=$(MACRO_GATES_DB) $(CHECK_PNR) scripts/check_macro_gates.tcl >$$log 2>&1; status=$$?; \
+	grep "^\(Macro \|u_\)" $$log; \
+	grep "^macro_gates" $$log || { echo "macro_gates: FAIL, no verdict, see $$log"; status=1; }; \
+	exit $$status
+
+macro-clocks:
+	@mkdir -p $(CHECKS)/macro_clocks
+	@status=0; \
+	for corner in tt ss ff; do \
+	  log=$(CHECKS)/macro_clocks/$$corner.log; \
+	  KIT_TCL=$(KIT_TCL) MACRO_CLOCKS_CORNER=$$corner $(CHECK_PNR) scripts/macro_clock_report.tcl >$$log 2>&1 || status=1; \
+	  grep "^macro_clocks" $$log || { echo "macro_clocks $$corner: FAIL, no verdict, see $$log"; status=1; }; \
+	done; \
 	exit $$status
 
 # --------------------------------------------------------------------------

@@ -12,23 +12,29 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ------------------------------------------------------------------------
-# Register-file clock pins
+# Register-file clock gates
 # ------------------------------------------------------------------------
 
-# The tree builder would put the register files on a macro tree of their
-# own, clocked well before the flops. Their clock pins are taken off
-# core_clk here and hung on the register tree once it is built.
+# Each register-file clock pin has a gate of its own, which the tree builder
+# would put on a tree of its own, clocked well before the flops. The gates
+# are taken off core_clk here and hung on the register tree once it is
+# built.
 set root_net [[$block findBTerm $clock_port] getNet]
-set macro_clock_pins {}
+set macro_gates {}
 foreach inst [macros_of_master $macro_master] {
   foreach pin $macro_clock_names {
     set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins $iterm
-    $iterm disconnect
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "ICG*" [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$pin is driven by no clock gate"
+    }
+    set gate [$driver getInst]
+    lappend macro_gates [list $inst $iterm $gate]
+    [$gate findITerm CLK] disconnect
   }
 }
 
-# Flops on the ungated tree, whose leaf nets the register files join.
+# Flops on the ungated tree, whose leaf nets the gates join.
 set free_flops {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
@@ -50,21 +56,23 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   {*}$clock_tree_options
 
+set macro_gate_names [lmap entry $macro_gates {[lindex $entry 2] getName}]
 foreach inst [$block getInsts] {
-  if {[string match "ICG*" [[$inst getMaster] getName]]} {
+  if {[string match "ICG*" [[$inst getMaster] getName]] && [$inst getName] ni $macro_gate_names} {
     set gated [[$inst findITerm GCLK] getNet]
     puts "Clock gate [$inst getName]: [expr {[$gated getITermCount] - 1}] loads on [$gated getName]"
   }
 }
 
 # ------------------------------------------------------------------------
-# Register files onto the tree
+# Register-file gates onto the tree
 # ------------------------------------------------------------------------
 
-# The two clock pins of a register file (25 fF each) load a leaf buffer more
-# than its whole cluster of flops. Each macro gets a buffer of its own beside
-# the leaf buffer nearest to it, fed from the same net, so that it is clocked
-# as a leaf of the register tree.
+# A gate cannot drive a 25 fF macro clock pin within the clock slew limit,
+# and the tree builder leaves a net with one sink alone, so each gate gets a
+# buffer of the leaf size after it. Gate and buffer are placed at the clock
+# pin, and the gate is fed from the net of the leaf buffer nearest to the
+# pin, so that the macro is clocked as a leaf of the register tree.
 set leaf_drivers {}
 foreach flop $free_flops {
   set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
@@ -74,9 +82,9 @@ foreach flop $free_flops {
 }
 set leaf_drivers [lsort -unique $leaf_drivers]
 
-foreach inst [macros_of_master $macro_master] {
-  set pins [lmap pin $macro_clock_names {$inst findITerm $pin}]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+foreach entry $macro_gates {
+  lassign $entry inst iterm gate
+  lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach driver $leaf_drivers {
@@ -88,19 +96,25 @@ foreach inst [macros_of_master $macro_master] {
     }
   }
   set parent [[$best findITerm A] getNet]
-  set name [regsub -all {\.} "clkbuf_[$inst getName]" "_"]
+  [$gate findITerm CLK] connect $parent
+
+  set gated [$iterm getNet]
+  $gated setSigType CLOCK
+  set name [regsub -all {\.} "clkbuf_[$inst getName]_[[$iterm getMTerm] getName]" "_"]
   set buffer [odb::dbInst_create $block [$best getMaster] $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  $buffer setLocation {*}[$best getLocation]
+  $iterm connect $net
+
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock pins of %s behind %s, fed from %s beside %s (%.1f um)" [$inst getName] $name \
-    [$parent getName] [$best getName] [um $best_distance]]
+  puts [format "Clock pin %s/%s behind %s and %s, fed from %s beside %s (%.1f um)" [$inst getName] \
+    [[$iterm getMTerm] getName] [$gate getName] $name [$parent getName] [$best getName] [um $best_distance]]
 }
 detailed_placement
 

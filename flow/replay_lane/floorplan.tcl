@@ -48,19 +48,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Sides are whole multiples of ten sites and of two rows, so that the
-# outline starts and ends on the same rail.
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $design_utilization}]
-set width_step  [expr {10 * $site_width}]
-set height_step [expr {2 * $row_height}]
-set core_width  [expr {ceil(sqrt($core_area / $core_aspect) / $width_step) * $width_step}]
-set core_height [expr {ceil($core_area / $core_width / $height_step) * $height_step}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+# The outline was frozen with the RTL at 52% utilization, and later cells
+# must fit in it, so it is taken as given and the utilization is reported.
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_area   [expr {$core_width * $core_height}]
+set used_area   [expr {$cell_area + $scan_growth + $macro_area}]
 
-set derivation [format "Outline: (cells %.1f um2 + scan swap %.1f um2 for %d flops + macros %.1f um2 for %d) / %.2f = %.1f um2\nCore %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-  $cell_area $scan_growth $flop_count $macro_area $macro_count $design_utilization $core_area \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+set derivation [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2)\nUtilization: (cells %.1f um2 + scan swap %.1f um2 for %d flops + macros %.1f um2 for %d) / %.1f um2 = %.1f%%" \
+  $die_width $die_height $core_width $core_height $core_area \
+  $cell_area $scan_growth $flop_count $macro_area $macro_count $core_area [expr {100.0 * $used_area / $core_area}]]
 puts $derivation
 puts $report $derivation
 

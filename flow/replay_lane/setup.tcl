@@ -39,8 +39,8 @@ if {[info exists ::env(CORNER)]} {
 # Floorplan settings
 # ------------------------------------------------------------------------
 
-set design_utilization  0.52
-set core_aspect         0.5
+set die_width           140.94
+set die_height          71.28
 set core_margin         1.08
 set site_name           asap7sc7p5t
 set pin_layer           M4
