@@ -16,7 +16,7 @@ CHECK_REDO   := scripts/redo-if-changed
 OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
               floorplan-targets ir-total no-withdrawn-macro bank-select macro-gates macro-clocks
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) enable-rates enable-rates-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) enable-rates enable-rates-bad hold-check-path
 
 # --------------------------------------------------------------------------
 # All checks
@@ -235,3 +235,20 @@ enable-rates-bad:
 	  --out $(CHECKS)/enable_rates_bad; \
 	  then echo "enable-rates-bad: FAIL, the rates passed a probe of a lane that does not exist"; exit 1; fi; \
 	echo "enable-rates-bad: PASS, the rates failed on a probe of a lane that does not exist"
+
+# --------------------------------------------------------------------------
+# Ingress hold check path
+# --------------------------------------------------------------------------
+# The worst path into the hold check's registers of the top, at a stage
+# (HOLD_PATH_STAGE), with the flow's parasitics once the top is routed.
+HOLD_PATH_STAGE ?= 3_place
+
+hold-check-path:
+	@mkdir -p $(CHECKS)/hold_check_path
+	@spef=$$(ls build/replay_top/pnr/$(HOLD_PATH_STAGE).spef 2>/dev/null || true); \
+	env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) ABSTRACT_DIR=build/replay_lane/abstract \
+	  PATH_DB=build/replay_top/pnr/$(HOLD_PATH_STAGE).odb PATH_SPEF=$$spef PATH_SDC=constraints/replay_top/func.sdc \
+	  PATH_REPORT=$(CHECKS)/hold_check_path/$(HOLD_PATH_STAGE).rpt \
+	  $(CHECK_PNR) scripts/hold_check_path.tcl > $(CHECKS)/hold_check_path/$(HOLD_PATH_STAGE).log 2>&1; status=$$?; \
+	grep "^hold_check_path" $(CHECKS)/hold_check_path/$(HOLD_PATH_STAGE).log || { echo "hold_check_path: FAIL, no verdict"; status=1; }; \
+	exit $$status
