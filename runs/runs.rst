@@ -102,4 +102,12 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 04:59   replay_lane release   +83.0     n/a       +10.7 FF  0        0     20,163   2026-12-26-cone-eco, release 1.3, PASS
 05:43   replay_top  release   +41.1     n/a       +1.4 FF   0        0     57,824   2026-12-26-cone-eco, release 1.3, base, PASS
 06:30   replay_top  eco rel.  +19.4     n/a       +1.3 FF   0        0     58,888   2026-12-26-cone-eco, release 1.3, PASS
+07:55   replay_lane cts       +55.7     0         +10.2     n/a      n/a   20,424   2026-12-27-clock-gating, trial, gates at the pins
+07:58   replay_lane final     +60.9     0         +12.4     0        0     20,975   2026-12-27-clock-gating, trial
+08:04   replay_lane sign-off  +65.8     n/a       +11.2 FF  n/a      n/a   20,975   2026-12-27-clock-gating, trial, --only, PASS
+08:05   replay_top  final     +41.0     0         +11.3     0        0     60,838   2026-12-27-clock-gating, trial, new layout of folded RTL
+08:16   replay_lane sign-off  n/a       n/a       n/a       n/a      n/a   20,975   2026-12-27-clock-gating, trial, power 26.86 mW
+08:23   replay_top  sign-off  +43.9     n/a       +8.6 FF   n/a      n/a   60,838   2026-12-27-clock-gating, trial, --only, PASS
+08:29   replay_lane sign-off  +65.8     n/a       +11.2 FF  0        0     20,975   2026-12-27-clock-gating, clean run, PASS
+09:20   replay_top  sign-off  +43.9     n/a       +8.6 FF   0        0     60,838   2026-12-27-clock-gating, clean run, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
