@@ -144,7 +144,7 @@ own-checks-bad:
 	  then echo "own-checks-bad: clock skew passed an unclocked register"; status=1; fi; \
 	$(CHECK_PYTHON) tests/heavy_drop_report.py --out $(CHECKS)/heavy_drop/report.json; \
 	if $(CHECK_PYTHON) scripts/ir_total.py --lane $(CHECKS)/heavy_drop/report.json; \
-	  then echo "own-checks-bad: IR sum passed a lane at five times its drop"; status=1; fi; \
+	  then echo "own-checks-bad: IR sum passed a lane that takes the whole 3%"; status=1; fi; \
 	$(CHECK_PYTHON) tests/heavy_lane_spef.py; \
 	FLAT_LANE_SPEF=$(CHECKS)/heavy_spef/SS.spef FLAT_OUT=$(CHECKS)/heavy_spef FLAT_MODE=func FLAT_CORNER=ss \
 	  $(CHECK_STA) scripts/flat_timing.tcl > $(CHECKS)/heavy_spef/flat_timing.log 2>&1; \
