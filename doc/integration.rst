@@ -17,22 +17,17 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-These notes describe release 1.3, whose top is release 1.2's routed top
-with the ``LEAD`` register added as a functional ECO (Replay Distributor
-Interface, section 4.2). The ECO keeps the outline, pins, clock trees,
-power grid and lanes of release 1.2, so the figures of those come from the
-runs of release 1.2: the clean ``make signoff`` of commit 52e6efe on
-2026-12-26 (14:17 to 15:59 UTC), the release run of commit 32b9cde on the
-same build (16:00 to 17:05) and ``make handoff`` on that build (17:06). The
-clean ``make signoff`` of release 1.3 (2026-12-27, from 00:39 UTC) rebuilt
-the lane and the base top with the same figures. The figures that the ECO
-changes (the top's timing, power, drop and scan chain 34) come from the
-ECO's sign-off on that build (03:04 to 03:46) and its flat timing with the
-lanes (03:46 to 03:52), and the hand-off views from ``make handoff`` on the
-same build (03:52 to 03:53). Release 1.3 is declared at commit d76cc67:
-its release run (``make signoff SIGNOFF_RUN=--release``, 04:48 to 06:35 on
-the same build) judged the lane, the base top and the ECO by the release
-bars against those figures, SIGNOFF PASS for all three.
+These notes describe release 1.4. It carries the ``LEAD`` register
+(Replay Distributor Interface, section 4.2) in its RTL, which release 1.3
+added as a functional ECO, and it gates each register file's clocks by the
+file's own read and write enables. Both levels are laid out anew, with the
+outline, pins, power grid and clock structure of release 1.3, so a chip
+built for release 1.3 takes release 1.4 without change at the boundary.
+The figures come from the clean ``make signoff`` of commit 667fa21
+(2026-12-27, 08:15 to 09:30 UTC), and the hand-off views from ``make
+handoff`` on the same build. The release run on that build judged both
+levels by the release bars against those figures (Mackay-RPD Replay
+Distributor, section 1).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -42,7 +37,7 @@ manifest with the stage, commit and checksum of every file.
 View        Levels       Notes
 =========== ============ ======================================================
 GDS         block, lane  The block's GDS has the eight lanes merged in.
-netlist     block, lane  Final Verilog after scan stitching and the last ECO.
+netlist     block, lane  Final Verilog after scan stitching and the last timing repair.
 constraints block, lane  One SDC for each mode, ``func`` and ``shift``.
 abstract    block, lane  LEF, and one Liberty model for each corner (SS, TT, FF).
 parasitics  block, lane  SPEF for each corner.
@@ -127,26 +122,28 @@ layouts of the release run. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 485.6 to 591.3, mean 534.6
-     - 276.8 to 316.4
-     - 203.5 to 324.7
-     - 166.0 to 191.1, mean 178.5
+     - 599.0 to 704.4, mean 651.8
+     - 344.3 to 355.5
+     - 229.7 to 383.3
+     - 167.3 to 192.1, mean 179.7
    * - TT
-     - 345.8 to 426.4, mean 384.2
-     - 199.9 to 232.0
-     - 141.9 to 229.1
-     - 116.7 to 134.5, mean 125.7
+     - 419.3 to 497.8, mean 457.0
+     - 240.6 to 249.9
+     - 158.9 to 264.5
+     - 117.7 to 135.0, mean 126.3
    * - FF
-     - 264.1 to 331.4, mean 296.9
-     - 154.9 to 182.3
-     - 105.0 to 175.5
-     - 88.9 to 102.8, mean 96.0
+     - 317.1 to 379.9, mean 346.0
+     - 178.3 to 190.1
+     - 117.9 to 197.5
+     - 89.6 to 103.1, mean 96.4
 
 The top's tree reaches the lane clock pins earlier than its own registers by
 the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Their mean arrival is 15.6 ps after the top's at SS, 9.1
-ps at TT and 5.8 ps at FF, and the skew of ``core_clk`` over the registers of
-both levels is 157.8 ps, 116.9 ps and 95.9 ps at the three corners.
+clock as the top's. Their mean arrival is 25.5 ps before the top's at SS,
+19.3 ps at TT and 15.7 ps at FF, and the skew of ``core_clk`` over the
+registers of both levels is 164.4 ps, 114.2 ps and 90.4 ps at the three
+corners. Inside each lane the register files are clocked through their own
+clock gates, 33.1 to 60.6 ps after the lane's flops on average at SS.
 
 4 Resets
 ========
@@ -201,16 +198,16 @@ register whose clock arrival is nearest the mean arrival over the top's own
 rising-edge registers of that clock, found at each corner. The lanes'
 registers are left out, because the lanes are macros at the top. Flat timing
 of the top with its lanes names the same register. In the release run that
-register's clock arrives 539.8 ps after the clock pin at SS, 389.6 ps at TT
-and 301.9 ps at FF, and the chip's registers on these interfaces must be timed
+register's clock arrives 656.5 ps after the clock pin at SS, 461.6 ps at TT
+and 350.4 ps at FF, and the chip's registers on these interfaces must be timed
 against that arrival.
 
 The sign-off reads a setup budget against that register's late clock
 arrival, for the launch at an input and the capture at an output. A timer
 that takes its early arrival on the capture side of an output reads the
 outputs stricter. The block's outputs meet their budgets in that reading
-too, by +3.5 ps at SS at the worst, ``scan_out[30]`` and ``scan_out[29]``
-(+4.6 ps) from lane 7.
+too, by +16.7 ps at SS at the worst, ``scan_out[31]`` from lane 7, and
++22.6 ps at ``scan_out[24]``.
 
 6 Power
 =======
@@ -257,16 +254,21 @@ the figures of the release run.
 =================== ======= ================================================ ==============================
 Figure              Limit   Result                                           Source
 =================== ======= ================================================ ==============================
-lane static drop    1%      0.724% VDD, 0.683% VSS, at register files        lane sign-off
-top static drop     2%      0.789% VDD, 1.069% VSS, at the top's own cells;  top sign-off
-                            0.716% VDD, 0.737% VSS at the lanes
-lane plus top       3%      1.51% VDD, 1.75% VSS                             own check, ir_total
+lane static drop    1%      0.283% VDD, 0.260% VSS                           lane sign-off
+top static drop     2%      0.783% VDD, 1.034% VSS                           top sign-off
+lane plus top       3%      1.07% VDD, 1.29% VSS                             own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 557.5 mW at TT with the ECO
-(557.1 mW in release 1.2), 523.9 mW of it in the eight lanes at 65.5 mW
-each. The top's sign-off shares each lane's power over
-its 234 sites a net.
+The workload of the power run draws 248.6 mW at TT (557.5 mW in release
+1.3), 214.9 mW of it in the eight lanes at 26.86 mW each (65.49 mW in
+release 1.3). The register files' clock gates cause the drop: each macro's
+clock pins now switch only in the cycles in which it reads or writes, about
+19% of the cycles for the data FIFO and 1% for the descriptor queue in the
+workload. A recording that keeps the register files busier draws more, up
+to the 4.46 mW a macro of clock-pin power that release 1.3 drew in every
+cycle. The register-file figures rest on the kit's typical-only model and
+are estimates. The top's sign-off shares each lane's power over its 234
+sites a net.
 
 7 Scan
 ======
@@ -281,7 +283,7 @@ scan reports of both levels give in the release run.
 Level        Chains       Scan indices   Clock      Length (flops)
 ============ ============ ============== ========== ==========================
 ``u_laneK``  4 each       4K to 4K + 3   core_clk   1,038, and 1,039 on 4K + 3
-replay_top   7            32 to 38       core_clk   1,624 or 1,625; 1,643 on 34
+replay_top   7            32 to 38       core_clk   1,627
 replay_top   1            39             fab_clk    100
 ============ ============ ============== ========== ==========================
 
@@ -289,10 +291,9 @@ replay_top   1            39             fab_clk    100
 In shift mode both clock ports carry the tester's shift clock at 100 MHz
 (10 ns). ``scan_en`` also opens the clock gates, and ``scan_mode`` bypasses
 the reset synchronizers. The tester holds ``core_rst_n`` and ``fab_rst_n``
-released while it shifts. The ECO appends its 18 ``LEAD`` flops to chain
-34, which is then the longest, 1,643 flops, and takes 16.43 us to load. The
-scan shift simulation of the ECO's netlist passed a pattern through all 40
-chains.
+released while it shifts. The longest chain holds 1,627 flops and takes
+16.27 us to load. The scan shift simulation of the final netlists passed a
+pattern through all 40 chains.
 
 8 Memories
 ==========
@@ -300,7 +301,10 @@ chains.
 Each lane holds ten fakeregfile_64x64 macros of the new memory release. The
 withdrawn fakeregfile_128x64 is not used, and no view of the block names it.
 The chip's memory views must come from the new release. The bank maps are
-given in the Memory Rebank Note, section 2.
+given in the Memory Rebank Note, section 2. Each macro's read and write
+clocks pass a clock gate of their own (ICGx1, opened by the macro's read or
+write enable and by ``scan_en``) and a leaf buffer, both placed at its clock
+pins. In shift mode every gate is open.
 
 9 Known limits
 ==============
@@ -338,14 +342,12 @@ depth).
 10 Sign-off state
 =================
 
-The lane and the ECO's top are signed off: SIGNOFF PASS for both in the
-clean run of release 1.3 and again under the release bars in its release
-run (2026-12-27, 04:48 to 06:35 UTC). Flat timing of the ECO's top with its lanes
-meets every budget in both modes at SS and FF, read as the sign-off reads
-the reference register: functional setup +19.4 ps at SS and hold +1.3 ps
-at FF. Both margins are small. The worst setup path runs from a port-time copy
-of the time base through the ingress unit's port-time select to the hold
-comparison with ``LEAD`` (``u_ingress1.slot_store[*].eligible``). The
-sign-off pending list holds each open item with its figure, and the status
-table of the repository README (Mackay-RPD Replay Distributor, section 1) is
-the reference for the current state.
+Both levels are signed off: SIGNOFF PASS for the lane and the top in the
+clean run of release 1.4 and again under the release bars in its release
+run. The lane meets setup by 65.8 ps at SS and hold by 11.2 ps at FF, the
+top by 43.9 ps and 8.6 ps. Flat timing of the top with its lanes meets every
+budget in both modes at SS and FF, read as the sign-off reads the reference
+register: functional setup +43.5 ps at SS and hold +8.6 ps at FF. The worst
+hold margin is small. The sign-off pending list holds each open item with
+its figure, and the status table of the repository README (Mackay-RPD
+Replay Distributor, section 1) is the reference for the current state.

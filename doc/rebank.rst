@@ -34,8 +34,9 @@ one lane.
      - address bit 0
 
 A lane therefore holds 10 macros in place of 5, and the block 80 in place of
-40. Each macro sits behind the wrapper ``rpd_sram_64x64``, with both macro
-clocks on ``core_clk`` and the write mask tied high.
+40. Each macro sits behind the wrapper ``rpd_sram_64x64``, with the write
+mask tied high. From release 1.4 the wrapper gates the macro's read clock by
+its read enable and its write clock by its write enable (section 6).
 
 2 Bank maps
 ===========
@@ -136,10 +137,10 @@ pins, with one cycle of read latency.
 The testbench's workload test prints the latency of each lane as
 ``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
 from the stage table of the specification, section 7. The measured values come
-from the release run of release 1.2, the ``make signoff`` of commit 32b9cde
-on 2026-12-26 on the build of a clean checkout, with both levels judged by
-the release bars (releases 1.0 and 1.1, commits 9e03f43 and 5285dde, gave
-the same values). The RTL column comes
+from the release run of release 1.4, the ``make signoff`` of commit 7b31931
+on 2026-12-27 on the build of its clean run, with both levels judged by the
+release bars (releases 1.0 to 1.3 gave the same values, and the register
+files' clock gates leave the pipeline as it was). The RTL column comes
 from the testbench run of the top's sign-off. The final-netlist columns come
 from two gate-level runs, each from all ones and from three random start
 states: the lane's sign-off runs eight copies of the lane's final netlist
@@ -164,35 +165,60 @@ the lanes' RTL.
 6 Bank-select slack
 ===================
 
-``make bank-select`` times the routed lane at the slow corner (SS, 0.63 V,
-100 C) in functional mode, with propagated clocks and the flow's extraction of
-the final layout. The register file has a typical Liberty view only, so the
-constraints derate its delays by 1.10 late and 0.90 early, as sign-off reads
-them, and every figure below is an estimate. The worst paths through the bank
-selects come in three kinds: the launch of the word addresses and read enables
-into the macros, the start bit through the select multiplexer, and the read
-data through it.
+``make bank-select`` times the routed lane in functional mode with propagated
+clocks and the flow's extraction of the final layout, in one session at the
+slow corner (SS, 0.63 V, 100 C) for setup and one at the fast corner (FF) for
+hold. The register file has a typical Liberty view only, so the constraints
+derate its delays by 1.10 late and 0.90 early, as sign-off reads them, and
+every figure below is an estimate. The paths through the bank selects come in
+three kinds: the word addresses and read enables into the macros, the start
+bit through the select multiplexer, and the read data through it. The
+bank-select figure is the worst path that passes through a select cell, one
+of the 512 cells after the FIFO's read data or the 64 after the queue's.
 
-The following table gives the worst path of each kind, from the own checks
-of the release run on its routed lane. The report
+From release 1.4 each macro's clock pins sit behind their own clock gates and
+a leaf buffer, which clock the macros later than the flops. At SS the macro
+clock pins arrive +33.1 to +60.6 ps after the mean over the 4,153 flop clock
+pins (release 1.3: +24.2 to +38.6 ps), and at FF +9.7 to +28.4 ps (release
+1.3: +11.1 to +24.4 ps). The later clock gives the paths into the macros
+more setup time and less hold margin, which the hold repair restores, and
+gives the read data less time.
+
+The following table gives the worst path of each group at SS, from the own
+checks of the clean run of release 1.4 on its routed lane (its release run
+gave the same), with release 1.3's figure beside it. The report
 ``build/checks/bank_select/bank_select_paths.rpt`` lists the two worst paths
 of every group.
 
-=========================== ================================== ================================ ==================================== ========
-Path                        Startpoint                         Bank-select cell                 Endpoint                             Slack
-=========================== ================================== ================================ ==================================== ========
-FIFO address and enable     ``u_read.fifo_read_address_bank1`` the address register             ``u_fifo_b1_s2.u_macro/raddr_in[4]`` +692.5 ps
-Queue address and enable    ``u_queue.queue_count[1]``         AND2 of the bank-0 enable        ``u_desc_b0.u_macro/ren_in``         +649.7 ps
-FIFO start bit              ``u_read.select_stream_bank``      AO32 of ``stream_word[120]``     ``u_read.stream_word[120]``          +357.2 ps
-Queue start bit             ``u_queue.read_bank``              AO33 of ``entry_release[1]``     ``u_queue.entry_release[1]``         +238.3 ps
-FIFO read data              ``u_fifo_b0_s1`` read data [56]    AO32 of ``stream_word[120]``     ``u_read.stream_word[120]``          +722.9 ps
-Queue read data             ``u_desc_b0`` read data [43]       AO32 of ``entry_release[27]``    ``u_queue.entry_release[27]``        +704.6 ps
-=========================== ================================== ================================ ==================================== ========
+=========================== ================================== ================================ ========================================= ========= ===========
+Path                        Startpoint                         Bank-select cell                 Endpoint                                  Slack     Release 1.3
+=========================== ================================== ================================ ========================================= ========= ===========
+FIFO address and enable     ``u_read.fifo_read_address_bank0`` the address register             ``u_fifo_b0_s3.u_macro/raddr_in[4]``      +660.5 ps +692.5 ps
+Queue address and enable    ``u_queue.queue_count[7]``         AND2 of the bank-1 enable        ``u_desc_b1.u_macro/ren_in``              +640.9 ps +649.7 ps
+FIFO start bit              ``u_read.select_stream_bank``      AO32 of ``stream_word[205]``     ``u_read.stream_word[205]``               +358.8 ps +357.2 ps
+Queue start bit             ``u_queue.read_bank``              AO33 of ``entry_release[18]``    ``u_queue.entry_release[18]``             +293.6 ps +238.3 ps
+FIFO read data              ``u_fifo_b1_s1`` read data [54]    AO32 of ``first_word[118]``      ``u_read.first_word[118]``                +689.7 ps +722.9 ps
+Queue read data             ``u_desc_b0`` read data [49]       AO32 of ``entry_release[33]``    ``u_queue.entry_release[33]``             +694.7 ps +704.6 ps
+=========================== ================================== ================================ ========================================= ========= ===========
 
-The start bits drive 256 and 64 multiplexer gates, through seven and ten
-stages of buffers and inverters, which makes them the closest bank-select
-paths (+238.3 ps). The read data reaches its register with more than 700 ps to
-spare. The report also lists the paths into the start-bit registers, which
-load on the release decision. Their worst, +89.4 ps into
-``u_read.stream_bank``, runs through the release comparison of cycle 0 and
-not through a bank select.
+The start bits drive 256 and 64 multiplexer gates through several stages of
+buffers and inverters, which makes the queue's start bit the closest
+bank-select path and the bank-select figure (+293.6 ps, release 1.3 +238.3 ps). The read data reaches
+its register with more than 650 ps to spare. The report also lists the paths
+into the start-bit registers, which load on the release decision. Their
+worst, +86.0 ps into ``u_read.stream_bank`` (release 1.3: +89.4 ps), runs through the release comparison of cycle 0 and not
+through a bank select, so it is not the bank-select figure.
+
+The following table gives the worst hold at FF into the 780 macro input pins
+that have a hold check. The 640 ``wmask_in`` pins are tied high and have
+none.
+
+=========== ========== ============= =============
+Pins        Count      Worst hold    Release 1.3
+=========== ========== ============= =============
+raddr_in    60         +32.5 ps      +24.7 ps
+ren_in      10         +32.4 ps      +16.5 ps
+waddr_in    60         +20.9 ps      +20.8 ps
+wen_in      10         +18.1 ps      +19.9 ps
+wdata_in    640        +17.8 ps      +20.8 ps
+=========== ========== ============= =============

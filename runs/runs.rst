@@ -110,4 +110,6 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 08:23   replay_top  sign-off  +43.9     n/a       +8.6 FF   n/a      n/a   60,838   2026-12-27-clock-gating, trial, --only, PASS
 08:29   replay_lane sign-off  +65.8     n/a       +11.2 FF  0        0     20,975   2026-12-27-clock-gating, clean run, PASS
 09:20   replay_top  sign-off  +43.9     n/a       +8.6 FF   0        0     60,838   2026-12-27-clock-gating, clean run, PASS
+09:44   replay_lane release   +65.8     n/a       +11.2 FF  0        0     20,975   2026-12-27-clock-gating, release 1.4, PASS
+10:27   replay_top  release   +43.9     n/a       +8.6 FF   0        0     60,838   2026-12-27-clock-gating, release 1.4, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
