@@ -395,11 +395,15 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare flops are on no chain and are checked apart.
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match "SDF*" [$master getName]]} {
+  if {[string match "SDF*" [$master getName]] && [string match "spare_*" [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match "SDF*" [$master getName]]} {
     lappend scan_flops $inst
   } elseif {[scan_twin $master] ne "NULL" && ![matches_any [$inst getName] $scan_exclude]} {
     lappend plain_flops [$inst getName]
@@ -490,6 +494,31 @@ foreach inst $scan_flops {
   }
 }
 verdict [expr {$enable_misses == 0}] scan/enable "$enable_misses scan flops whose SE is not $scan_enable"
+
+# ------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------
+
+set spare_misses {}
+foreach inst $spare_flops {
+  set name [$inst getName]
+  set tie spare_[lindex [split $name _] 1]_tie_lo
+  if {[dict exists $in_chain $name]} {
+    lappend spare_misses "$name on chain [dict get $in_chain $name]"
+  }
+  foreach pin {SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $tie} {
+      lappend spare_misses "$name/$pin not on $tie"
+    }
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+    lappend spare_misses "$name/QN drives [$net getName]"
+  }
+}
+verdict [expr {[llength $spare_flops] > 0 && [llength $spare_misses] == 0}] scan/spares \
+  "[llength $spare_flops] spare flops, [llength $spare_misses] on a chain or off their tie net [lrange $spare_misses 0 3]"
 
 close $report
 if {$failures > 0} {

@@ -81,7 +81,7 @@ proc swap_scan_flops {enable_port exclude} {
 proc scan_flops {{clock ""}} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "SDF*" [[$inst getMaster] getName]]} {
+    if {![string match "SDF*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
       continue
     }
     if {$clock ne ""} {

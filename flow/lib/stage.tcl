@@ -11,7 +11,11 @@ proc dbu {microns} {
 }
 
 # The netlist leaves out taps, fillers and decaps, which have no function.
+# From placement on, every spare must be as placed.
 proc save_stage {name} {
+  if {[scan $name %d] >= 3} {
+    check_spares $name $::env(REPORTS_DIR)/3_place_spares.txt
+  }
   write_db  $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(RESULTS_DIR)/$name.v

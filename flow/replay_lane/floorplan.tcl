@@ -240,6 +240,19 @@ tapcell -distance $tap_distance \
   -row_min_width $row_min_width
 
 # ------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------
+
+# The clusters are placed with the logic, on the sites that this query
+# gives. Their area comes on top of the frozen utilization.
+set core [$block getCoreArea]
+set sites [spare_sites [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+  $spare_pitch [spare_macro_halos $macro_pin_keepout $macro_row_keepout]]
+set spare_area [expr {[llength $sites] * [spare_cluster_area]}]
+puts $report [format "Utilization with spares: (%.1f um2 + spares %.1f um2 in %d clusters) / %.1f um2 = %.1f%%" \
+  $used_area $spare_area [llength $sites] $core_area [expr {100.0 * ($used_area + $spare_area) / $core_area}]]
+
+# ------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------
 

@@ -36,7 +36,24 @@ repair_ties
 repair_design
 repair_timing -setup
 
+# ------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set sites [spare_sites [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] \
+  $spare_pitch [spare_macro_halos $macro_pin_keepout $macro_row_keepout]]
+set spares [create_spares $sites [[$block findBTerm $clock_port] getNet]]
+global_connect
+puts "Spare clusters: [llength $sites], [llength $spares] cells"
+puts "Spares held: [hold_spares] gates and ties"
+
 detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+record_spares $::env(REPORTS_DIR)/3_place_spares.txt
 improve_placement
 check_placement -verbose
 

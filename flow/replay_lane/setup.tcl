@@ -78,6 +78,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend scan_chain_ports [list scan_in\[$chain\] scan_out\[$chain\]]
 }
 set scan_buffer         BUFx2_ASAP7_75t_R
+set spare_pitch         20.0
 set route_adjustment    0.25
 set mode_ports          {scan_en}
 
@@ -125,6 +126,7 @@ proc open_stage {stage} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+  hold_spares
   if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)
   }

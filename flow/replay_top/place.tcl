@@ -53,7 +53,48 @@ repair_ties
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin
 
+# ------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------
+
+# The clusters keep to the west strip, clear of the lane access channel and
+# the central region, and to the rows that the strip's core_clk registers
+# span. Spare flops beyond them, at the strip's south end and beside the
+# fab_clk logic at its north end, stretched the core_clk tree by over
+# 100 um: every strip register came 40 ps later at SS, and at global route
+# u_lane4's clock pin was 200 ps ahead of the mean at FF and its egress
+# ports missed hold by 34 ps.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strip_east [um [$core xMax]]
+foreach inst [macros_of_master $lane_master] {
+  set strip_east [expr {min($strip_east, [um [[$inst getBBox] xMin]] - $lane_access)}]
+}
+set flop_low [um [$core yMax]]
+set flop_high [um [$core yMin]]
+foreach inst [scan_flops core_clk] {
+  lassign [inst_centre $inst] x y
+  set flop_low [expr {min($flop_low, [um $y])}]
+  set flop_high [expr {max($flop_high, [um $y])}]
+}
+puts [format "Spare area: x %.2f to %.2f um, y %.2f to %.2f um" [um [$core xMin]] $strip_east $flop_low $flop_high]
+set blocked [spare_macro_halos $lane_keepout $lane_keepout]
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set sites [spare_sites [list [um [$core xMin]] $flop_low $strip_east $flop_high] $spare_pitch $blocked]
+set spares [create_spares $sites [[$block findBTerm $clock_port] getNet]]
+global_connect
+puts "Spare clusters: [llength $sites], [llength $spares] cells"
+puts "Spares held: [hold_spares] gates and ties"
+
 detailed_placement
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
+record_spares $::env(REPORTS_DIR)/3_place_spares.txt
 improve_placement
 
 # A second setup repair on the legal placement takes back what legalizing

@@ -94,6 +94,7 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* SDF* ICG*}
 set scan_buffer         BUFx2_ASAP7_75t_R
+set spare_pitch         30.0
 set route_adjustment    0.25
 set setup_margin        20
 # Slew repair on routes keeps 10% of each limit in hand: the routed top
@@ -473,6 +474,7 @@ proc open_stage {stage} {
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+  hold_spares
   hold_egress_nets
   if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
     source $::env(PNR_HOOK)
