@@ -15,6 +15,25 @@ set_wire_rc -clock -layer $clock_estimate_layer
 # Trees
 # ------------------------------------------------------------------------
 
+# The spare flops are taken off core_clk before the tree is built, so that
+# the tree has the released sinks, and hung on the nearest leaf net after.
+# Built with them, the tree left the lane clock pins so far ahead of the
+# strip that the lanes needed four to six more delay buffers on global
+# routes, and u_lane7's scan outputs then missed setup by 4.3 ps.
+set spare_flops {}
+foreach inst [spare_insts] {
+  if {[spare_is_flop $inst]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+set free_flops {}
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[string match "SDF*" [[[$iterm getInst] getMaster] getName]]} {
+    lappend free_flops [$iterm getInst]
+  }
+}
+
 # One call builds core_clk from the west pin and fab_clk from the north pin.
 # Each lane clock pin is a sink whose insertion delay is taken from the
 # lane's timing view, so the trunk reaches the lanes that much before the
@@ -40,6 +59,32 @@ foreach inst [macros_of_master $lane_master] {
   insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
     -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
 }
+
+# ------------------------------------------------------------------------
+# Spare flops onto the tree
+# ------------------------------------------------------------------------
+
+set leaves {}
+foreach flop $free_flops {
+  lappend leaves [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+}
+set leaves [lsort -unique $leaves]
+set longest 0
+foreach spare $spare_flops {
+  lassign [inst_centre $spare] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign [inst_centre $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$spare findITerm CLK] connect [[$best findITerm Y] getNet]
+  set longest [expr {max($longest, $best_distance)}]
+}
+puts [format "Spare flops: %d on leaf nets, at most %.1f um from the leaf buffer" [llength $spare_flops] [um $longest]]
 
 foreach inst [$block getInsts] {
   if {[string match "ICG*" [[$inst getMaster] getName]]} {

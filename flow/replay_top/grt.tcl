@@ -24,6 +24,32 @@ global_route -verbose \
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# ------------------------------------------------------------------------
+# Lane clock delay on global routes
+# ------------------------------------------------------------------------
+
+# The egress nets take no repair, so a lane's egress hold at FF rests on
+# its clock pin arriving late enough, and the tree builder follows the
+# lane's insertion delay only loosely. Release 1.5's lane has a tree 22 ps
+# shorter at FF than release 1.4's, and the one buffer of the tree stage no
+# longer gives every lane its margin. A lane short of the hold margin gets
+# one more delay buffer ahead of its clock pin at a time, up to the limit.
+foreach inst [macros_of_master $lane_master] {
+  set name [$inst getName]
+  set index [string range $name [string length u_lane] end]
+  set added 0
+  set hold [lane_egress_hold $index]
+  while {$hold < $hold_margin && $added < $lane_delay_limit} {
+    incr added
+    insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
+      -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_$added
+    estimate_parasitics -global_routing
+    set hold [lane_egress_hold $index]
+  }
+  puts [format "Lane clock delay: %s %d more buffers, egress hold %.1f ps" $name $added $hold]
+}
+
 repair_design_all -slew_margin $slew_margin
 repair_functional_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options

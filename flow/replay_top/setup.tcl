@@ -134,6 +134,7 @@ set clock_max_skew      30
 set clock_tree_options  {}
 set lane_clock_pin      core_clk
 set lane_clock_delay_cell BUFx4_ASAP7_75t_R
+set lane_delay_limit    6
 set hold_margin         10
 # The routed round pads hold to this margin. Sign-off read the path from
 # scan_in[36] to its first flop 2.6 ps short at FF (the clean run of
@@ -433,6 +434,21 @@ proc scan_port_path_nets {} {
 # ------------------------------------------------------------------------
 # Lane clock report
 # ------------------------------------------------------------------------
+
+# Worst hold slack (ps) at the egress ports of lane K.
+proc lane_egress_hold {index} {
+  set worst ""
+  foreach port [get_ports egr${index}_*] {
+    set slack [get_property $port slack_min]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no hold slack at the egress ports of lane $index"
+  }
+  return $worst
+}
 
 # Clock arrival at each lane's clock pin against the mean arrival at the
 # strip's registers, per corner. The lane adds its own insertion delay,
