@@ -11,6 +11,7 @@ proc env_or {name default} {
 
 set database     [env_or MACRO_GATES_DB build/replay_lane/pnr/4_cts.odb]
 set clock_port   core_clk
+set scan_enable  scan_en
 set macro_master fakeregfile_64x64
 set name         macro_gates
 
@@ -177,11 +178,12 @@ proc input_net {inst pin} {
 # Each clock pin
 # --------------------------------------------------------------------------
 
-set format "%-22s %-4s  %-36s %-8s  %-28s %s"
-puts [format $format Macro Pin Gate Buffers "Enable net" Result]
+set format "%-22s %-4s  %-36s %-8s  %-28s %-10s  %s"
+puts [format $format Macro Pin Gate Buffers "Enable net" "SE buffers" Result]
 
 set enable_of {rclk ren_in wclk wen_in}
 set gated 0
+set test_enabled 0
 set faults {}
 
 foreach macro $expected {
@@ -191,6 +193,7 @@ foreach macro $expected {
     set gate_name -
     set passed -
     set enable_text -
+    set test_text -
 
     set clock_net [input_net $inst $pin]
     set enable_net [input_net $inst $enable_pin]
@@ -255,6 +258,22 @@ foreach macro $expected {
             lappend problems "CLK inverted on the tree"
           }
         }
+
+        # Test enable from the scan enable port
+        set gate_test [input_net $gate SE]
+        if {$gate_test eq "NULL"} {
+          lappend problems "test enable $gate_name/SE unconnected"
+        } else {
+          set test_walk [trace_back $gate_test]
+          if {[dict get $test_walk stop] ne "port" || [dict get $test_walk instance] ne $scan_enable} {
+            lappend problems "test enable $gate_name/SE driven by [stop_text $test_walk], not $scan_enable"
+          } elseif {[dict get $test_walk inverters] % 2 != 0} {
+            lappend problems "test enable $gate_name/SE inverted from $scan_enable"
+          } else {
+            incr test_enabled
+            set test_text [llength [dict get $test_walk buffers]]
+          }
+        }
       }
     }
 
@@ -265,13 +284,14 @@ foreach macro $expected {
       set result [join $problems {; }]
       lappend faults "$macro/$pin: [lindex $problems 0]"
     }
-    puts [format $format $macro $pin $gate_name $passed $enable_text $result]
+    puts [format $format $macro $pin $gate_name $passed $enable_text $test_text $result]
   }
 }
 
 set total [expr {2 * [llength $expected]}]
+set counts "$gated of $total clock pins gated by their own enable, $test_enabled gate test enables from $scan_enable"
 if {[llength $faults] > 0} {
-  puts "$name: FAIL, $gated of $total clock pins gated by their own enable, first [lindex $faults 0] ($database)"
+  puts "$name: FAIL, $counts, first [lindex $faults 0] ($database)"
   exit 1
 }
-puts "$name: PASS, $gated of $total clock pins gated by their own enable"
+puts "$name: PASS, $counts"

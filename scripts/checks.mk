@@ -176,6 +176,37 @@ own-checks-bad:
 	  grep "^macro_gates" $(CHECKS)/swap_gate_enable/macro_gates.log; \
 	else grep "^swap_gate_enable" $(CHECKS)/swap_gate_enable/swap.log; \
 	  echo "own-checks-bad: no lane copy with swapped gate enables"; status=1; fi; \
+	mkdir -p $(CHECKS)/tie_gate_enable; \
+	if TIE_OUT=$(CHECKS)/tie_gate_enable/4_cts.odb $(CHECK_PNR) tests/tie_gate_enable.tcl \
+	  > $(CHECKS)/tie_gate_enable/tie.log 2>&1; then \
+	  if MACRO_GATES_DB=$(CHECKS)/tie_gate_enable/4_cts.odb $(CHECK_PNR) scripts/check_macro_gates.tcl \
+	      > $(CHECKS)/tie_gate_enable/macro_gates.log 2>&1 \
+	    || ! grep -q "^u_fifo_b1_s2.u_macro *rclk .*test enable u_fifo_b1_s2.u_read_gate.u_cell/SE" \
+	      $(CHECKS)/tie_gate_enable/macro_gates.log; \
+	    then echo "own-checks-bad: macro gate check passed a clock gate with its test enable tied low"; status=1; fi; \
+	  grep "^macro_gates" $(CHECKS)/tie_gate_enable/macro_gates.log; \
+	else grep "^tie_gate_enable" $(CHECKS)/tie_gate_enable/tie.log; \
+	  echo "own-checks-bad: no lane copy with a tied gate test enable"; status=1; fi; \
+	mkdir -p $(CHECKS)/join_spare_chain; \
+	rm -f $(CHECKS)/join_spare_chain/check.rpt; \
+	if JOIN_OUT=$(CHECKS)/join_spare_chain/3_place.def $(CHECK_PNR) tests/join_spare_chain.tcl \
+	  > $(CHECKS)/join_spare_chain/join.log 2>&1; then \
+	  if env KIT_TCL=$(KIT_TCL) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEVEL=replay_lane \
+	      ABSTRACT_DIR=build/replay_lane/abstract CHECK_DEF=$(CHECKS)/join_spare_chain/3_place.def \
+	      CHECK_REPORT=$(CHECKS)/join_spare_chain/check.rpt $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	      > $(CHECKS)/join_spare_chain/check.log 2>&1 \
+	    || ! grep -q "^FAIL scan/spares .* on chain" $(CHECKS)/join_spare_chain/check.rpt; \
+	    then echo "own-checks-bad: floorplan check passed a spare flop on a scan chain"; status=1; fi; \
+	  grep "scan/spares" $(CHECKS)/join_spare_chain/check.rpt; \
+	else grep "^join_spare_chain" $(CHECKS)/join_spare_chain/join.log; \
+	  echo "own-checks-bad: no placed lane copy with a spare flop on a chain"; status=1; fi; \
+	mkdir -p $(CHECKS); \
+	if $(CHECK_PYTHON) scripts/floorplan_targets.py --lane-def build/replay_lane/pnr/1_floorplan.def \
+	  > $(CHECKS)/no_spares.txt; then \
+	  echo "own-checks-bad: floorplan targets passed a lane without spares"; status=1; fi; \
+	grep "^floorplan_targets" $(CHECKS)/no_spares.txt; \
+	grep -q "no spare cells in build/replay_lane/pnr/1_floorplan.def" $(CHECKS)/no_spares.txt \
+	  || { echo "own-checks-bad: floorplan targets did not name the lane without spares"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 

@@ -14,6 +14,7 @@ TOLERANCE_PCT = 2.0
 CHANNEL_LIMIT_UM = 10.0
 LANES = 8
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_([^_]+)_")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan-def", default="build/replay_lane/pnr/1_floorplan.def")
@@ -59,12 +60,16 @@ def core_box(rows, sizes):
     return left, bottom, right, top
 
 
-def utilization(path, sizes):
-    rows, components = read_def(path)
+def utilization(rows, components, sizes, spares=True):
     left, bottom, right, top = core_box(rows, sizes)
     core = (right - left) * (top - bottom)
-    cells = sum(sizes[master][0] * sizes[master][1] for _, master, _ in components if not FILL.match(master))
+    cells = sum(sizes[master][0] * sizes[master][1] for name, master, _ in components
+                if not FILL.match(master) and (spares or not SPARE.match(name)))
     return 100.0 * cells / core, cells, core
+
+
+def spare_cells(components):
+    return [(SPARE.match(name).group(1), master) for name, master, _ in components if SPARE.match(name)]
 
 
 failures = []
@@ -73,30 +78,43 @@ kit_lefs = sorted(glob.glob(f"{args.kit}/lef/*.lef") + glob.glob(f"{args.kit}/ma
 if not kit_lefs:
     missing.append(f"{args.kit}/lef/*.lef")
 sizes = lef_sizes(kit_lefs)
+spares = {}
 
 # --------------------------------------------------------------------------
 # Lane utilization
 # --------------------------------------------------------------------------
-# The outline is judged at the floorplan stage, and the final figure is
-# given for the record.
+# The outline is judged at the floorplan stage without spares, and the final
+# figure is given for the record. The spare clusters are placed after the
+# floorplan, so the figure with spares adds their area in the placed or
+# final lane to the floorplan's cells.
 floorplan_pct = None
+spared_pct = None
 if Path(args.floorplan_def).is_file() and kit_lefs:
-    floorplan_pct, cells, core = utilization(args.floorplan_def, sizes)
-    print(f"lane floorplan   {floorplan_pct:5.1f}%  ({cells:.1f} um2 of cells and macros over {core:.1f} um2)")
+    floorplan_pct, floorplan_cells, core = utilization(*read_def(args.floorplan_def), sizes, spares=False)
+    print(f"lane floorplan   {floorplan_pct:5.1f}%  ({floorplan_cells:.1f} um2 of cells and macros over {core:.1f} um2)")
     if abs(floorplan_pct - TARGET_PCT) > TOLERANCE_PCT:
         failures.append(f"floorplan utilization {floorplan_pct:.1f}% is off {TARGET_PCT:.0f}% by more than {TOLERANCE_PCT:.0f}")
 if Path(args.lane_def).is_file() and kit_lefs:
-    final_pct, cells, core = utilization(args.lane_def, sizes)
-    print(f"lane final       {final_pct:5.1f}%  ({cells:.1f} um2 of cells and macros over {core:.1f} um2)")
+    rows, components = read_def(args.lane_def)
+    spares[args.lane_def] = spare_cells(components)
+    if floorplan_pct is not None:
+        spare_area = sum(sizes[master][0] * sizes[master][1] for _, master in spares[args.lane_def])
+        spared_pct = 100.0 * (floorplan_cells + spare_area) / core
+        print(f"lane with spares {spared_pct:5.1f}%  ({floorplan_cells:.1f} um2 and {spare_area:.1f} um2 of spares "
+              f"over {core:.1f} um2)")
+    final_pct, cells, final_core = utilization(rows, components, sizes)
+    print(f"lane final       {final_pct:5.1f}%  ({cells:.1f} um2 of cells and macros over {final_core:.1f} um2)")
 
 # --------------------------------------------------------------------------
 # Channels between stacked lanes
 # --------------------------------------------------------------------------
 widest = None
+if Path(args.top_def).is_file():
+    _, top_components = read_def(args.top_def)
+    spares[args.top_def] = spare_cells(top_components)
 if Path(args.top_def).is_file() and Path(args.lane_lef).is_file():
     width, height = lef_sizes([args.lane_lef])["replay_lane"]
-    _, components = read_def(args.top_def)
-    lanes = sorted((location[1], name) for name, master, location in components
+    lanes = sorted((location[1], name) for name, master, location in top_components
                    if master == "replay_lane" and location)
     if len(lanes) != LANES:
         failures.append(f"{len(lanes)} placed lanes in {args.top_def}, expected {LANES}")
@@ -109,15 +127,29 @@ if Path(args.top_def).is_file() and Path(args.lane_lef).is_file():
         if widest > CHANNEL_LIMIT_UM or min(channels) < 0:
             failures.append(f"channels {min(channels):.2f} to {widest:.2f} um, limit {CHANNEL_LIMIT_UM:.0f} um")
 
+# --------------------------------------------------------------------------
+# Spare clusters
+# --------------------------------------------------------------------------
+for label, path in (("lane", args.lane_def), ("top", args.top_def)):
+    if path not in spares:
+        continue
+    clusters = len({cluster for cluster, _ in spares[path]})
+    print(f"spares {label:<5} {clusters:4d} clusters  {len(spares[path]):5d} cells  ({path})")
+    if not spares[path]:
+        failures.append(f"no spare cells in {path}")
+
 # Verdict
 if missing:
     failures.append("missing " + " ".join(missing))
 figures = []
 if floorplan_pct is not None:
     figures.append(f"lane {floorplan_pct:.1f}% at the floorplan (target {TARGET_PCT:.0f} +- {TOLERANCE_PCT:.0f})")
+if spared_pct is not None:
+    figures.append(f"{spared_pct:.1f}% with spares")
 if widest is not None:
     figures.append(f"widest channel {widest:.2f} um (limit {CHANNEL_LIMIT_UM:.0f})")
 if failures:
-    print("floorplan_targets: FAIL, " + "; ".join(failures + figures))
+    summary = failures + ([", ".join(figures)] if figures else [])
+    print("floorplan_targets: FAIL, " + "; ".join(summary))
     sys.exit(1)
 print("floorplan_targets: PASS, " + ", ".join(figures))
