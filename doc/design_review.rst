@@ -634,3 +634,80 @@ requirement was eased. The following table gives the faults.
      - ``make bank-select`` on the lane of release 1.4, which reports each
        group and takes the worst path through a bank select as the figure.
        The bank-select row of the status table.
+
+6 Review of the spare cells (release 1.5)
+=========================================
+
+Release 1.5 adds spare clusters to both levels of the released design
+(Replay Distributor Architecture, section 14). The plan was read by a reader
+who had no part in it, given only the requirements, the plan and, for
+facts, the released flow, checks, run records and kit views, who worked the
+clusters through every stage of the flow and every check. The plan was then
+fixed. No requirement was eased. The following table gives the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - Clusters created at the floorplan stage would be scan flops by the
+       time the placement step stitches the chains, and the scan step takes
+       every SDF* instance, so the lane's and the top's spare flops would
+       join chains. With dont-touch the stitch stops. Without it a spare
+       with its scan enable tied low loads its tied data on every shift
+       clock, and its chain shifts zeros. The lane's placement runs in CI,
+       so the first landing would fail.
+     - high
+     - The clusters are created in the placement step after global
+       placement and after the chains are stitched, and the scan step's
+       list of flops leaves out ``spare_*``.
+     - The placement check's chain and coverage counts, the lane's
+       placement in CI, and the scan shift simulation through all 40
+       chains.
+   * - P2
+     - Dont-touch on every cluster cell would include the spare flops, and
+       the tree builder must connect each sink's clock pin, which fails on
+       a dont-touch instance.
+     - high
+     - Dont-touch is set on the spare gates, tie cells and tie nets only.
+       The spare flops are fixed but free, and are sinks of the free
+       ``core_clk`` tree.
+     - The clock-tree stage of both levels, and the spare count that every
+       saved stage from placement on writes to the flow's log, which stops
+       the flow if a spare is missing, added, moved or resized.
+   * - P3
+     - The placement check requires every scan flop on a chain and every
+       scan enable traced to ``scan_en``. Spare flops on no chain with the
+       enable tied low fail both.
+     - medium
+     - The check leaves ``spare_*`` out of both counts and checks instead
+       that each spare flop is on no chain and has its scan enable, scan
+       input and data on its own cluster's low tie net.
+     - The placement check's ``scan/spares`` row, seen to fail on a lane
+       with one spare flop joined to a chain (``make own-checks-bad``).
+   * - P4
+     - The fallback of building the clusters in the RTL adds 560 cells to
+       the top's synthesis, 36,326 against the ceiling of 36,000, and it
+       changes the RTL.
+     - medium
+     - Dropped. The sign-off needs no entry for spares. If the project's
+       own equivalence run refused them, its netlist copy would drop only
+       the spares whose outputs drive no net.
+     - A trial on the placed lane with spares before any routing: the
+       sign-off's logic group passed (size, structure, equiv, rtl and
+       crossings) and the project's equivalence run reported the placed
+       netlist equivalent, so no netlist copy drops anything.
+   * - P5
+     - A cluster holds 14 cells, not 15, and takes 1.589 um2 with SDFHx1,
+       not about 2 um2, so the counts and the lane's utilization in the
+       plan were too high.
+     - low
+     - Counts and area corrected.
+     - The utilization with and without spares in the lane's floorplan
+       report and in ``make floorplan-targets``, and the placed-cell table
+       of the release 1.5 run record.
