@@ -112,4 +112,18 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 09:20   replay_top  sign-off  +43.9     n/a       +8.6 FF   0        0     60,838   2026-12-27-clock-gating, clean run, PASS
 09:44   replay_lane release   +65.8     n/a       +11.2 FF  0        0     20,975   2026-12-27-clock-gating, release 1.4, PASS
 10:27   replay_top  release   +43.9     n/a       +8.6 FF   0        0     60,838   2026-12-27-clock-gating, release 1.4, PASS
+11:53   replay_lane placement +98.1     0         -3.1      n/a      n/a   17,366   2026-12-27-spare-cells, trial, 19 clusters, eight threads
+11:59   replay_lane logic     n/a       n/a       n/a       n/a      n/a   17,366   2026-12-27-spare-cells, trial, placed, --only logic, PASS
+12:02   replay_lane final     +66.9     0         +11.2     0        0     21,330   2026-12-27-spare-cells, trial
+12:19   replay_lane sign-off  +67.1     n/a       +10.1 FF  0        0     21,330   2026-12-27-spare-cells, trial, PASS
+12:13   replay_top  placement +113.6    0         +4.1      32       n/a   46,987   2026-12-27-spare-cells, trial, 38 clusters over the strip
+12:17   replay_top  grt       +0.4      0         -33.9     n/a      n/a   60,969   2026-12-27-spare-cells, trial, stopped
+12:25   replay_top  grt       -19.6     -0.06     -84.4     2        n/a   57,505   2026-12-27-spare-cells, 24 clusters, stopped
+12:40   replay_top  grt       +16.3     0         -21.7     n/a      n/a   56,975   2026-12-27-spare-cells, lane delay to 4, stopped
+12:51   replay_top  final     -4.3      -0.004    +12.0     0        0     57,738   2026-12-27-spare-cells, lane delay to 6
+13:03   replay_top  final     +45.9     0         +12.0     0        0     57,249   2026-12-27-spare-cells, spare flops on leaf nets
+13:06   replay_top  final     +49.7     0         +10.3     0        0     61,507   2026-12-27-spare-cells, 38 clusters, not taken
+14:00   replay_top  sign-off  +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, trial, all but record
+13:51   replay_lane sign-off  +67.1     n/a       +10.1 FF  0        0     21,330   2026-12-27-spare-cells, clean run, PASS
+14:39   replay_top  sign-off  +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, clean run, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
