@@ -17,17 +17,17 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-These notes describe release 1.4. It carries the ``LEAD`` register
-(Replay Distributor Interface, section 4.2) in its RTL, which release 1.3
-added as a functional ECO, and it gates each register file's clocks by the
-file's own read and write enables. Both levels are laid out anew, with the
-outline, pins, power grid and clock structure of release 1.3, so a chip
-built for release 1.3 takes release 1.4 without change at the boundary.
-The figures come from the clean ``make signoff`` of commit 667fa21
-(2026-12-27, 08:15 to 09:30 UTC), and the hand-off views from ``make
-handoff`` on the same build. The release run on that build judged both
-levels by the release bars against those figures (Mackay-RPD Replay
-Distributor, section 1).
+These notes describe release 1.5. It has the function and RTL of release
+1.4, which carries the ``LEAD`` register (Replay Distributor Interface,
+section 4.2) and gates each register file's clocks by the file's own read
+and write enables, and it adds spare cells to both levels for metal-only
+changes (section 9). Both levels are laid out anew, with the outline, pins,
+power grid and clock structure of release 1.4, so a chip built for release
+1.4 takes release 1.5 without change at the boundary. The figures come from
+the clean ``make signoff`` of commit 8c7ae97 (2026-12-27, 13:27 to 14:52
+UTC), and the hand-off views from ``make handoff`` on the same build. The
+release run on that build judged both levels by the release bars against
+those figures (Mackay-RPD Replay Distributor, section 1).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -122,28 +122,30 @@ layouts of the release run. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 599.0 to 704.4, mean 651.8
-     - 344.3 to 355.5
-     - 229.7 to 383.3
-     - 167.3 to 192.1, mean 179.7
+     - 552.3 to 657.3, mean 600.5
+     - 336.9 to 369.9
+     - 190.0 to 395.3
+     - 189.7 to 216.9, mean 203.2
    * - TT
-     - 419.3 to 497.8, mean 457.0
-     - 240.6 to 249.9
-     - 158.9 to 264.5
-     - 117.7 to 135.0, mean 126.3
+     - 390.4 to 469.5, mean 427.3
+     - 239.4 to 261.0
+     - 129.5 to 269.2
+     - 133.8 to 152.8, mean 143.2
    * - FF
-     - 317.1 to 379.9, mean 346.0
-     - 178.3 to 190.1
-     - 117.9 to 197.5
-     - 89.6 to 103.1, mean 96.4
+     - 298.2 to 362.5, mean 328.8
+     - 183.6 to 199.5
+     - 96.1 to 200.4
+     - 101.9 to 116.5, mean 109.1
 
 The top's tree reaches the lane clock pins earlier than its own registers by
 the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Their mean arrival is 25.5 ps before the top's at SS,
-19.3 ps at TT and 15.7 ps at FF, and the skew of ``core_clk`` over the
-registers of both levels is 164.4 ps, 114.2 ps and 90.4 ps at the three
+clock as the top's. Each lane clock pin has two or three delay buffers
+(BUFx4) ahead of it, as many as its egress ports need for their hold at FF.
+The lanes' mean register arrival is 3.0 ps after the top's at SS, 4.7 ps
+before it at TT and 9.0 ps before it at FF, and the skew of ``core_clk`` over
+the registers of both levels is 236.3 ps, 159.9 ps and 119.2 ps at the three
 corners. Inside each lane the register files are clocked through their own
-clock gates, 33.1 to 60.6 ps after the lane's flops on average at SS.
+clock gates, 28.2 to 102.8 ps after the lane's flops on average at SS.
 
 4 Resets
 ========
@@ -255,12 +257,12 @@ the figures of the release run.
 Figure              Limit   Result                                           Source
 =================== ======= ================================================ ==============================
 lane static drop    1%      0.283% VDD, 0.260% VSS                           lane sign-off
-top static drop     2%      0.783% VDD, 1.034% VSS                           top sign-off
-lane plus top       3%      1.07% VDD, 1.29% VSS                             own check, ir_total
+top static drop     2%      0.812% VDD, 1.072% VSS                           top sign-off
+lane plus top       3%      1.10% VDD, 1.33% VSS                             own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 248.6 mW at TT (557.5 mW in release
-1.3), 214.9 mW of it in the eight lanes at 26.86 mW each (65.49 mW in
+The workload of the power run draws 248.7 mW at TT (557.5 mW in release
+1.3), 215.2 mW of it in the eight lanes at 26.91 mW each (65.49 mW in
 release 1.3). The register files' clock gates cause the drop: each macro's
 clock pins now switch only in the cycles in which it reads or writes, about
 19% of the cycles for the data FIFO and 1% for the descriptor queue in the
@@ -306,8 +308,34 @@ clocks pass a clock gate of their own (ICGx1, opened by the macro's read or
 write enable and by ``scan_en``) and a leaf buffer, both placed at its clock
 pins. In shift mode every gate is open.
 
-9 Known limits
-==============
+9 Spare cells
+=============
+
+Both levels carry spare clusters for metal-only changes (Replay Distributor
+Specification, section 16). Each cluster holds 14 RVT cells: two NAND2, two
+NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, two scan flops
+and a low and a high tie cell. Inputs are tied to the cluster's own tie
+cells and outputs are open. The spare flops are sinks of ``core_clk`` and
+are on no scan chain. The following table gives the spares at each level.
+
+============ ================ ============== ===============================
+Level        Clusters         Cells          Spare flops
+============ ================ ============== ===============================
+``u_laneK``  19 a lane        266 a lane     38 a lane
+replay_top   24 in the strip  336            48
+Block        176              2,464          352
+============ ================ ============== ===============================
+
+The lane's spares lie inside the hardened lane, so a change that uses them
+is made on the lane's own routed database and reaches the block through new
+lane views. A change at the top uses the top's own spares, which lie in the
+strip between y = 104.4 and 504.2 um, where its ``core_clk`` registers are.
+The spares add 0.3 points to the lane's utilization, 52.0% without them and
+52.3% with them in the frozen outline. The procedure of a metal-only change
+is given in the Replay Distributor Specification, section 16.1.
+
+10 Known limits
+===============
 
 Two limits of replay timing are known. Neither affects the ports' protocols.
 A frame that misses its time is sent at once, counted in ``LATE[K]`` and
@@ -339,15 +367,15 @@ six is late, and each is counted in ``LATE[K]``. Frames of 66 to 70, 97 to
 is derived in the Replay Distributor Specification, section 14.6 (FIFO
 depth).
 
-10 Sign-off state
+11 Sign-off state
 =================
 
 Both levels are signed off: SIGNOFF PASS for the lane and the top in the
-clean run of release 1.4 and again under the release bars in its release
-run. The lane meets setup by 65.8 ps at SS and hold by 11.2 ps at FF, the
-top by 43.9 ps and 8.6 ps. Flat timing of the top with its lanes meets every
+clean run of release 1.5 and again under the release bars in its release
+run. The lane meets setup by 67.1 ps at SS and hold by 10.1 ps at FF, the
+top by 27.2 ps and 9.9 ps. Flat timing of the top with its lanes meets every
 budget in both modes at SS and FF, read as the sign-off reads the reference
-register: functional setup +43.5 ps at SS and hold +8.6 ps at FF. The worst
+register: functional setup +26.3 ps at SS and hold +9.9 ps at FF. The worst
 hold margin is small. The sign-off pending list holds each open item with
 its figure, and the status table of the repository README (Mackay-RPD
 Replay Distributor, section 1) is the reference for the current state.

@@ -376,7 +376,11 @@ delay that the lane's timing views give, so it reaches a lane pin earlier than
 the strip's registers by that delay, and the launch register and the lane's
 input register of each lane bus see nearly the same clock arrival. A buffer
 (BUFx4) ahead of each lane clock pin then moves each lane about 40 ps later at
-SS and 15 ps at FF, which gives the egress ports their hold at FF. A designed
+SS and 15 ps at FF, which gives the egress ports their hold at FF. The tree
+builder follows the lanes' insertion delay only loosely, and the egress nets
+take no repair, so from release 1.5 each lane whose egress ports miss the
+10 ps hold margin at FF on global routes gets further BUFx4 ahead of its
+clock pin, one at a time, up to six. A designed
 trunk down the strip was laid out against this tree and did no better. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
 of the period). The cycle of 1,205 ps less 36 ps of uncertainty and the 60 ps
 of skew leaves 1,109 ps for the launch flop, the wire and the capture flop's
@@ -406,7 +410,7 @@ strip. The slew at the pins of both trees is measured on the final layout.
 =======
 
 Scan is full, except the flops of the reset synchronizers, which need an
-asynchronous reset. Chains are stitched in the layout flow, so ``scan_out`` is
+asynchronous reset, and the spare flops (section 16), which are on no chain. Chains are stitched in the layout flow, so ``scan_out`` is
 0 in the RTL. No chain mixes clock domains, and no chain ends on the first stage
 of a synchronizer. The following table gives the chains. Chain j of
 ``u_laneK`` uses index 4K + j.
@@ -1077,3 +1081,97 @@ Changes after the freeze:
   the register files' clock pins switch on every edge of ``core_clk``
   whatever their enables, and in release 1.3 they take most of each lane's
   power in the workload (section 14.9).
+
+16 Spare cells
+==============
+
+Both levels carry spare clusters, so that a small fix after the base layers
+are made needs new masks for the metal layers only. A cluster holds the cells
+that such a fix most often needs, in RVT, the threshold voltage of most of
+the logic at both levels. The following table gives one cluster, which is
+14 cells and 1.589 um2.
+
+================== ===== =========================================
+Cell               Count Inputs
+================== ===== =========================================
+NAND2xp5           2     tied high
+NOR2xp33           2     tied low
+INVx2              2     tied low
+AOI22xp5           1     tied high
+OAI22xp5           1     tied low
+XOR2xp5            1     tied low
+BUFx4f             1     tied low
+SDFHx1             2     D, SI and SE tied low, CLK on ``core_clk``
+TIELOx1            1     none
+TIEHIx1            1     none
+================== ===== =========================================
+
+Every input of a spare is tied to its own cluster's tie cells, so a change
+reconnects it with local metal, and every output is left open. The spare
+flops are the scan flop that the scan step uses. They are sinks of the free
+``core_clk`` tree, so a flop taken into use needs no clock wiring, and they
+are on no scan chain. Instances are named ``spare_<cluster>_<cell>_<index>``
+(``spare_7_NAND2xp5_1``), and the tie nets ``spare_<cluster>_tie_lo`` and
+``spare_<cluster>_tie_hi``.
+
+The clusters lie on a regular grid over the standard-cell rows, one each
+20 x 20 um in the lane and one each 30 x 30 um over the top's west strip.
+Each grid point is moved to the nearest place, within a third of the pitch,
+where the cluster and a margin of 1 um around it lie on rows and clear of
+every macro halo and pin-access channel, and a point with no such place is
+dropped. At the top the clusters keep to the strip, clear of the lane access
+channel and the central region, so none lies in the egress port-buffer
+column or a channel between lanes. They also keep between the southmost and
+northmost of the strip's ``core_clk`` registers (y = 104.4 to 504.2 um),
+because spare flops beyond that span, at the strip's south end and beside
+the ``fab_clk`` logic at its north end, stretched the ``core_clk`` tree by
+over 100 um and made every strip register 40 ps later at SS.
+
+The clusters are created in the placement step after global placement and
+after the chains are stitched, legalized by the detailed placer and then
+fixed. The spare gates, tie cells and tie nets are dont-touch. The spare
+flops are fixed but free, because the tree builder must connect their clock
+pins. In the lane they are sinks of the tree as it is built. At the top
+they are taken off ``core_clk`` before the tree is built and hung on the
+nearest leaf net after it, so that the tree has the sinks of release 1.4.
+Built with them, the tree put the lane clock pins so far ahead of the
+strip's registers that the lanes needed four to six more delay buffers
+(section 9), and the scan outputs of ``u_lane7`` then missed setup by
+4.3 ps. Every saved stage from placement on checks that each spare is still
+there, in its place and unresized. The following table gives the counts.
+
+============ ======== ===== ===== ===========================================
+Level        Clusters Cells Flops Utilization
+============ ======== ===== ===== ===========================================
+``u_laneK``  19       266   38    52.0% without spares, 52.3% with them
+replay_top   24       336   48    west strip only
+Block        176      2,464 352   eight lanes and the top
+============ ======== ===== ===== ===========================================
+
+The lane's utilization is that of its floorplan report, in the frozen
+outline of section 14.1. The spare flops add 38 sinks to the lane's
+``core_clk`` tree, 0.9% of its 4,153 scan flops, and 48 to the top's.
+
+16.1 Metal-only change
+----------------------
+
+A fix that the spares can carry is made on the routed database of the
+signed-off release, as follows.
+
+1. A change list names each spare pin and the net that it joins, and each
+   logic pin that leaves its net. A spare input leaves its tie net, and a
+   spare flop keeps its clock.
+2. The pins are reconnected on the routed database, with the dont-touch of
+   the spares and tie nets in the change lifted for it. Every cell keeps its
+   master, its place and its orientation, and the fill stays.
+3. The wires of the touched nets alone are removed, and those nets are
+   routed again by an incremental global route and a detailed route.
+4. Both levels' sign-off runs whole on the changed layout, with a
+   ``[frozen]`` entry that names the released database as the start and
+   ``keep = ["base_layers", "pins", "outline"]``, so that the check shows
+   the same cells in the same places, fill included, and unchanged pins
+   and outline. The equivalence of the changed netlist is proved against
+   the changed RTL.
+
+Release 1.5 carries no change, so this procedure is written down and not
+applied.
