@@ -126,4 +126,6 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 14:00   replay_top  sign-off  +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, trial, all but record
 13:51   replay_lane sign-off  +67.1     n/a       +10.1 FF  0        0     21,330   2026-12-27-spare-cells, clean run, PASS
 14:39   replay_top  sign-off  +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, clean run, PASS
+15:04   replay_lane release   +67.1     n/a       +10.1 FF  0        0     21,330   2026-12-27-spare-cells, release 1.5, PASS
+15:48   replay_top  release   +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, release 1.5, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
