@@ -222,8 +222,9 @@ Both stay within their limits, and the skew is a reported figure.
   electrical checks passed with it, and no slew at the spare flops' clock
   pins was read apart from them.
 - ``make own-checks-bad`` ran on the trial build, whose layouts equal the
-  clean run's (14:13, rc 0): every check failed on its bad input, among them
-  the placement check on a lane with ``spare_0_SDFHx1_0`` joined to chain 0
-  (``FAIL scan/spares``), the gate check on a lane with one gate's test
-  enable tied low (19 of 20), and the floorplan targets on a lane without
-  spares.
+  clean run's (14:13, rc 0), and again on the release build after the
+  hand-off (16:02 to 16:07, rc 0). Every check failed on its bad input,
+  among them the placement check on a lane with ``spare_0_SDFHx1_0``
+  joined to chain 0 (``FAIL scan/spares``), the gate check on a lane with
+  one gate's test enable tied low (19 of 20), and the floorplan targets on
+  a lane without spares.
