@@ -143,7 +143,9 @@ module top_ingress (
     end
   end
 
-  assign ing_ready = ready;
+  // Ready drops at the reset's assertion, since the ready flop only clears
+  // at the next edge and a beat taken at that edge would be lost.
+  assign ing_ready = ready & reset_n;
 
   genvar slot;
   generate
