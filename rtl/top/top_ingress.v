@@ -254,36 +254,49 @@ module top_ingress (
                    | ({330{read_slot[1]}} & slot_beat[659:330])
                    | ({330{read_slot[2]}} & slot_beat[989:660]);
 
-  wire head_immediate = |(read_slot & slot_immediate);
-  wire head_waiting   = |(read_slot & slot_valid & ~slot_eligible & slot_sop);
-
   // ==========================================================================
   // Time check
   // ==========================================================================
 
-  // Every start of frame is checked in the cycle after it is written. A held
-  // head is checked again whenever the unit is free.
-  wire load_new    = accept & ing_sop;
-  wire start_new   = keep & ing_sop;
-  wire start_again = ~load_new & ~check_valid & ~late_valid & head_waiting;
+  // The check takes the oldest start of frame that has not passed, so a
+  // held head is checked again in every cycle and a start behind it waits
+  // until it passes. A slot leaves the queue in the cycle that decides it,
+  // since it becomes eligible, or is rewritten late, only at the next edge.
+  wire [2:0] slot_deciding = ({3{check_valid & ~check_hold}} & check_slot)
+                           | ({3{late_valid}} & late_slot);
+  wire [2:0] slot_waiting  = slot_valid & slot_sop & ~slot_eligible & ~slot_deciding;
+
+  wire [2:0] order_first  = read_slot;
+  wire [2:0] order_second = {read_slot[1:0], read_slot[2]};
+  wire [2:0] order_third  = {read_slot[0], read_slot[2:1]};
+
+  wire       wait_first  = |(order_first & slot_waiting);
+  wire       wait_second = |(order_second & slot_waiting);
+  wire       wait_third  = |(order_third & slot_waiting);
+  wire       start_old   = wait_first | wait_second | wait_third;
+  wire [2:0] old_slot    = wait_first ? order_first : wait_second ? order_second : order_third;
+
+  wire       start_new   = keep & ing_sop & ~start_old;
 
   always @(posedge core_clk) begin
     if (!reset_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= start_new | start_again;
+      check_valid <= start_old | start_new;
     end
   end
 
   always @(posedge core_clk) begin
-    if (load_new) begin
+    if (start_old) begin
+      check_slot      <= old_slot;
+      check_lane      <= ({8{old_slot[0]}} & slot_lane[7:0])
+                       | ({8{old_slot[1]}} & slot_lane[15:8])
+                       | ({8{old_slot[2]}} & slot_lane[23:16]);
+      check_immediate <= |(old_slot & slot_immediate);
+    end else if (start_new) begin
       check_slot      <= write_slot;
       check_lane      <= map_lane;
       check_immediate <= ing_flags[2];
-    end else if (start_again) begin
-      check_slot      <= read_slot;
-      check_lane      <= head_lane;
-      check_immediate <= head_immediate;
     end
   end
 
