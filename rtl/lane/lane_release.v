@@ -10,7 +10,7 @@ module lane_release (
   input      [47:0] head_release,
   input      [12:0] head_length,
   input      [2:0]  head_flags,
-  input             insert_at_head,
+  input             head_far,
   input             read_idle,
   output            fire,
   output reg        release_valid,
@@ -64,7 +64,7 @@ module lane_release (
   wire [2:0]  lag_quarters = lag_big ? 3'b000 : {lag[10:0] <= 11'd300, lag[10:0] <= 11'd601, lag[10:0] <= 11'd902};
 
   // late and immediate frames start now
-  wire        immediate = head_flags[2];
+  wire        immediate = head_flags[2] | head_far;
   wire        late = ~immediate & lag_big & line_big;
   wire        at_once = immediate | late;
   wire [2:0]  quarters = at_once ? 3'b111 : (lag_quarters | line_quarters);
@@ -75,9 +75,7 @@ module lane_release (
   wire [18:0] line_base = {1'b0, billed_length, 5'd0} + {3'd0, billed_length, 3'd0} - 19'd1610;
 
   // release decision
-  // A new descriptor that goes in ahead of the head holds the release for a
-  // cycle, because the window pops entry 0 only in the next cycle.
-  assign fire = head_valid & line_free & read_idle & ~insert_at_head & (immediate | due);
+  assign fire = head_valid & line_free & read_idle & (immediate | due);
 
   always @(posedge clock) begin
     if (reset) begin

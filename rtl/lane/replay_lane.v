@@ -257,7 +257,8 @@ module replay_lane #(
   wire [12:0]  head_length;
   wire [2:0]   head_flags;
   wire [6:0]   head_start;
-  wire         insert_at_head;
+  wire         head_far;
+  wire         fire;
 
   lane_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -271,16 +272,17 @@ module replay_lane #(
     .insert_flags   (entry_flags),
     .insert_start   (entry_start),
     .pop            (release_valid),
+    .fire           (fire),
+    .port_time      (port_time_q),
     .head_valid     (head_valid),
     .head_release   (head_release),
     .head_length    (head_length),
     .head_flags     (head_flags),
     .head_start     (head_start),
-    .insert_at_head (insert_at_head)
+    .head_far       (head_far)
   );
 
   // release
-  wire         fire;
   wire         read_idle;
   wire [3:0]   release_segment;
   wire [12:0]  release_length;
@@ -297,7 +299,7 @@ module replay_lane #(
     .head_release    (head_release),
     .head_length     (head_length),
     .head_flags      (head_flags),
-    .insert_at_head  (insert_at_head),
+    .head_far        (head_far),
     .read_idle       (read_idle),
     .fire            (fire),
     .release_valid   (release_valid),
