@@ -13,9 +13,8 @@ The replay distributor (``replay_top``) accepts recorded frames on four
 256-bit ingress streams and sends each one on one of eight 200GbE egress client
 interfaces at the time at which it was captured, shifted by a per-port offset.
 This document gives everything that is seen at the block's ports and registers,
-fully enough for a testbench to be written from it. It describes release 1.2,
-and the additions of release 1.3 are marked where they apply. Times are
-unsigned picoseconds. A byte at 200 Gb/s takes 40 ps.
+fully enough for a testbench to be written from it. Times are unsigned
+picoseconds. A byte at 200 Gb/s takes 40 ps.
 
 The core clock ``core_clk`` runs at 830.08 MHz. The block models its period as
 exactly 1,205 ps (``PERIOD_PS``), and ``time_now`` is expected to advance by
@@ -155,15 +154,18 @@ frame is held.
 
 * A frame with the immediate flag has C replaced by Q.
 * Otherwise, while D is above the lead, the frame is held at its sop beat,
-  and its stream sends nothing else.
+  and its stream sends nothing else to the lanes. Meanwhile the port goes on
+  taking beats until its buffer holds two more beats of mapped frames. The
+  frames of unmapped interfaces among them are taken and dropped.
 * Otherwise, if D is below -2^46 ps, C is replaced by ``Q - 2^46``, so that the
-  lane sends the frame at once and counts it late.
+  lane sends the frame at once and counts it late. The new capture time is
+  written in the cycle after the check, so a clamped frame spends one more
+  cycle at ingress.
 
-In release 1.2 the lead is fixed at ``LEAD_PS`` = 180,750 ps (150 cycles).
-Release 1.3 adds the ``LEAD`` register (4.2), which resets to the same value,
-and the hold compares D with the value of ``LEAD`` on all four streams. A
-held frame is checked against the value in use in the cycle of each check,
-and a frame that has passed the hold is not affected by a later write.
+The lead is the value of the ``LEAD`` register (4.2), which resets to
+180,750 ps (150 cycles) and applies to all four streams. A held frame is
+checked against the value in use in the cycle of each check, and a frame
+that has passed the hold is not affected by a later write.
 
 The hold bounds the time for which a frame can take FIFO space before it is
 due, so one early frame cannot block the other streams that feed its lane for
@@ -177,14 +179,18 @@ Distributor Specification, section 14.6.
 A frame longer than 128 beats is cut at its 128th beat. That beat is sent with
 eop, empty 0 and the error flag set, the rest of the frame is accepted and
 discarded, ``TRUNCATED`` counts the frame and ``IRQ_STATUS.truncated`` is set.
+An unmapped frame longer than 128 beats is dropped whole and counted by
+``DROP_UNMAPPED`` only, not by ``TRUNCATED``.
 
 3.3 Streams and lanes
 ---------------------
 
 Each stream sends at most one beat a cycle to one lane, and each lane takes at
-most one beat a cycle. A lane is held by one stream from a frame's sop beat to
-its eop beat. When more than one stream has a frame for a free lane, the lane
-takes them in round-robin order, starting with the stream after the one that it
+most one beat a cycle. A dropped beat, of an unmapped frame or of the discarded
+tail of a cut frame, takes a cycle of its stream as a sent beat does, and no
+cycle of a lane. A lane is held by one stream from a frame's sop beat to its
+eop beat. When more than one stream has a frame for a free lane, the lane takes
+them in round-robin order, starting with the stream after the one that it
 served last. The frames of one stream keep their order. Frames from different
 streams reach a lane in grant order, and the lane restores release-time order
 over ``WINDOW_DEPTH`` (16) frames (3.5).
@@ -241,11 +247,13 @@ the segment stream.
 
 Each lane keeps up to ``WINDOW_DEPTH`` frames that are complete in its buffer,
 sorted by release time in a window. The head is the frame with the earliest
-release time; of two equal times the one that arrived first leads. A frame
-enters the window when there is room. If frames arrive more than
-``WINDOW_DEPTH`` frames out of release order, a frame can be due before it
-enters the window. It is then sent as soon as it reaches the head, and counted
-late.
+release time, and of two equal times the one that arrived first leads.
+
+A frame enters the window when there is room. A frame that waits for room is
+in time for release 5 cycles after the release that made room. If frames
+arrive more than ``WINDOW_DEPTH`` frames out of release order, a frame can be
+due before it enters the window. It is then sent as soon as it reaches the
+head, and counted late.
 
 3.6 Latency
 -----------
@@ -278,8 +286,23 @@ reached S - 10,845 ps.
 
 A frame whose eop beat is transferred in cycle 0 is in the window in time for
 release in cycle 10, provided that its lane's buffer has room for its beats and
-no other stream holds the lane. Its first byte is then on the pins in cycle 15
-at the earliest.
+no other stream holds the lane. In steady flow every beat behind a sop waits
+the cycle that the sop spends in the time check. A source that holds valid at
+0 for a cycle between a frame's sop and eop beats lets the ingress buffer
+catch up, and the frame is then in the window in time for release in cycle 9.
+A late or immediate frame reaches the pins 5 cycles after its release, so the
+first byte of a frame is on the pins in cycle 14 at the earliest.
+
+A frame whose capture time is clamped (3.2) spends one more cycle at ingress.
+A clamped frame of 1 to 3 beats whose eop beat is transferred in cycle 0 is
+released from cycle 11. A longer one holds its stream's ready at 0 for one
+cycle, and is released from cycle 10.
+
+Up to two beats behind a held frame's sop, the eop beat of a short frame among
+them, can be taken before it passes the hold, so its release is counted from
+its check. A held frame of B beats whose check passes in cycle k is in time for
+release in cycle k + B + 8, or 10 cycles after its eop beat is transferred if
+that is later.
 
 4 Registers
 ===========
@@ -294,9 +317,11 @@ cycles, the first with ``hreadyout`` 0, as AHB-Lite requires.
 
 The ID and interrupt registers are answered in the fabric domain with no wait
 state. Every other register lives in the core domain. An access to one of them
-is passed to the core domain with a handshake and takes a few wait states.
-While the core domain is in reset it is answered at once with ERROR and nothing
-is changed.
+is passed to the core domain with a handshake and takes 4 to 9 wait states at
+the rated clocks. While the core domain is in reset it is answered at once
+with ERROR and nothing is changed. The fabric side learns through a
+synchronizer that the core domain has left reset, so such an access also gets
+ERROR for up to 3 ``fab_clk`` cycles after that.
 
 A write takes effect at the end of the core cycle in which it is performed. A
 frame, a counter or a read in the same core cycle sees the old value. A counter
@@ -315,7 +340,7 @@ Address   Name              Type  Fields
 0x000     ID                R     0x52504401
 0x004     IRQ_STATUS        W1C   [0] late, [1] unmapped, [2] truncated
 0x008     IRQ_ENABLE        RW    [2:0] enables the bits of IRQ_STATUS
-0x010     LEAD              RW    [17:0] ingress lead in ps (reset 180,750), from release 1.3
+0x010     LEAD              RW    [17:0] ingress lead in ps (reset 180,750)
 0x020     DROP_UNMAPPED     R     frames dropped because their interface had no map entry
 0x024     TRUNCATED         R     frames cut at 128 beats
 0x100+4i  MAP[i], i<32      RW    [2:0] port, [3] valid
@@ -327,20 +352,19 @@ Address   Name              Type  Fields
 0x30C+16K MARK_HI[K]        R     bits 47:32 of that time, as captured by the last read of MARK_LO[K]
 ========= ================= ===== ========================================================================
 
+Bits that a register does not list read as 0 and are ignored on a write.
 Counters are 32 bits and wrap. A write to a read-only register gets an OKAY
-response and changes nothing.
-
-``LEAD`` lives in the core domain. Bits [31:18] read as 0 and are ignored on
-a write, so the largest lead is 262,143 ps (217.5 cycles). In release 1.2 the
-address 0x010 is not listed, and an access to it gets an ERROR response.
+response and changes nothing. The largest lead is 262,143 ps (217.5 cycles).
 
 A write to ``OFFSET_LO[K]`` only stores the value. A write to ``OFFSET_HI[K]``
 applies the stored low word and the written high word together, so the port
 time steps once. A read of either half returns the offset in use.
 
 ``ahb_irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is not 0. An event sets its
-status bit within 8 ``fab_clk`` cycles. If a write of 1 to a bit and a new event
-meet, the bit stays set.
+status bit within 8 ``fab_clk`` cycles of the sop transfer of an unmapped
+frame, the transfer of the 128th beat of a cut frame, or the first byte of a
+late frame at the egress pins. If a write of 1 to a bit and a new event meet,
+the bit stays set.
 
 5 Resets
 ========
@@ -351,23 +375,27 @@ block. The following table gives what each reset does alone.
 ============ ==================== ==========================================================
 Reset        Minimum length       Clears
 ============ ==================== ==========================================================
-core_rst_n   16 core_clk cycles   map, offsets, counters, every lane's buffers, windows and
-                                  line time, the allocator and ingress stages, and the core
-                                  end of the register handshake
+core_rst_n   16 core_clk cycles   map, offsets and their stored low words, counters, every
+                                  lane's buffers, windows and line time, the allocator and
+                                  ingress stages, and the core end of the register handshake
 fab_rst_n    8 fab_clk cycles     IRQ_STATUS, IRQ_ENABLE, the AHB state and the fabric end of
                                   the register handshake
 ============ ==================== ==========================================================
 
-In release 1.3 a core reset also returns ``LEAD`` to its reset value. A core
-reset alone leaves ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are. An
-access that was waiting for the core domain ends with ERROR. A fabric reset
-alone leaves traffic and configuration as they are, and an access that was
-passed to the core domain is abandoned, whether or not the core performed it.
+A core reset also returns ``LEAD`` to its reset value. A core reset alone
+leaves ``IRQ_STATUS`` and ``IRQ_ENABLE`` as they are. An access whose data
+phase has ``hreadyout`` 0 when ``core_rst_n`` falls ends with ERROR. A fabric
+reset alone leaves traffic and configuration as they are, and an access that
+was passed to the core domain is abandoned, whether or not the core performed
+it. Event levels are stretched over 8 ``core_clk`` cycles, so an event during
+a fabric reset, or just before its release, may or may not set its status bit
+afterwards.
 
 No port accepts a transfer while the logic behind it is in reset:
 
 * ``ingN_ready`` is 0 from the assertion of ``core_rst_n`` until the core
-  domain has left reset; frames in flight are lost, and ``egrK_valid`` is 0.
+  domain has left reset, and frames in flight are lost. ``egrK_valid`` is 0
+  from the third rising edge of ``core_clk`` after the assertion.
 * ``ahb_hreadyout`` is 0 from the assertion of ``fab_rst_n`` until the fabric
   domain has left reset, so an address phase presented then waits and is taken
   in the first cycle after.
@@ -398,7 +426,7 @@ AHB write and core update of one register        the write wins for RW registers
 Counter read in the cycle of a count             the old value is read, the count is kept
 Map write during a frame                         the frame keeps the entry read at its sop
 Offset write during traffic                      port time steps once; queued frames are due at the new times
-LEAD write and a held frame (release 1.3)        checked against the new value from the next core cycle
+LEAD write and a held frame                      checked against the new value from the next core cycle
 LEAD write and a frame past the hold             the frame is not affected
 IRQ_STATUS clear and an event together           the bit stays set
 ================================================ =================================================

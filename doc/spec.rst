@@ -77,12 +77,12 @@ beat_time       in    64    west capture time as the ingress stage left it, read
 beat_sop        in    1     west first beat of a frame
 beat_eop        in    1     west last beat of a frame
 beat_empty      in    5     west unused bytes at the top of the eop beat
-beat_flags      in    3     west [0] error, [1] mark, [2] immediate, read at sop
+beat_flags      in    3     west [0] error, read at sop and at eop (set by ingress on the 128th beat of a cut frame); [1] mark, [2] immediate, read at sop
 credit          out   2     west FIFO beats reclaimed in this cycle, 0 to 2
 port_time       in    48    west low 48 bits of ``time_now + OFFSET[K]``
 reg_read        in    1     west one cycle for each AHB read of the lane's registers
 reg_addr        in    2     west 0 FRAMES, 1 LATE, 2 MARK_LO, 3 MARK_HI
-reg_rdata       out   32    west register selected in the previous cycle
+reg_rdata       out   32    west register that reg_addr selected at the lane's pins two cycles earlier
 late_event      out   1     west one cycle for each late frame
 egr_valid       out   1     east as ``egrK_valid``
 egr_data        out   256   east as ``egrK_data``
@@ -310,8 +310,10 @@ measured results of the rebank.
 A frame's scheduled start, its lateness and the segment in which it starts are
 defined in the Replay Distributor Interface, section 3.4. Inside the lane the
 release time is the capture time less ``PATH_LATENCY_PS``, and the line-free
-time is kept as a countdown of the time left. The release comparison in cycle 0 uses the port time that
-the time base launched from the ``time_now`` of cycle -4.
+time is kept as a countdown of the time left. The release comparison in
+cycle 0 uses the port time that the time base launched from the ``time_now``
+of cycle -4. A frame can be released from the sixth cycle after the one in
+which its eop beat is at the lane's west pins.
 
 The following table gives the lane's stages from release to pin. The stage
 numbers are those of the Replay Distributor Interface, section 3.6, and no
