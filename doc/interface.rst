@@ -53,7 +53,7 @@ one stream.
 Port           Dir   Width    Description
 ============== ===== ======== ==========================================================
 ingN_valid     in    1        beat valid
-ingN_ready     out   1        beat accepted when valid is also 1; driven from a flop
+ingN_ready     out   1        beat accepted when valid is also 1; driven from a flop, gated by the core reset
 ingN_data      in    256      frame bytes; byte i of the beat in bits [8i+7:8i]
 ingN_sop       in    1        first beat of a frame
 ingN_eop       in    1        last beat of a frame
@@ -121,7 +121,7 @@ ahb_hwrite     in    1        1 for a write
 ahb_hsize      in    3        must be 2 (32 bits)
 ahb_hwdata     in    32       write data, in the data phase
 ahb_hready     in    1        previous transfer complete on the bus
-ahb_hreadyout  out   1        this slave's data phase is complete
+ahb_hreadyout  out   1        this slave's data phase is complete; driven from a flop, gated by the fabric reset
 ahb_hrdata     out   32       read data
 ahb_hresp      out   1        1 for an ERROR response
 ahb_irq        out   1        interrupt, active high, driven from a flop
@@ -148,15 +148,19 @@ is not valid, the whole frame is dropped, ``DROP_UNMAPPED`` counts it and
 
 The ingress stage then compares the frame's capture time C with the port time Q
 of its destination, both 64 bits, as the signed difference ``D = C - Q``.
-Q is the port time from the ``time_now`` of four cycles before the check, which
-is made in the cycle after the sop beat is transferred and repeated while the
-frame is held.
+Q is the port time from the ``time_now`` of four cycles before the check.
+Each stream has one time check, which checks the oldest sop in the stream's
+buffer that has not yet passed. A frame is first checked in the cycle after
+its sop beat is transferred or, when an earlier frame of its stream is held,
+in the cycle after that frame passes.
 
 * A frame with the immediate flag has C replaced by Q.
 * Otherwise, while D is above the lead, the frame is held at its sop beat,
-  and its stream sends nothing else to the lanes. Meanwhile the port goes on
-  taking beats until its buffer holds two more beats of mapped frames. The
-  frames of unmapped interfaces among them are taken and dropped.
+  and its stream sends nothing else to the lanes. A held frame is checked
+  again in every core cycle, and passes at the first check with D at or
+  below the lead. Meanwhile the port goes on taking beats until its buffer
+  holds two more beats of mapped frames. The frames of unmapped interfaces
+  among them are taken and dropped, and do not delay its checks.
 * Otherwise, if D is below -2^46 ps, C is replaced by ``Q - 2^46``, so that the
   lane sends the frame at once and counts it late. The new capture time is
   written in the cycle after the check, so a clamped frame spends one more
@@ -169,12 +173,14 @@ that has passed the hold is not affected by a later write.
 
 The hold bounds the time for which a frame can take FIFO space before it is
 due, so one early frame cannot block the other streams that feed its lane for
-long. A lead of 150 cycles covers the longest frame (128 beats at one beat a
-cycle), the stages from ingress to the lane's window and the 5 cycles from
-release to the pins. A shorter lead suits a recording whose frames and bursts
-are known to be shorter. Below the lead that a recording needs, frames are
-sent late and counted. The rule for choosing ``LEAD`` is given in the Replay
-Distributor Specification, section 14.6.
+long. Across offset writes the bound is a release time 2^18 ps ahead, just
+above the largest lead, because a frame that a step back of port time puts that
+far ahead is sent at once (3.5). A lead of 150 cycles covers the longest frame
+(128 beats at one beat a cycle), the stages from ingress to the lane's window
+and the 5 cycles from release to the pins. A shorter lead suits a recording
+whose frames and bursts are known to be shorter. Below the lead that a
+recording needs, frames are sent late and counted. The rule for choosing
+``LEAD`` is given in the Replay Distributor Specification, section 14.6.
 
 A frame longer than 128 beats is cut at its 128th beat. That beat is sent with
 eop, empty 0 and the error flag set, the rest of the frame is accepted and
@@ -247,13 +253,30 @@ the segment stream.
 
 Each lane keeps up to ``WINDOW_DEPTH`` frames that are complete in its buffer,
 sorted by release time in a window. The head is the frame with the earliest
-release time, and of two equal times the one that arrived first leads.
+release time, and of two equal times the one that arrived first leads. The
+lane releases the head whenever it is due and its line is free, also in a
+cycle in which a new frame enters the window ahead of it.
 
 A frame enters the window when there is room. A frame that waits for room is
 in time for release 5 cycles after the release that made room. If frames
 arrive more than ``WINDOW_DEPTH`` frames out of release order, a frame can be
 due before it enters the window. It is then sent as soon as it reaches the
 head, and counted late.
+
+A frame whose release time R is far ahead of the port time Q of the release
+comparison (3.6), with ``(R - Q) mod 2^48`` at least 2^18 ps (262,144 ps) and
+less than 2^47 ps, is sent at once as an immediate frame. It waits only for
+the line, starts with S = T, is counted in ``FRAMES[K]`` and not in
+``LATE[K]``, and goes ahead of every frame in the window that is not so far
+ahead. Such frames keep their arrival order. The lane tests a frame for this
+when it enters the window and, at the head, in every cycle.
+
+No frame that has passed the hold is that far ahead, because the largest
+lead is 262,143 ps and the release time is 10,845 ps before the capture time
+(3.6). A frame gets there only when the port time steps back, by an offset
+write or by ``time_now`` stepping back. A recording replayed again with its
+offset moved back therefore sends the frames still queued from the previous
+pass at once, and the new pass on time.
 
 3.6 Latency
 -----------
@@ -425,7 +448,10 @@ AHB access during a core reset                   ERROR at once, nothing changed
 AHB write and core update of one register        the write wins for RW registers
 Counter read in the cycle of a count             the old value is read, the count is kept
 Map write during a frame                         the frame keeps the entry read at its sop
-Offset write during traffic                      port time steps once; queued frames are due at the new times
+Offset write during traffic                      port time steps once and queued frames are due at the new
+                                                 times, but a frame that the step puts 262,144 ps or more
+                                                 ahead of its port time is sent at once, ahead of the
+                                                 others, as an immediate frame
 LEAD write and a held frame                      checked against the new value from the next core cycle
 LEAD write and a frame past the hold             the frame is not affected
 IRQ_STATUS clear and an event together           the bit stays set

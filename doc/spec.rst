@@ -217,11 +217,15 @@ The following table lists the lane units in data-flow order.
    * - window
      - ``WINDOW_DEPTH`` descriptors in flops, sorted by release time. A
        descriptor from the queue is inserted in one cycle by comparing it with
-       every entry. The head is always the earliest, and of two equal times the
-       older leads.
+       every entry. Far-ahead descriptors (section 7) lead in arrival order,
+       and behind them the earliest leads, the older of two equal times
+       first. The pop comes in the cycle after a release and removes the
+       released entry, which is entry 1 when a new entry went in at the head
+       in the release cycle, and entry 0 otherwise.
    * - release
-     - Sends the head when the port time has reached its release time and the
-       line is free (section 7).
+     - Sends the head when the line is free and the port time has reached its
+       release time, or at once for an immediate or far-ahead head (section
+       7), also in a cycle in which a new descriptor goes in ahead of it.
    * - read side
      - Reads the first two beats of a released frame together, one from each
        bank, and every later beat one a cycle, so the packer always has the
@@ -314,6 +318,13 @@ time is kept as a countdown of the time left. The release comparison in
 cycle 0 uses the port time that the time base launched from the ``time_now``
 of cycle -4. A frame can be released from the sixth cycle after the one in
 which its eop beat is at the lane's west pins.
+
+A descriptor whose release time is 2^18 ps (262,144 ps) or more ahead of
+the port time, modulo 2^48 and less than 2^47 ps ahead, is far ahead. The
+window tests each descriptor as it goes in and the head in every cycle, and
+a far-ahead head marks every entry behind it, which lies later in release
+order. A far-ahead frame is released as an immediate frame (Replay
+Distributor Interface, section 3.5).
 
 The following table gives the lane's stages from release to pin. The stage
 numbers are those of the Replay Distributor Interface, section 3.6, and no
@@ -724,6 +735,7 @@ PERIOD_PS         1,205 ps    830.08 MHz is 1,204.7 ps, and ``time_now`` advance
 PATH_LATENCY_PS   10,845 ps   4 time-base cycles and 5 release-to-pin cycles, 9 x 1,205 ps
 LEAD_PS           180,750 ps  150 cycles: 128 beats, 17 cycles from ingress to window, 5 to the pins
 LEAD, largest     262,143 ps  217.5 cycles, the largest value of the 18-bit register of release 1.3
+Far ahead         262,144 ps  2^18 ps, above the release time of any frame that has passed the hold
 Late clamp        2^46 ps     70.4 s, a quarter of the 2^48 ps (281.5 s) wrap of the lane's times
 ================= =========== ===========================================================
 
@@ -744,9 +756,14 @@ from it (section 15).
 The lane compares times modulo 2^48, so a time is ahead when it leads by less
 than 2^47 ps (140.7 s). The ingress hold keeps each frame in a lane within
 the lead, at most 262,143 ps, ahead of port time, and the clamp keeps it
-within 2^46 ps behind.
-All times in a lane therefore lie within one half of the modulo range, and
-the window order and the due test agree.
+within 2^46 ps behind. All times in a lane therefore lie within one half of
+the modulo range, and the window order and the due test agree.
+
+A frame that has passed the hold has a release time at most 262,143 -
+10,845 = 251,298 ps ahead of port time, and port time only moves on. Only a
+step back of port time, by an offset write or by ``time_now`` stepping
+back, can leave a queued frame 2^18 ps or more ahead, and the lane then
+sends it at once as an immediate frame (section 7).
 
 14.5 Line rate
 --------------
@@ -783,8 +800,14 @@ The lead sets how early a frame may enter its lane. At the reset value of
 150 cycles a frame passes the hold at most 150 cycles before its first byte
 is due, and is released 5 cycles before that. Its beats pass ingress at one a
 cycle, so the longest frame (128 beats) is in the FIFO, and its descriptor in
-the window, with up to 17 cycles to spare for the stages between them. A shorter lead makes long frames late
-(Design Review, row C7).
+the window, with up to 17 cycles to spare for the stages between them. A
+shorter lead makes long frames late (Design Review, row C7). After a step
+back of port time a queued frame keeps its FIFO space, and the space of
+every beat written after it, only while its release time is less than 2^18 ps
+ahead, just above the largest lead, because a frame further ahead is sent at
+once (section 14.4). The hold's bound on the time for which an early frame
+keeps FIFO space (Design Review, rows C2 and C8) therefore also holds across
+offset writes.
 
 On one port the FIFO, not the lead, then limits how far ahead data is held.
 Short frames put the most beats into a given line time. A 65-byte frame puts 3
@@ -1083,6 +1106,31 @@ Changes after the freeze:
   the register files' clock pins switch on every edge of ``core_clk``
   whatever their enables, and in release 1.3 they take most of each lane's
   power in the workload (section 14.9).
+- Each stream's ``ingN_ready`` is gated by the core domain's reset, as
+  ``ahb_hreadyout`` is by the fabric reset, so it falls at the assertion of
+  ``core_rst_n``. Reason: the ready flop clears only at the next core edge,
+  and a beat taken at that edge was lost as the ingress stage reset, while no
+  port may accept a transfer with the logic behind it in reset (Replay
+  Distributor Interface, section 5).
+- Each stream's time check takes the oldest sop in the stream's buffer that
+  has not passed, so a held frame is checked again in every core cycle and a
+  sop behind it waits until it passes. Reason: a held frame was checked at
+  most every second cycle, and the transfer of any sop behind it, of an
+  unmapped frame too, put its next check off, which delayed its release
+  (Replay Distributor Interface, section 3.2).
+- The lane releases a due head with a free line also in a cycle in which a
+  new descriptor goes in ahead of it, and the window's pop removes entry 1
+  when that happened in the release cycle and entry 0 otherwise. Reason: the
+  release was held off for that cycle, which kept a due frame from its line
+  (Replay Distributor Interface, section 3.5).
+- The window marks a descriptor whose release time is 2^18 ps or more ahead
+  of port time, as it goes in and at the head in every cycle, and the lane
+  sends a marked frame at once as an immediate frame, ahead of the others
+  (section 7). Reason: after port time stepped back, by an offset write or by
+  ``time_now``, a queued frame could lie far ahead and keep its FIFO space,
+  and the space of every beat written after it, until it was due, which the
+  hold bounds for every other frame (section 14.4, Design Review, rows C2 and
+  C8).
 
 16 Spare cells
 ==============
