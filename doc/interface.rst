@@ -263,8 +263,8 @@ arrive more than ``WINDOW_DEPTH`` frames out of release order, a frame can be
 due before it enters the window. It is then sent as soon as it reaches the
 head, and counted late.
 
-A frame whose release time R is far ahead of the port time Q of the release
-comparison (3.6), with ``(R - Q) mod 2^48`` at least 2^18 ps (262,144 ps) and
+A frame whose release time R is far ahead of the port time T of the release
+comparison (3.6), with ``(R - T) mod 2^48`` at least 2^18 ps (262,144 ps) and
 less than 2^47 ps, is sent at once as an immediate frame. It waits only for
 the line, starts with S = T, is counted in ``FRAMES[K]`` and not in
 ``LATE[K]``, and goes ahead of every frame in the window that is not so far
@@ -321,11 +321,10 @@ A clamped frame of 1 to 3 beats whose eop beat is transferred in cycle 0 is
 released from cycle 11. A longer one holds its stream's ready at 0 for one
 cycle, and is released from cycle 10.
 
-Up to two beats behind a held frame's sop, the eop beat of a short frame among
-them, can be taken before it passes the hold, so its release is counted from
-its check. A held frame of B beats whose check passes in cycle k is in time for
-release in cycle k + B + 8, or 10 cycles after its eop beat is transferred if
-that is later.
+The beats of a held frame that follow its sop can be taken before it passes
+the hold, so its release is counted from its check. A held frame of B beats
+whose check passes in cycle k is in time for release in cycle k + B + 8, or 10
+cycles after its eop beat is transferred if that is later.
 
 4 Registers
 ===========
