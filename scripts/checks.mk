@@ -13,10 +13,10 @@ CHECK_PNR    ?= $(PNR) -no_init -exit -threads 4
 CHECK_STA    ?= sta -no_init -exit -threads 4
 CHECK_REDO   := scripts/redo-if-changed
 
-OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew slvt-share \
-              floorplan-targets ir-total no-withdrawn-macro bank-select macro-gates macro-clocks
+OWN_CHECKS := scan-shift-lane scan-shift-top four-state flat-timing flat-timing-early clock-skew reset-ports \
+              slvt-share floorplan-targets ir-total no-withdrawn-macro bank-select macro-gates macro-clocks
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) enable-rates enable-rates-bad hold-check-path
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) reset-ports-run enable-rates enable-rates-bad hold-check-path
 
 # --------------------------------------------------------------------------
 # All checks
@@ -105,6 +105,65 @@ clock-skew:
 	  grep "^clock_skew" $$log || { echo "clock_skew $$corner: FAIL, no verdict, see $$log"; status=1; }; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Reset pins to the ports that they gate
+# --------------------------------------------------------------------------
+# ahb_hreadyout and ingN_ready fall at a reset's assertion through the
+# synchronizer's asynchronous clear, an arc that the timer does not follow
+# in sign-off, so no constraint bounds these paths. scripts/reset_ports.tcl
+# measures each one on the routed top with the preset and clear arcs on,
+# one session a corner, the three side by side, and fails on a delay over
+# RESET_PORTS_BOUND (ps), a path not found or a missing input. The sessions
+# take about a minute, so they rerun only when an input has changed, and
+# the verdict of the last run is shown.
+RESET_PORTS_BOUND  ?= 600
+RESET_PORTS_DIR    := $(CHECKS)/reset_ports
+RESET_PORTS_LOGS   := $(foreach corner,ss tt ff,$(RESET_PORTS_DIR)/$(corner).log)
+RESET_PORTS_INPUTS := scripts/reset_ports.tcl constraints/replay_top/func.sdc $(KIT_TCL) build/kit/lib \
+                      build/replay_top/pnr/6_final.v build/replay_top/pnr/6_final.spef \
+                      $(foreach corner,ss tt ff,build/replay_lane/abstract/replay_lane_$(corner).lib)
+
+reset-ports:
+	@mkdir -p $(CHECKS)/stamps
+	@$(CHECK_REDO) $(CHECKS)/stamps/reset_ports.stamp $(RESET_PORTS_INPUTS) -- \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-ports-run RESET_PORTS_BOUND=$(RESET_PORTS_BOUND) \
+	  || { echo "reset_ports: FAIL, an input is missing or a session failed, see above"; exit 1; }
+	@tail -n 1 $(RESET_PORTS_DIR)/report.txt
+
+# The sessions, and the report of their delays by corner.
+reset-ports-run:
+	@mkdir -p $(RESET_PORTS_DIR)
+	@for corner in ss tt ff; do \
+	  KIT_TCL=$(KIT_TCL) RESET_PORTS_BOUND=$(RESET_PORTS_BOUND) RESET_PORTS_OUT=$(RESET_PORTS_DIR) \
+	    RESET_PORTS_CORNER=$$corner $(CHECK_STA) scripts/reset_ports.tcl >$(RESET_PORTS_DIR)/$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	report=$(RESET_PORTS_DIR)/report.txt; \
+	{ echo "Reset pin to gated port, routed top, worst delay in ps, bound $(RESET_PORTS_BOUND) ps"; \
+	  echo "(paths and inputs in $(RESET_PORTS_DIR)/CORNER.rpt)"; \
+	  echo; \
+	  cat $(RESET_PORTS_LOGS) | awk '$$1 == "reset_ports" && $$4 == "->" { \
+	      key = $$3 " " $$5; if (!(key in row)) { keys[++count] = key }; \
+	      row[key] = row[key] sprintf(" %8s", $$7 == "ps" ? $$6 : "none") } \
+	    END { printf "%-10s %-13s %8s %8s %8s\n", "Pin", "Port", "SS", "TT", "FF"; \
+	      for (i = 1; i <= count; i++) { split(keys[i], part, " "); printf "%-10s %-13s%s\n", part[1], part[2], row[keys[i]] } }'; \
+	  echo; \
+	  for corner in ss tt ff; do \
+	    grep "^reset_ports $$corner: \(PASS\|FAIL\)" $(RESET_PORTS_DIR)/$$corner.log \
+	      || echo "reset_ports $$corner: FAIL, no verdict, see $(RESET_PORTS_DIR)/$$corner.log"; \
+	  done; \
+	} > $$report; \
+	failed=$$(grep "^reset_ports [a-z]*: FAIL" $$report | sed 's/^reset_ports \([a-z]*\):.*/\1/' | tr '\n' ' '); \
+	worst=$$(awk '$$1 == "reset_ports" && $$4 == "->" && $$7 == "ps" && $$6 > w { w = $$6; at = $$3 " to " $$5 " at " toupper(substr($$2, 1, 2)) } \
+	  END { if (w != "") printf "%.1f ps (%s)", w, at }' $(RESET_PORTS_LOGS)); \
+	if [ -n "$$failed" ]; then \
+	  echo "reset_ports: FAIL at $${failed% }, worst $$worst against $(RESET_PORTS_BOUND) ps, see $$report" >> $$report; \
+	else \
+	  echo "reset_ports: PASS, 5 paths at SS, TT and FF within $(RESET_PORTS_BOUND) ps, worst $$worst, see $$report" >> $$report; \
+	fi; \
+	cat $$report; \
+	[ -z "$$failed" ]
 
 # --------------------------------------------------------------------------
 # Netlist and layout figures
@@ -207,6 +266,27 @@ own-checks-bad:
 	grep "^floorplan_targets" $(CHECKS)/no_spares.txt; \
 	grep -q "no spare cells in build/replay_lane/pnr/1_floorplan.def" $(CHECKS)/no_spares.txt \
 	  || { echo "own-checks-bad: floorplan targets did not name the lane without spares"; status=1; }; \
+	mkdir -p $(CHECKS)/reset_ports_bad; \
+	KIT_TCL=$(KIT_TCL) RESET_PORTS_BOUND=10 RESET_PORTS_CORNER=tt RESET_PORTS_OUT=$(CHECKS)/reset_ports_bad/bound \
+	  $(CHECK_STA) scripts/reset_ports.tcl > $(CHECKS)/reset_ports_bad/bound.log 2>&1; \
+	grep "^reset_ports tt: \(PASS\|FAIL\)" $(CHECKS)/reset_ports_bad/bound.log; \
+	if ! grep -q "^reset_ports tt: FAIL, .*over the bound of 10 ps" $(CHECKS)/reset_ports_bad/bound.log; \
+	  then echo "own-checks-bad: reset ports passed a bound of 10 ps"; status=1; fi; \
+	if $(CHECK_PYTHON) tests/bypass_ready_gate.py --out $(CHECKS)/bypass_ready_gate/replay_top.v; then \
+	  KIT_TCL=$(KIT_TCL) RESET_PORTS_NETLIST=$(CHECKS)/bypass_ready_gate/replay_top.v RESET_PORTS_CORNER=tt \
+	    RESET_PORTS_OUT=$(CHECKS)/bypass_ready_gate $(CHECK_STA) scripts/reset_ports.tcl \
+	    > $(CHECKS)/bypass_ready_gate/reset_ports.log 2>&1; \
+	  grep "^reset_ports tt: \(PASS\|FAIL\)" $(CHECKS)/bypass_ready_gate/reset_ports.log; \
+	  if ! grep -q "^reset_ports tt: FAIL, path not found from core_rst_n to ing1_ready (1 of 5)" \
+	      $(CHECKS)/bypass_ready_gate/reset_ports.log; \
+	    then echo "own-checks-bad: reset ports found a path to ing1_ready with its reset gate bypassed"; status=1; fi; \
+	else echo "own-checks-bad: no top copy with the ing1_ready gate bypassed"; status=1; fi; \
+	KIT_TCL=$(KIT_TCL) RESET_PORTS_SPEF=$(CHECKS)/reset_ports_bad/absent.spef RESET_PORTS_CORNER=tt \
+	  RESET_PORTS_OUT=$(CHECKS)/reset_ports_bad/absent $(CHECK_STA) scripts/reset_ports.tcl \
+	  > $(CHECKS)/reset_ports_bad/absent.log 2>&1; \
+	grep "^reset_ports tt: \(PASS\|FAIL\)" $(CHECKS)/reset_ports_bad/absent.log; \
+	if ! grep -q "^reset_ports tt: FAIL, missing $(CHECKS)/reset_ports_bad/absent.spef" $(CHECKS)/reset_ports_bad/absent.log; \
+	  then echo "own-checks-bad: reset ports ran without the top's parasitics"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "own-checks-bad: PASS, every check failed on its bad input"; fi; \
 	exit $$status
 
