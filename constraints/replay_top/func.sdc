@@ -146,9 +146,13 @@ set resets [get_ports {core_rst_n fab_rst_n}]
 # Raw resets are asynchronous. They reach the reset synchronizers and,
 # for the timer, the gates of their scan bypass. Assertion is bounded to
 # one core cycle, and hold is not checked. With scan_mode at 0 the bypass
-# gate holds the pin itself off ahb_hreadyout, which then falls through the
-# synchronizer's asynchronous clear, an arc that timing does not follow;
-# the bound from fab_rst_n to that port matched no path and is gone.
+# gate holds the pin itself off the ports that the synchronized resets
+# gate, ahb_hreadyout (fab_rst_n) and ingN_ready (core_rst_n). Those fall
+# at assertion through the synchronizer's asynchronous clear, an arc that
+# the timer does not follow, so this bound does not reach them. The
+# project's own check of the routed top (make reset-ports) measures the
+# asserting path from each reset pin to each of those ports, with preset
+# and clear arcs followed, at SS, TT and FF against 600 ps.
 set_max_delay -ignore_clock_latency 1205 -from $resets
 set_false_path -hold -from $resets
 
