@@ -128,7 +128,7 @@ reset-ports:
 	@mkdir -p $(CHECKS)/stamps
 	@$(CHECK_REDO) $(CHECKS)/stamps/reset_ports.stamp $(RESET_PORTS_INPUTS) -- \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-ports-run RESET_PORTS_BOUND=$(RESET_PORTS_BOUND) \
-	  || { echo "reset_ports: FAIL, an input is missing or a session failed, see above"; exit 1; }
+	  || { echo "reset_ports: FAIL, an input is missing, or a path is over its bound or not found, see above"; exit 1; }
 	@tail -n 1 $(RESET_PORTS_DIR)/report.txt
 
 # The sessions, and the report of their delays by corner.

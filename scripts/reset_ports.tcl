@@ -99,6 +99,8 @@ if {[catch {read_spef $spef} message]} {
 }
 set ::clock_tree_built 1
 source $sdc
+# The two clocks are asynchronous, and each report would say so again.
+suppress_msg 1010
 
 # --------------------------------------------------------------------------
 # Paths
