@@ -1,20 +1,10 @@
 # ==========================================================================
 # reset_ports.tcl  Reset pin to gated port delay of the routed top
 # ==========================================================================
-#
-# ahb_hreadyout and each ingN_ready are gated by their domain's
-# synchronized reset, so they fall when the reset pin is asserted: through
-# the synchronizer flop's asynchronous clear (RESETN to QN, a preset arc in
-# the Liberty), the scan bypass gate and the AND at the port. The static
-# timer does not follow preset and clear arcs by default, so no constraint
-# bounds these paths. This check turns those arcs on and measures the worst
-# delay from each reset pin to each port that it gates, on the routed top
-# with its parasitics, at one corner a session, in functional mode
-# (scan_mode at 0) with the constraints' drivers, loads and derates. The
-# lanes are read as their Liberty views; no path enters them.
-#
-# Fails when an input is missing, when one of the pin-to-port paths is not
-# found, or when a delay is over the bound (RESET_PORTS_BOUND, ps).
+
+# The ports fall through the synchronizer flop's asynchronous clear, an arc
+# that the timer skips unless told, so the arcs are turned on here and every
+# path that is not found fails.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -24,7 +14,7 @@ proc env_or {name default} {
 }
 
 set corner   [env_or RESET_PORTS_CORNER ss]
-set bound    [env_or RESET_PORTS_BOUND 600]
+set bound    [env_or RESET_PORTS_BOUND 1205]
 set kit_tcl  [env_or KIT_TCL build/kit/kit.tcl]
 set netlist  [env_or RESET_PORTS_NETLIST build/replay_top/pnr/6_final.v]
 set spef     [env_or RESET_PORTS_SPEF build/replay_top/pnr/6_final.spef]

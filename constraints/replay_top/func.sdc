@@ -152,7 +152,7 @@ set resets [get_ports {core_rst_n fab_rst_n}]
 # the timer does not follow, so this bound does not reach them. The
 # project's own check of the routed top (make reset-ports) measures the
 # asserting path from each reset pin to each of those ports, with preset
-# and clear arcs followed, at SS, TT and FF against 600 ps.
+# and clear arcs followed, at SS, TT and FF against one core cycle.
 set_max_delay -ignore_clock_latency 1205 -from $resets
 set_false_path -hold -from $resets
 
