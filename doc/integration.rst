@@ -156,9 +156,14 @@ clock domain that uses it, four synchronizers in all. ``scan_mode`` bypasses
 them in test, so that the tester controls the resets from their pins. The
 chip may assert either reset alone, and need not time either one against a
 clock, because the block bounds the path from each reset pin to its
-synchronizers to one core cycle. The following table gives the minimum
-assertion length of each reset, from the Replay Distributor Interface,
-section 5.
+synchronizers to one core cycle (1,205 ps). The ports that a reset gates,
+``ingN_ready`` for ``core_rst_n`` and ``ahb_hreadyout`` for ``fab_rst_n``,
+fall through the synchronizer's asynchronous clear, and the path from the
+reset pin to each of them is bounded to one core cycle too, at every corner.
+A register that samples such a port sees 0 at every clock edge that comes
+at least 1,205 ps after the assertion at the block's pin, plus the chip's
+delay from the port to that register and its setup time. The following table gives the minimum assertion length of each
+reset, from the Replay Distributor Interface, section 5.
 
 ============== ==================== ======================= =====================================
 Port           Synchronized into    Minimum assertion       Domain out of reset
