@@ -112,6 +112,7 @@ module top_ingress (
 
   reg          check_valid;
   reg  [2:0]   check_slot;
+  reg  [63:0]  check_time;
   reg  [7:0]   check_lane;
   reg          check_immediate;
   wire         check_hold;
@@ -260,50 +261,53 @@ module top_ingress (
 
   // The check takes the oldest start of frame that has not passed, so a
   // held head is checked again in every cycle and a start behind it waits
-  // until it passes. A slot leaves the queue in the cycle that decides it,
-  // since it becomes eligible, or is rewritten late, only at the next edge.
-  wire [2:0] slot_deciding = ({3{check_valid & ~check_hold}} & check_slot)
-                           | ({3{late_valid}} & late_slot);
-  wire [2:0] slot_waiting  = slot_valid & slot_sop & ~slot_eligible & ~slot_deciding;
+  // until it passes. The next slot is chosen from registered state alone,
+  // and the hold result only decides whether the checked slot stays, to
+  // keep the subtractor off the choice.
+  wire [2:0] slot_other = slot_valid & slot_sop & ~slot_eligible
+                        & ~({3{check_valid}} & check_slot)
+                        & ~({3{late_valid}} & late_slot);
 
   wire [2:0] order_first  = read_slot;
   wire [2:0] order_second = {read_slot[1:0], read_slot[2]};
   wire [2:0] order_third  = {read_slot[0], read_slot[2:1]};
 
-  wire       wait_first  = |(order_first & slot_waiting);
-  wire       wait_second = |(order_second & slot_waiting);
-  wire       wait_third  = |(order_third & slot_waiting);
-  wire       start_old   = wait_first | wait_second | wait_third;
-  wire [2:0] old_slot    = wait_first ? order_first : wait_second ? order_second : order_third;
+  wire       other_first  = |(order_first & slot_other);
+  wire       other_second = |(order_second & slot_other);
+  wire       other_third  = |(order_third & slot_other);
+  wire       start_other  = other_first | other_second | other_third;
+  wire [2:0] other_slot   = other_first ? order_first : other_second ? order_second : order_third;
 
-  wire       start_new   = keep & ing_sop & ~start_old;
+  wire       start_new    = keep & ing_sop;
+  wire       check_again  = check_valid & check_hold;
 
   always @(posedge core_clk) begin
     if (!reset_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= start_old | start_new;
+      check_valid <= check_again | start_other | start_new;
     end
   end
 
   always @(posedge core_clk) begin
-    if (start_old) begin
-      check_slot      <= old_slot;
-      check_lane      <= ({8{old_slot[0]}} & slot_lane[7:0])
-                       | ({8{old_slot[1]}} & slot_lane[15:8])
-                       | ({8{old_slot[2]}} & slot_lane[23:16]);
-      check_immediate <= |(old_slot & slot_immediate);
-    end else if (start_new) begin
-      check_slot      <= write_slot;
-      check_lane      <= map_lane;
-      check_immediate <= ing_flags[2];
+    if (!check_again) begin
+      if (start_other) begin
+        check_slot      <= other_slot;
+        check_lane      <= ({8{other_slot[0]}} & slot_lane[7:0])
+                         | ({8{other_slot[1]}} & slot_lane[15:8])
+                         | ({8{other_slot[2]}} & slot_lane[23:16]);
+        check_immediate <= |(other_slot & slot_immediate);
+        check_time      <= ({64{other_slot[0]}} & slot_time[63:0])
+                         | ({64{other_slot[1]}} & slot_time[127:64])
+                         | ({64{other_slot[2]}} & slot_time[191:128]);
+      end else if (start_new) begin
+        check_slot      <= write_slot;
+        check_lane      <= map_lane;
+        check_immediate <= ing_flags[2];
+        check_time      <= ing_time;
+      end
     end
   end
-
-  // Capture time of the checked slot
-  wire [63:0] check_time = ({64{check_slot[0]}} & slot_time[63:0])
-                         | ({64{check_slot[1]}} & slot_time[127:64])
-                         | ({64{check_slot[2]}} & slot_time[191:128]);
 
   // Port time of the destination
   wire [511:0] port_time_masked;
