@@ -15,6 +15,7 @@ package replay_model_pkg;
   localparam longint    LEAD_RESET_PS   = 180750;
   localparam longint    LEAD_LIMIT_PS   = 262143;
   localparam longint    LATE_LIMIT_PS   = 64'sh0000_4000_0000_0000;
+  localparam longint    FAR_AHEAD_PS    = 64'sd1 <<< 18;
   localparam int        WINDOW_DEPTH    = 16;
   localparam int        FIFO_BEATS      = 128;
   localparam int        PORTS           = 8;
@@ -37,10 +38,10 @@ package replay_model_pkg;
   localparam int WINDOW_ENTRY_CYCLES = 10;
 
   // Cycles from the end of a hold to the frame's fourth beat taken at the
-  // pins, with its lane free: two for the grant and the registered ready,
-  // and one more because a held frame need not be checked every cycle.
+  // pins, with its lane free: one for the grant and one for the registered
+  // ready
   localparam int HOLD_EXIT_FIRST = 2;
-  localparam int HOLD_EXIT_LAST  = 3;
+  localparam int HOLD_EXIT_LAST  = 2;
 
   // ========================================================================
   // Types
@@ -53,6 +54,7 @@ package replay_model_pkg;
 
   typedef struct {
     outcome_e        outcome;
+    bit              far;
     int              segment;
     longint          target_cycle;
     longint unsigned start_release;
@@ -128,6 +130,7 @@ package replay_model_pkg;
     longint unsigned capture_left;
     longint          hold_end_cycle;
     longint          hold_open_cycle;
+    longint          first_distance;
     longint          fourth_beat_cycle;
     int              lane_load;
 
@@ -139,6 +142,7 @@ package replay_model_pkg;
     longint          release_cycle;
     longint          target_cycle;
     bit              late;
+    bit              far_ahead;
     bit              demanded;
     longint unsigned start_time;
 
@@ -165,6 +169,7 @@ package replay_model_pkg;
       capture_left   = 0;
       hold_end_cycle = -1;
       hold_open_cycle   = -1;
+      first_distance    = 0;
       fourth_beat_cycle = -1;
       lane_load      = 0;
       started        = 0;
@@ -174,6 +179,7 @@ package replay_model_pkg;
       release_cycle  = -1;
       target_cycle   = -1;
       late           = 0;
+      far_ahead      = 0;
       demanded       = 0;
       start_time     = 0;
     endfunction
@@ -243,7 +249,9 @@ package replay_model_pkg;
 
     frame_item       pending [PORTS][$];
     frame_item       recent [PORTS][$];
-    frame_item       held [$];
+    frame_item       checking [STREAMS][$];
+    longint          passed_open [STREAMS];
+    longint          passed_end [STREAMS];
     frame_item       last_in_stream [STREAMS];
     frame_item       frames_by_id [int unsigned];
     longint          free_left [PORTS];
@@ -267,6 +275,7 @@ package replay_model_pkg;
     int              loose_frames;
     int              late_total;
     int              immediate_total;
+    int              far_total;
 
     function new();
       for (int i = 0; i < 64; i++) begin
@@ -278,6 +287,7 @@ package replay_model_pkg;
       loose_frames    = 0;
       late_total      = 0;
       immediate_total = 0;
+      far_total       = 0;
       for (int k = 0; k < PORTS; k++) begin
         latency_worst[k]   = -1;
         latency_best[k]    = 1 << 30;
@@ -324,11 +334,14 @@ package replay_model_pkg;
         free_cycle[k] = cycle;
         has_last[k]   = 0;
       end
-      foreach (held[i])
-        held[i].lost = 1;
-      held.delete();
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < STREAMS; s++) begin
+        foreach (checking[s][i])
+          checking[s][i].lost = 1;
+        checking[s].delete();
+        passed_open[s]    = cycle;
+        passed_end[s]     = cycle;
         last_in_stream[s] = null;
+      end
     endfunction
 
     function void fabric_reset();
@@ -343,16 +356,8 @@ package replay_model_pkg;
       time_ring[cycle & 63]       = time_now;
       time_ring_cycle[cycle & 63] = cycle;
       current_cycle               = cycle;
-      for (int i = held.size() - 1; i >= 0; i--) begin
-        longint ahead;
-        ahead = longint'(held[i].capture - (time_at(cycle - 4) + offset[held[i].port]));
-        if (held[i].hold_open_cycle < 0 && ahead <= lead_highest(cycle))
-          held[i].hold_open_cycle = cycle;
-        if (ahead <= lead_lowest(cycle)) begin
-          held[i].hold_end_cycle = cycle;
-          held.delete(i);
-        end
-      end
+      for (int s = 0; s < STREAMS; s++)
+        hold_checks(s, cycle);
     endfunction
 
     function longint unsigned time_at(longint cycle);
@@ -530,8 +535,6 @@ package replay_model_pkg;
     // ======================================================================
 
     function void ingress_sop(frame_item frame, longint cycle);
-      longint unsigned queue_time;
-      longint          ahead;
       frame.accepted  = 1;
       frame.sop_cycle = cycle;
       frame.previous  = last_in_stream[frame.stream];
@@ -550,34 +553,72 @@ package replay_model_pkg;
       frame.port      = map_port[frame.ifc];
       frame.truncated = frame.beats() > FIFO_BEATS;
 
-      // Capture time rules, checked in the cycle after the sop beat with the
-      // time_now of four cycles before that check
-      queue_time = time_at(cycle - 3) + offset[frame.port];
-      ahead      = longint'(frame.capture - queue_time);
+      // Capture time rules, settled by the stream's time check
+      frame.kind         = frame.flags[2] ? KIND_IMMEDIATE : KIND_TIMED;
+      frame.capture_left = frame.capture;
+      pending[frame.port].push_back(frame);
+      checking[frame.stream].push_back(frame);
+      hold_checks(frame.stream, cycle + 1);
+    endfunction
+
+    // D at a check in the given cycle
+    function longint check_distance(frame_item frame, longint cycle);
+      return longint'(frame.capture - (time_at(cycle - 4) + offset[frame.port]));
+    endfunction
+
+    function bit check_passes(frame_item frame, longint cycle, longint lead_value);
+      return frame.flags[2] || check_distance(frame, cycle) <= lead_value;
+    endfunction
+
+    function void check_commit(frame_item frame, longint cycle);
+      longint unsigned queue_time;
+      queue_time = time_at(cycle - 4) + offset[frame.port];
       if (frame.flags[2]) begin
-        frame.kind            = KIND_IMMEDIATE;
-        frame.capture_left    = queue_time;
-        frame.hold_end_cycle  = cycle;
-        frame.hold_open_cycle = cycle;
-      end else if (ahead < -LATE_LIMIT_PS) begin
-        frame.kind            = KIND_REWRITTEN;
-        frame.capture_left    = queue_time - LATE_LIMIT_PS;
-        frame.hold_end_cycle  = cycle;
-        frame.hold_open_cycle = cycle;
+        frame.kind         = KIND_IMMEDIATE;
+        frame.capture_left = queue_time;
+      end else if (check_distance(frame, cycle) < -LATE_LIMIT_PS) begin
+        frame.kind         = KIND_REWRITTEN;
+        frame.capture_left = queue_time - LATE_LIMIT_PS;
       end else begin
         frame.kind         = KIND_TIMED;
         frame.capture_left = frame.capture;
-
-        // Held while ahead of the lead in use at the check, either value
-        // inside a write's window
-        if (ahead > lead_lowest(cycle + 1))
-          held.push_back(frame);
-        else
-          frame.hold_end_cycle = cycle;
-        if (ahead <= lead_highest(cycle + 1))
-          frame.hold_open_cycle = cycle;
       end
-      pending[frame.port].push_back(frame);
+    endfunction
+
+    // The stream's check takes the oldest start of frame that has not passed,
+    // from the cycle after its sop beat or after the frame before it passed,
+    // whichever is later, and repeats every cycle while the frame is held.
+    // Inside a LEAD write either value may be in use, so the earliest pass
+    // (open) and the latest (end) are followed along the stream.
+    function void hold_checks(int stream, longint cycle);
+      longint before_open;
+      longint before_end;
+      before_open = passed_open[stream];
+      before_end  = passed_end[stream];
+      foreach (checking[stream][i]) begin
+        frame_item frame;
+        frame = checking[stream][i];
+        if (before_open < 0)
+          break;
+        if (frame.hold_open_cycle < 0 && cycle > max_cycle(frame.sop_cycle, before_open))
+          if (check_passes(frame, cycle, lead_highest(cycle)))
+            frame.hold_open_cycle = cycle;
+        if (before_end >= 0 && frame.hold_end_cycle < 0 && cycle > max_cycle(frame.sop_cycle, before_end)) begin
+          if (cycle == max_cycle(frame.sop_cycle, before_end) + 1)
+            frame.first_distance = check_distance(frame, cycle);
+          if (check_passes(frame, cycle, lead_lowest(cycle))) begin
+            frame.hold_end_cycle = cycle;
+            check_commit(frame, cycle);
+          end
+        end
+        before_open = frame.hold_open_cycle;
+        before_end  = frame.hold_end_cycle;
+      end
+      while (checking[stream].size() > 0 && checking[stream][0].hold_end_cycle >= 0) begin
+        passed_open[stream] = checking[stream][0].hold_open_cycle;
+        passed_end[stream]  = checking[stream][0].hold_end_cycle;
+        void'(checking[stream].pop_front());
+      end
     endfunction
 
     // Returns 1 when this beat is the one at which the frame is cut
@@ -692,6 +733,13 @@ package replay_model_pkg;
       return ahead >= WINDOW_DEPTH;
     endfunction
 
+    // First cycle in which the frame can be released while its lane's buffer
+    // has room and no other stream holds the lane. Its beats leave the
+    // stream at one a cycle from the check that passed it.
+    function longint window_entry(frame_item frame);
+      return max_cycle(frame.eop_cycle, frame.hold_end_cycle + frame.lane_beats() - 2) + WINDOW_ENTRY_CYCLES;
+    endfunction
+
     function bit surely_in_window(frame_item frame, longint cycle);
       longint bound;
       bound = arrival_bound(frame, 0);
@@ -703,6 +751,28 @@ package replay_model_pkg;
     // ======================================================================
     // Release and start
     // ======================================================================
+
+    // Only a step back of the port time leaves a frame this far ahead in its
+    // lane, since a frame passes the hold at most one lead ahead
+    function bit far_ahead(longint unsigned release_time, longint unsigned lane_now);
+      longint unsigned ahead;
+      ahead = (release_time - lane_now) & MASK48;
+      return ahead >= FAR_AHEAD_PS && ahead < (64'd1 << 47);
+    endfunction
+
+    function bit far_in_lane(frame_item frame, int port, longint release_at);
+      return frame.kind != KIND_IMMEDIATE && far_ahead(frame.release_key(), lane_time(port, release_at, 1));
+    endfunction
+
+    // First release cycle whose port time reaches the given release time,
+    // with time_now running on from the current cycle
+    function longint due_cycle(int port, longint unsigned release_time);
+      longint ahead;
+      ahead = signed48(release_time - lane_time(port, current_cycle + 4, 1));
+      if (ahead <= 0)
+        return current_cycle + 4;
+      return current_cycle + 4 + (ahead + PERIOD_PS - 1) / PERIOD_PS;
+    endfunction
 
     function start_eval_t evaluate(frame_item frame, int port, longint release_at, bit newer);
       start_eval_t     result;
@@ -719,9 +789,11 @@ package replay_model_pkg;
         left = IDLE_LEFT;
       free_time = (lane_now + left) & MASK48;
       result.lane_time = lane_now;
+      result.far       = (frame.kind != KIND_IMMEDIATE) && far_ahead(frame.release_key(), lane_now);
 
-      // Immediate frames wait for the line alone
-      if (frame.kind == KIND_IMMEDIATE) begin
+      // Immediate frames, and frames far ahead of the port time, wait for
+      // the line alone
+      if (frame.kind == KIND_IMMEDIATE || result.far) begin
         result.outcome       = (left <= 0) ? OUTCOME_IMMEDIATE : OUTCOME_EARLY;
         result.segment       = 3;
         result.start_release = lane_now;
@@ -848,12 +920,13 @@ package replay_model_pkg;
       frame.release_cycle = release_at;
       frame.target_cycle  = candidate[chosen].target_cycle;
       frame.late          = (candidate[chosen].outcome == OUTCOME_LATE);
+      frame.far_ahead     = candidate[chosen].far;
       frame.start_time    = (candidate[chosen].start_release + PATH_LATENCY_PS) & MASK48;
       free_left[port]     = signed48(candidate[chosen].start_release - candidate[chosen].lane_time) + frame.line_ps();
       free_cycle[port]    = release_at;
 
       // Latency from the pins, for frames that had to be on time
-      if (frame.kind != KIND_IMMEDIATE && surely_in_window(frame, frame.target_cycle)) begin
+      if (frame.kind != KIND_IMMEDIATE && !frame.far_ahead && surely_in_window(frame, frame.target_cycle)) begin
         int latency;
         latency         = int'(pin_cycle - frame.target_cycle);
         frame.demanded  = 1;
@@ -863,16 +936,18 @@ package replay_model_pkg;
         if (latency < latency_best[port])
           latency_best[port] = latency;
       end
-      if (frame.expectation == EXPECT_AUTO && !frame.demanded && frame.kind != KIND_IMMEDIATE)
+      if (frame.expectation == EXPECT_AUTO && !frame.demanded && frame.kind != KIND_IMMEDIATE && !frame.far_ahead)
         loose_frames++;
       checked_frames++;
       if (frame.late)
         late_total++;
       if (frame.kind == KIND_IMMEDIATE)
         immediate_total++;
+      if (frame.far_ahead)
+        far_total++;
 
       // Order within the window
-      if (frame.kind == KIND_TIMED) begin
+      if (frame.kind == KIND_TIMED && !frame.far_ahead) begin
         for (int i = 0; i < pending[port].size(); i++) begin
           frame_item other;
           longint    ahead;
@@ -922,11 +997,10 @@ package replay_model_pkg;
     // ======================================================================
 
     // Replays the release of a port's frames from the cycles of their last
-    // beats at ingress. A frame is in the window WINDOW_ENTRY_CYCLES after
-    // its eop beat was taken, or at its entry bound if that is later (-1 for
-    // none), and the head is released in the first cycle in which it is not
-    // early. Returns, in the order of the list, whether each frame is late
-    // and its start time.
+    // beats at ingress. A frame is in the window at its window entry, or at
+    // its entry bound if that is later (-1 for none), and the head is
+    // released in the first cycle in which it is not early. Returns, in the
+    // order of the list, whether each frame is late and its start time.
     function void predict_late(frame_item frames [$], int port, longint entry_bound [$],
                                ref bit late [$], ref longint unsigned start [$]);
       longint releases [$];
@@ -943,6 +1017,7 @@ package replay_model_pkg;
       longint saved_cycle;
       longint entry [$];
       bit     released [$];
+      bit     far [$];
       int     left_to_release;
       longint cycle;
       saved_left  = free_left[port];
@@ -954,8 +1029,9 @@ package replay_model_pkg;
       releases.delete();
       targets.delete();
       foreach (frames[i]) begin
-        entry.push_back(max_cycle(frames[i].eop_cycle + WINDOW_ENTRY_CYCLES, entry_bound[i]));
+        entry.push_back(max_cycle(window_entry(frames[i]), entry_bound[i]));
         released.push_back(0);
+        far.push_back(0);
         late.push_back(0);
         start.push_back(0);
         releases.push_back(-1);
@@ -971,13 +1047,27 @@ package replay_model_pkg;
         int          head;
         start_eval_t result;
 
-        // Head: earliest release time in the window, then arrival order
+        // Frames far ahead, found as they enter and at the head, lead the
+        // window in arrival order
         head = -1;
         foreach (frames[i])
-          if (!released[i] && entry[i] <= cycle)
-            if (head < 0 || signed48(frames[i].release_key() - frames[head].release_key()) < 0 ||
-                (frames[i].release_key() == frames[head].release_key() && entry[i] < entry[head]))
+          if (!released[i] && entry[i] == cycle && far_in_lane(frames[i], port, cycle))
+            far[i] = 1;
+        foreach (frames[i])
+          if (!released[i] && entry[i] <= cycle && far[i])
+            if (head < 0 || entry[i] < entry[head])
               head = i;
+
+        // Head: earliest release time in the window, then arrival order
+        if (head < 0) begin
+          foreach (frames[i])
+            if (!released[i] && entry[i] <= cycle)
+              if (head < 0 || signed48(frames[i].release_key() - frames[head].release_key()) < 0 ||
+                  (frames[i].release_key() == frames[head].release_key() && entry[i] < entry[head]))
+                head = i;
+          if (head >= 0 && far_in_lane(frames[head], port, cycle))
+            far[head] = 1;
+        end
 
         if (head >= 0) begin
           result = evaluate(frames[head], port, cycle, 1);
