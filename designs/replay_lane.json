@@ -35,17 +35,17 @@
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=long_frames+reorder +seed=1",
+      "+test=long_frames+reorder+window_entry_release +seed=1",
       "+test=late_immediate +seed=1",
       "+test=wrap +seed=1",
-      "+test=sparse_early+offset_halves +seed=1",
+      "+test=sparse_early+offset_halves+offset_step_back +seed=1",
       "+test=registers +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=core_reset+core_reset_phases +seed=1",
       "+test=fab_reset +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=short_frames+merged_reclaim +seed=1",
-      "+test=lead_registers+lead_hold_write+lead_burst+lead_merged+lead_merged_largest+lead_short+lead_long+lead_zero+lead_back_to_back+lead_offset+lead_cut +seed=1"
+      "+test=lead_registers+lead_hold_write+lead_burst+lead_merged+lead_merged_largest+lead_short+lead_long+lead_zero+lead_back_to_back+lead_offset+lead_cut+held_recheck +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

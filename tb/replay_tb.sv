@@ -219,7 +219,11 @@ module replay_tb;
   int              stream_beat [4];
   bit              stream_pause [4];
   int              stream_gap_percent;
-  bit [3:0]        ready_seen;
+  bit [3:0]        edge_ready;
+  bit [3:0]        edge_valid;
+  bit              edge_reset;
+  bit              keep_through_reset;
+  int              kept_frames;
   longint          accepted_beats;
   longint          measure_from;
   longint          measure_to;
@@ -374,6 +378,14 @@ module replay_tb;
   always @(posedge core_clk)
     cycle = cycle + 1;
 
+  // Ready, valid and the core reset as each rising edge finds them, since
+  // the core reset can fall between two falling edges
+  always @(posedge core_clk) begin
+    edge_ready = ing_ready;
+    edge_valid = ing_valid;
+    edge_reset = !core_rst_n;
+  end
+
   always @(negedge core_clk) begin
     if (engine_on) begin
       engine_time();
@@ -414,11 +426,17 @@ module replay_tb;
       core_reset_seen   = 1;
       model.core_reset(cycle);
       for (int s = 0; s < 4; s++) begin
-        if (stream_frame[s] != null)
+        frame_item offer;
+        offer = keep_through_reset ? reset_offer(s) : null;
+        if (stream_frame[s] != null && stream_frame[s] != offer)
           stream_frame[s].lost = 1;
-        stream_frame[s] = null;
+        stream_frame[s] = offer;
+        stream_beat[s]  = 0;
         stream_queue[s].delete();
-        ing_valid[s] = 1'b0;
+        if (offer == null)
+          ing_valid[s] = 1'b0;
+        else
+          kept_frames++;
       end
       for (int k = 0; k < 8; k++) begin
         egress_frame[k]   = null;
@@ -431,6 +449,12 @@ module replay_tb;
       core_release_cycle = cycle;
       core_ready_checked = 0;
     end
+
+    // No rising edge from the assertion on finds ready high. The reset from
+    // the start state is excepted, since it first passes the reset pipeline.
+    if (edge_reset && !core_first_reset && edge_ready !== 4'd0)
+      fail($sformatf("ingress ready %b at the rising edge of cycle %0d, after core_rst_n fell (valid %b)",
+                     edge_ready, cycle - 1, edge_valid));
 
     // Ports held while the core is in reset. From the start state the reset
     // must first pass the reset pipeline, which the release bound of 8
@@ -464,6 +488,23 @@ module replay_tb;
     end
   endtask
 
+  // A source that goes on through a core reset offers the sop beat that it
+  // holds, or the next frame's once the last beat was taken. A frame that
+  // was part way in is lost.
+  function automatic frame_item reset_offer(int s);
+    frame_item frame;
+    bit        taken;
+    frame = stream_frame[s];
+    taken = (ing_valid[s] === 1'b1) && edge_ready[s];
+    if (frame != null && stream_beat[s] == 0 && ing_valid[s] === 1'b1 && !taken)
+      return frame;
+    if (frame != null && !(taken && stream_beat[s] == frame.beats() - 1))
+      return null;
+    if (stream_queue[s].size() == 0 || stream_pause[s] || stream_queue[s][0].present_cycle > cycle)
+      return null;
+    return stream_queue[s].pop_front();
+  endfunction
+
   // ------------------------------------------------------------------------
   // Ingress streams
   // ------------------------------------------------------------------------
@@ -473,7 +514,7 @@ module replay_tb;
       frame_item frame;
 
       // Beat taken at the last rising edge
-      if (core_rst_n && ing_valid[s] === 1'b1 && ready_seen[s] && stream_frame[s] != null) begin
+      if (core_rst_n && ing_valid[s] === 1'b1 && edge_ready[s] && stream_frame[s] != null) begin
         frame = stream_frame[s];
         if (stream_beat[s] == 0)
           model.ingress_sop(frame, cycle - 1);
@@ -499,11 +540,9 @@ module replay_tb;
 
       // Beat refused inside a frame
       frame = stream_frame[s];
-      if (core_rst_n && ing_valid[s] === 1'b1 && !ready_seen[s] && frame != null && stream_beat[s] > 0)
+      if (core_rst_n && ing_valid[s] === 1'b1 && !edge_ready[s] && frame != null && stream_beat[s] > 0)
         if (!frame.dropped && frame.port >= 0)
           lane_stalls[frame.port]++;
-
-      ready_seen[s] = (ing_ready[s] === 1'b1);
 
       // Next beat
       if (stream_frame[s] == null && stream_queue[s].size() > 0 && !stream_pause[s] && core_rst_n)
@@ -1691,6 +1730,63 @@ module replay_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // A frame entering the window as the line frees
+  // ------------------------------------------------------------------------
+
+  // Frame Z (300 bytes) leaves on time and frees the line in release cycle
+  // r0. Frame A (64 bytes), captured 2,410 ps after Z, waits in the window
+  // for the line. Frame B (32 bytes), captured 9,000 ps before A, arrives
+  // from another stream with its eop beat in cycle r0 - 9 + shift, so it
+  // enters the window in time for release in cycle r0 + 1 + shift. At shift
+  // 0 A leaves in r0 while B enters, and B follows A's line time. B can be
+  // late at shift 2, by the quarter of the cycle in which A's line frees.
+  task automatic test_window_entry_release();
+    localparam int PORT = 3;
+
+    map_identity();
+    for (int shift = -3; shift <= 2; shift++) begin
+      frame_item       frames [$];
+      longint          no_bound [$];
+      bit              late [$];
+      longint unsigned start [$];
+      longint          releases [$];
+      longint          targets [$];
+      longint unsigned capture;
+      longint          line_free;
+
+      capture = port_time_now(PORT) + 120 * PERIOD_PS + random_below(int'(PERIOD_PS));
+      frames.push_back(make_frame(1, PORT, 300, 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME));
+      frames.push_back(make_frame(1, PORT, 64, 3'b000, CAPTURE_ABSOLUTE, capture + 2410, EXPECT_ON_TIME));
+      line_free = model.due_cycle(PORT, (capture - PATH_LATENCY_PS + line_time_ps(300)) & MASK48);
+      frames.push_back(make_frame(2, PORT, 32, 3'b000, CAPTURE_ABSOLUTE, capture + 2410 - 9000, EXPECT_AUTO));
+      frames[2].present_cycle = line_free - WINDOW_ENTRY_CYCLES + 1 + shift;
+      wait_drain(400);
+
+      if (frames[2].eop_cycle != line_free - WINDOW_ENTRY_CYCLES + 1 + shift) begin
+        fail($sformatf("window entry case: frame B taken in cycle %0d, not in cycle %0d", frames[2].eop_cycle,
+                       line_free - WINDOW_ENTRY_CYCLES + 1 + shift));
+        continue;
+      end
+      foreach (frames[i])
+        no_bound.push_back(-1);
+      model.predict_release(frames, PORT, no_bound, late, start, releases, targets);
+      foreach (frames[i]) begin
+        if (!frames[i].started)
+          continue;
+        if (frames[i].release_cycle != releases[i] || frames[i].start_time != start[i] || frames[i].late != late[i])
+          fail($sformatf("window entry case, B's eop %0d cycles after r0 - 9: frame %s (%0d) released in cycle %0d at %h (late %b), the model predicts cycle %0d at %h (late %b); the line frees in cycle %0d",
+                         shift, (i == 0) ? "Z" : (i == 1) ? "A" : "B", frames[i].id,
+                         frames[i].release_cycle, frames[i].start_time, frames[i].late,
+                         releases[i], start[i], late[i], line_free));
+      end
+      if (shift == 0 && frames[1].release_cycle != line_free)
+        fail($sformatf("window entry case: frame A released in cycle %0d, not in cycle %0d in which the line freed as B entered",
+                       frames[1].release_cycle, line_free));
+    end
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // 48-bit wrap, a held far frame, a long idle and an offset moved back
   // ------------------------------------------------------------------------
 
@@ -2371,6 +2467,102 @@ module replay_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Held frames checked in every cycle
+  // ------------------------------------------------------------------------
+
+  // D at the first check of a frame held for one cycle at LEAD 0, in ps
+  localparam int     HELD_DISTANCE_COUNT = 8;
+  localparam longint HELD_DISTANCES [HELD_DISTANCE_COUNT] = '{1, 2, 300, 301, 602, 903, 1204, 1205};
+
+  // Unmapped frames behind a held frame
+  localparam int HELD_RUN_COUNT = 6;
+  localparam int HELD_RUNS [HELD_RUN_COUNT] = '{0, 1, 2, 50, 120, 300};
+
+  // A held frame and the frames behind it. Each must pass at the first
+  // check at which D is at or below the lead, the one behind it in the
+  // cycle after that, and so on. At LEAD 0 every one of them is late when
+  // it passes, so it is released as it reaches the window of its idle lane.
+  function automatic void held_group_check(frame_item group [$], longint lowest, longint highest, string label);
+    longint pass;
+    longint entry;
+    if (group[0].first_distance < lowest || group[0].first_distance > highest) begin
+      fail($sformatf("%s: frame %0d had D %0d ps at its first check, outside the %0d to %0d ps of the case",
+                     label, group[0].id, group[0].first_distance, lowest, highest));
+      return;
+    end
+    pass = group[0].sop_cycle + 1 + (group[0].first_distance + PERIOD_PS - 1) / PERIOD_PS;
+    foreach (group[i]) begin
+      frame_item frame;
+      frame = group[i];
+      if (frame.hold_end_cycle != pass + i)
+        fail($sformatf("%s: the model passes frame %0d in cycle %0d, the case in cycle %0d",
+                       label, frame.id, frame.hold_end_cycle, pass + i));
+      entry = model.window_entry(frame);
+      if (!frame.started)
+        fail($sformatf("%s: frame %0d never left", label, frame.id));
+      else if (frame.release_cycle != entry)
+        fail($sformatf("%s: frame %0d (sop in cycle %0d, D %0d ps at the first check) was released in cycle %0d, expected cycle %0d from its check in cycle %0d",
+                       label, frame.id, frame.sop_cycle, frame.first_distance, frame.release_cycle, entry,
+                       frame.hold_end_cycle));
+    end
+  endfunction
+
+  task automatic test_held_recheck();
+    map_identity();
+    set_lead(0);
+
+    // A one-beat frame held for one cycle, with up to two one-beat frames
+    // behind it in the stream's buffer, each for another port
+    for (int i = 0; i < HELD_DISTANCE_COUNT; i++)
+      for (int behind = 0; behind < 3; behind++) begin
+        frame_item group [$];
+        int        port;
+        port = (3 * i + behind) % 8;
+        group.push_back(make_frame(0, port, 1 + random_below(32), 3'b000, CAPTURE_AHEAD,
+                                   HELD_DISTANCES[i] - 3 * PERIOD_PS, EXPECT_LATE));
+        for (int j = 1; j <= behind; j++)
+          group.push_back(make_frame(0, (port + j) % 8, 1 + random_below(32), 3'b000, CAPTURE_AHEAD,
+                                     -20 * PERIOD_PS, EXPECT_LATE));
+        wait_drain(200);
+        held_group_check(group, 1, PERIOD_PS, $sformatf("held one cycle with %0d behind", behind));
+      end
+
+    // A frame of one or two beats due 20 cycles after its first check, then
+    // a run of unmapped frames. They are taken and dropped while it is held,
+    // and do not delay its check.
+    for (int i = 0; i < HELD_RUN_COUNT; i++) begin
+      frame_item group [$];
+      longint    due;
+      due = 20 * PERIOD_PS - random_below(int'(PERIOD_PS));
+      group.push_back(make_frame(0, i % 8, 1 + random_below(64), 3'b000, CAPTURE_AHEAD, due - 3 * PERIOD_PS, EXPECT_LATE));
+      for (int j = 0; j < HELD_RUNS[i]; j++)
+        void'(make_frame(0, 20 + j % 12, 1 + random_below(32), 3'b000, CAPTURE_AHEAD, 0, EXPECT_AUTO));
+      wait_drain(600);
+      held_group_check(group, due, due, $sformatf("held ahead of %0d unmapped frames", HELD_RUNS[i]));
+      note($sformatf("held ahead of %0d unmapped frames: frame %0d passed the hold %0d cycles after its sop and reached the pins %0d cycles after it",
+                     HELD_RUNS[i], group[0].id, group[0].hold_end_cycle - group[0].sop_cycle,
+                     group[0].start_cycle - group[0].sop_cycle));
+    end
+
+    // At the reset lead the frame passes while the run goes on, and leaves
+    // on time
+    set_lead(LEAD_RESET_PS);
+    for (int i = 0; i < 4; i++) begin
+      frame_item held;
+      held = make_frame(0, 4 + i, 1 + random_below(64), 3'b000, CAPTURE_AHEAD,
+                        LEAD_RESET_PS + longint'(10 + 10 * i) * PERIOD_PS - 3 * PERIOD_PS, EXPECT_ON_TIME);
+      for (int j = 0; j < 300; j++)
+        void'(make_frame(0, 20 + j % 12, 1 + random_below(32), 3'b000, CAPTURE_AHEAD, 0, EXPECT_AUTO));
+      wait_drain(900);
+      if (held.hold_end_cycle - held.sop_cycle != 11 + 10 * i)
+        fail($sformatf("frame %0d, %0d cycles over the lead, passed %0d cycles after its sop in the model",
+                       held.id, 10 + 10 * i, held.hold_end_cycle - held.sop_cycle));
+    end
+
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Offset written in halves during traffic
   // ------------------------------------------------------------------------
 
@@ -2403,6 +2595,124 @@ module replay_tb;
     reg_check(12'h22C);
     stream_pause[1] = 0;
     wait_drain(1200);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Offset stepped back with frames queued
+  // ------------------------------------------------------------------------
+
+  // Cycles from the last cycle of an offset write to the first byte of a
+  // frame that the step leaves far ahead: the write is performed by then,
+  // the new port time reaches the release comparison three cycles after it
+  // (Replay Distributor Interface, section 3.6) and the pins five after that.
+  localparam int FAR_PIN_CYCLES = 8;
+
+  function automatic longint last_eop(frame_item frames [$]);
+    longint latest;
+    latest = -1;
+    foreach (frames[i]) begin
+      if (frames[i].eop_cycle < 0)
+        return -1;
+      latest = max_cycle(latest, frames[i].eop_cycle);
+    end
+    return latest;
+  endfunction
+
+  // A frame in the window that a step back leaves 2^18 ps or more ahead of
+  // the port time is sent at once, as an immediate frame, so it does not
+  // keep FIFO space for the length of the step
+  function automatic void far_check(frame_item frame, longint latest, string label);
+    if (!frame.started)
+      fail($sformatf("%s: frame %0d never left", label, frame.id));
+    else if (!frame.far_ahead || frame.late)
+      fail($sformatf("%s: frame %0d left in cycle %0d at %h, not at once as a frame far ahead (late %b)",
+                     label, frame.id, frame.start_cycle, frame.start_time, frame.late));
+    else if (frame.start_cycle > latest)
+      fail($sformatf("%s: frame %0d reached the pins in cycle %0d, by cycle %0d at the latest",
+                     label, frame.id, frame.start_cycle, latest));
+  endfunction
+
+  task automatic test_offset_step_back();
+    localparam int PORT = 5;
+    frame_item       early [$];
+    frame_item       run [$];
+    frame_item       long_frame;
+    frame_item       probe;
+    longint          write_end;
+    longint          ahead;
+    longint unsigned base;
+    int              late_count;
+
+    map_identity();
+    set_offset(PORT, 0);
+
+    // Two frames in lane 5, then the offset 20 us back
+    early.push_back(make_frame(0, PORT, 64, 3'b000, CAPTURE_AHEAD, 125 * PERIOD_PS, EXPECT_AUTO));
+    early.push_back(make_frame(0, PORT, 64, 3'b010, CAPTURE_AHEAD, 128 * PERIOD_PS, EXPECT_AUTO));
+    while (last_eop(early) < 0 || cycle < last_eop(early) + 12)
+      @(cycle_done);
+    set_offset(PORT, -64'sd20_000_000);
+    write_end = model.offset_change_end[PORT];
+
+    // A line-rate pass from three streams, due from 100 cycles ahead
+    wait_cycles(10);
+    base = port_time_now(PORT) + 100 * PERIOD_PS;
+    for (int i = 0; i < 100; i++)
+      run.push_back(make_frame(1 + i % 3, PORT, 64, 3'b000, CAPTURE_ABSOLUTE, base + longint'(i) * line_time_ps(64),
+                               EXPECT_ON_TIME));
+    wait_drain(1500);
+    foreach (early[i])
+      far_check(early[i], write_end + FAR_PIN_CYCLES + 3 * i, "offset 20 us back");
+    if (early[0].started && early[1].started && early[1].release_cycle - early[0].release_cycle > 3)
+      fail($sformatf("offset 20 us back: the second early frame was released %0d cycles after the first",
+                     early[1].release_cycle - early[0].release_cycle));
+    late_count = 0;
+    foreach (run[i])
+      if (run[i].late)
+        late_count++;
+    note($sformatf("offset 20 us back: early frames at the pins in cycles %0d and %0d (write ended in cycle %0d), %0d of %0d frames of the new pass late",
+                   early[0].start_cycle, early[1].start_cycle, write_end, late_count, run.size()));
+    reg_check(12'h308 + 12'(16 * PORT));
+    reg_check(12'h30C + 12'(16 * PORT));
+
+    // A frame that passed the hold before the step and enters the window
+    // after it is sent at once too
+    set_offset(PORT, 0);
+    long_frame = make_frame(2, PORT, 4096, 3'b000, CAPTURE_AHEAD, 140 * PERIOD_PS, EXPECT_AUTO);
+    while (long_frame.sop_cycle < 0)
+      @(cycle_done);
+    set_offset(PORT, -64'sd20_000_000);
+    if (long_frame.eop_cycle >= 0)
+      fail("the 4,096-byte frame was in before the offset write ended");
+    wait_drain(600);
+    far_check(long_frame, model.window_entry(long_frame) + 5, "frame in flight over the step");
+
+    // Steps that leave a queued frame 30 cycles under 2^18 ps ahead, where
+    // it is due at its new time, and at least 30 cycles over it, where it is
+    // sent at once. The step is sized when the writes start, and they must
+    // end within 60 cycles for the second margin to hold.
+    for (int over = 0; over < 2; over++) begin
+      set_offset(PORT, 0);
+      probe = make_frame(3, PORT, 64, 3'b000, CAPTURE_AHEAD, 110 * PERIOD_PS, over ? EXPECT_AUTO : EXPECT_ON_TIME);
+      while (probe.eop_cycle < 0 || cycle < probe.eop_cycle + 12)
+        @(cycle_done);
+      ahead = signed48(probe.release_key() - model.lane_time(PORT, cycle + 4, 1));
+      if (over)
+        set_offset(PORT, -(FAR_AHEAD_PS - ahead + 90 * PERIOD_PS));
+      else
+        set_offset(PORT, -(FAR_AHEAD_PS - ahead - 30 * PERIOD_PS));
+      write_end = model.offset_change_end[PORT];
+      if (write_end > probe.eop_cycle + 72)
+        fail($sformatf("offset write took until cycle %0d, beyond the margin of the threshold case", write_end));
+      wait_drain(600);
+      if (over)
+        far_check(probe, write_end + FAR_PIN_CYCLES, "step to just over 2^18 ps");
+      else if (probe.far_ahead)
+        fail($sformatf("step to just under 2^18 ps: frame %0d was sent as a frame far ahead", probe.id));
+    end
+
+    set_offset(PORT, 0);
     check_counters();
   endtask
 
@@ -2719,6 +3029,72 @@ module replay_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Core reset asserted at points across the core cycle
+  // ------------------------------------------------------------------------
+
+  localparam int RESET_PHASES = 24;
+
+  // The core reset falls at the middle of each of 24 slices of the cycle,
+  // in mid-traffic. Ready is 0 from the assertion, so the first rising edge
+  // after it takes no beat. The sources keep offering their sop beats
+  // through the reset, and each is taken once ready rises and is dropped,
+  // because the reset cleared the map.
+  task automatic test_core_reset_phases();
+    int        offered_phases;
+    bit [3:0]  offered;
+    bit [3:0]  ready_after;
+    realtime   fall;
+
+    offered_phases     = 0;
+    keep_through_reset = 1;
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      map_identity();
+
+      // Mostly one-beat frames, so a sop beat is offered at most edges, and
+      // more of them than the streams can send before the reset
+      for (int i = 0; i < 160; i++)
+        void'(make_frame(i % 4, (i + phase) % 8, (i % 4 == phase % 4) ? 64 + random_below(200) : 1 + random_below(32),
+                         3'b000, CAPTURE_AHEAD, 122000, EXPECT_AUTO));
+      wait_cycles(12 + random_below(8));
+
+      // Fall inside the cycle, away from both edges
+      fall = (real'(phase) + 0.5) * core_period_ns / real'(RESET_PHASES);
+      kept_frames = 0;
+      #(fall);
+      core_rst_n = 1'b0;
+      #(0.001);
+      ready_after = ing_ready;
+      if (ready_after !== 4'd0)
+        fail($sformatf("ingress ready %b just after core_rst_n fell %0.3f ns after the falling core edge",
+                       ready_after, fall));
+      @(posedge core_clk);
+      offered = ing_valid;
+      if (offered != 0)
+        offered_phases++;
+      wait_cycles(17);
+      core_rst_n = 1'b1;
+      wait_core_available(40);
+
+      // Each offered frame was taken after the reset and dropped
+      if (model.drop_unmapped != kept_frames)
+        fail($sformatf("reset at %0.3f ns into the cycle: %0d frames offered through it, %0d taken after it",
+                       fall, kept_frames, model.drop_unmapped));
+      reg_check(12'h020);
+      note($sformatf("core reset %0.3f ns after the falling edge: beats offered at the first edge %b, %0d frames kept",
+                     fall, offered, kept_frames));
+    end
+    keep_through_reset = 0;
+    if (offered_phases < RESET_PHASES)
+      fail($sformatf("a beat was offered at the first edge of the reset in %0d of %0d phases only",
+                     offered_phases, RESET_PHASES));
+
+    map_identity();
+    background_traffic(24);
+    wait_drain(800);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Fabric reset, both resets, and resets inside a transfer
   // ------------------------------------------------------------------------
 
@@ -2958,9 +3334,9 @@ module replay_tb;
         $display("FIGURE line_rate_gbps %0.2f", line_rate_gbps);
     end
     $display("FIGURE cycles %0d", cycle);
-    note($sformatf("%0d frames checked, %0d of them with no on-time demand, %0d late, %0d immediate, %0d dropped, %0d truncated",
+    note($sformatf("%0d frames checked, %0d of them with no on-time demand, %0d late, %0d immediate, %0d far ahead, %0d dropped, %0d truncated",
                    model.checked_frames, model.loose_frames, model.late_total, model.immediate_total,
-                   model.drop_unmapped, model.truncated_frames));
+                   model.far_total, model.drop_unmapped, model.truncated_frames));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -3009,7 +3385,11 @@ module replay_tb;
       stream_beat[s]  = 0;
       stream_pause[s] = 0;
     end
-    ready_seen = 0;
+    edge_ready         = 0;
+    edge_valid         = 0;
+    edge_reset         = 0;
+    keep_through_reset = 0;
+    kept_frames        = 0;
     for (int k = 0; k < 8; k++) begin
       egress_frame[k]    = null;
       egress_word[k]     = 0;
@@ -3073,6 +3453,10 @@ module replay_tb;
           "offset_halves":  test_offset_halves();
           "registers":      test_registers();
           "core_reset":     test_core_reset();
+          "core_reset_phases": test_core_reset_phases();
+          "held_recheck":   test_held_recheck();
+          "window_entry_release": test_window_entry_release();
+          "offset_step_back": test_offset_step_back();
           "fab_reset":      test_fab_reset();
           "random":         test_random();
           "short_frames":   test_short_frames();
