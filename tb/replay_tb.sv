@@ -1733,6 +1733,8 @@ module replay_tb;
   // A frame entering the window as the line frees
   // ------------------------------------------------------------------------
 
+  localparam int ENTRY_FILL_FRAMES = 11;
+
   // Frame Z (300 bytes) leaves on time and frees the line in release cycle
   // r0. Frame A (64 bytes), captured 2,410 ps after Z, waits in the window
   // for the line. Frame B (32 bytes), captured 9,000 ps before A, arrives
@@ -1740,49 +1742,68 @@ module replay_tb;
   // enters the window in time for release in cycle r0 + 1 + shift. At shift
   // 0 A leaves in r0 while B enters, and B follows A's line time. B can be
   // late at shift 2, by the quarter of the cycle in which A's line frees.
+  // The window also holds 11 frames due later, and frame C follows B. In
+  // the sweep C is captured between B and A and enters one cycle after B,
+  // in the cycle that drops A from the window. At shift 0 it also enters
+  // three cycles later, or one cycle later with the latest capture time.
   task automatic test_window_entry_release();
-    localparam int PORT = 3;
+    string names [4] = '{"Z", "A", "B", "C"};
 
     map_identity();
-    for (int shift = -3; shift <= 2; shift++) begin
-      frame_item       frames [$];
-      longint          no_bound [$];
-      bit              late [$];
-      longint unsigned start [$];
-      longint          releases [$];
-      longint          targets [$];
-      longint unsigned capture;
-      longint          line_free;
+    for (int port = 0; port < 8; port++)
+      for (int round = 0; round < 8; round++) begin
+        int              shift;
+        int              c_gap;
+        bit              c_last;
+        frame_item       frames [$];
+        longint          no_bound [$];
+        bit              late [$];
+        longint unsigned start [$];
+        longint          releases [$];
+        longint          targets [$];
+        longint unsigned capture;
+        longint          line_free;
+        longint          entry_eop;
 
-      capture = port_time_now(PORT) + 120 * PERIOD_PS + random_below(int'(PERIOD_PS));
-      frames.push_back(make_frame(1, PORT, 300, 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME));
-      frames.push_back(make_frame(1, PORT, 64, 3'b000, CAPTURE_ABSOLUTE, capture + 2410, EXPECT_ON_TIME));
-      line_free = model.due_cycle(PORT, (capture - PATH_LATENCY_PS + line_time_ps(300)) & MASK48);
-      frames.push_back(make_frame(2, PORT, 32, 3'b000, CAPTURE_ABSOLUTE, capture + 2410 - 9000, EXPECT_AUTO));
-      frames[2].present_cycle = line_free - WINDOW_ENTRY_CYCLES + 1 + shift;
-      wait_drain(400);
+        shift  = (round < 6) ? round - 3 : 0;
+        c_gap  = (round == 6) ? 4 : 1;
+        c_last = (round == 7);
+        capture = port_time_now(port) + 120 * PERIOD_PS + random_below(int'(PERIOD_PS));
+        frames.push_back(make_frame(1, port, 300, 3'b000, CAPTURE_ABSOLUTE, capture, EXPECT_ON_TIME));
+        frames.push_back(make_frame(1, port, 64, 3'b000, CAPTURE_ABSOLUTE, capture + 2410, EXPECT_ON_TIME));
+        line_free = model.due_cycle(port, (capture - PATH_LATENCY_PS + line_time_ps(300)) & MASK48);
+        entry_eop = line_free - WINDOW_ENTRY_CYCLES + 1 + shift;
+        frames.push_back(make_frame(2, port, 32, 3'b000, CAPTURE_ABSOLUTE, capture + 2410 - 9000, EXPECT_AUTO));
+        frames.push_back(make_frame(2, port, 32, 3'b000, CAPTURE_ABSOLUTE,
+                                    c_last ? capture + 60 * PERIOD_PS : capture + 2410 - 4000, EXPECT_AUTO));
+        frames[2].present_cycle = entry_eop;
+        frames[3].present_cycle = entry_eop + c_gap;
+        for (int i = 0; i < ENTRY_FILL_FRAMES; i++)
+          frames.push_back(make_frame(3, port, 64, 3'(random_below(4)), CAPTURE_ABSOLUTE,
+                                      capture + 25 * PERIOD_PS + longint'(i) * line_time_ps(64), EXPECT_AUTO));
+        wait_drain(400);
 
-      if (frames[2].eop_cycle != line_free - WINDOW_ENTRY_CYCLES + 1 + shift) begin
-        fail($sformatf("window entry case: frame B taken in cycle %0d, not in cycle %0d", frames[2].eop_cycle,
-                       line_free - WINDOW_ENTRY_CYCLES + 1 + shift));
-        continue;
-      end
-      foreach (frames[i])
-        no_bound.push_back(-1);
-      model.predict_release(frames, PORT, no_bound, late, start, releases, targets);
-      foreach (frames[i]) begin
-        if (!frames[i].started)
+        if (frames[2].eop_cycle != entry_eop || frames[3].eop_cycle != entry_eop + c_gap) begin
+          fail($sformatf("window entry case: frames B and C taken in cycles %0d and %0d, not %0d and %0d",
+                         frames[2].eop_cycle, frames[3].eop_cycle, entry_eop, entry_eop + c_gap));
           continue;
-        if (frames[i].release_cycle != releases[i] || frames[i].start_time != start[i] || frames[i].late != late[i])
-          fail($sformatf("window entry case, B's eop %0d cycles after r0 - 9: frame %s (%0d) released in cycle %0d at %h (late %b), the model predicts cycle %0d at %h (late %b); the line frees in cycle %0d",
-                         shift, (i == 0) ? "Z" : (i == 1) ? "A" : "B", frames[i].id,
-                         frames[i].release_cycle, frames[i].start_time, frames[i].late,
-                         releases[i], start[i], late[i], line_free));
+        end
+        foreach (frames[i])
+          no_bound.push_back(-1);
+        model.predict_release(frames, port, no_bound, late, start, releases, targets);
+        foreach (frames[i]) begin
+          if (!frames[i].started)
+            continue;
+          if (frames[i].release_cycle != releases[i] || frames[i].start_time != start[i] || frames[i].late != late[i])
+            fail($sformatf("window entry case on port %0d, B's eop %0d cycles after r0 - 9: frame %s (%0d) released in cycle %0d at %h (late %b), the model predicts cycle %0d at %h (late %b); the line frees in cycle %0d",
+                           port, shift, (i < 4) ? names[i] : "behind", frames[i].id,
+                           frames[i].release_cycle, frames[i].start_time, frames[i].late,
+                           releases[i], start[i], late[i], line_free));
+        end
+        if (shift == 0 && frames[1].release_cycle != line_free)
+          fail($sformatf("window entry case on port %0d: frame A released in cycle %0d, not in cycle %0d in which the line freed as B entered",
+                         port, frames[1].release_cycle, line_free));
       end
-      if (shift == 0 && frames[1].release_cycle != line_free)
-        fail($sformatf("window entry case: frame A released in cycle %0d, not in cycle %0d in which the line freed as B entered",
-                       frames[1].release_cycle, line_free));
-    end
     check_counters();
   endtask
 
@@ -2637,6 +2658,7 @@ module replay_tb;
     localparam int PORT = 5;
     frame_item       early [$];
     frame_item       run [$];
+    frame_item       waiting [$];
     frame_item       long_frame;
     frame_item       probe;
     longint          write_end;
@@ -2676,17 +2698,27 @@ module replay_tb;
     reg_check(12'h308 + 12'(16 * PORT));
     reg_check(12'h30C + 12'(16 * PORT));
 
-    // A frame that passed the hold before the step and enters the window
-    // after it is sent at once too
+    // Frames that passed the hold before the step and enter the window after
+    // it are sent at once too: one in flight, and three one-beat frames of
+    // another stream that wait at ingress for its lane, one in each buffer
+    // slot
     set_offset(PORT, 0);
     long_frame = make_frame(2, PORT, 4096, 3'b000, CAPTURE_AHEAD, 140 * PERIOD_PS, EXPECT_AUTO);
     while (long_frame.sop_cycle < 0)
+      @(cycle_done);
+    waiting.delete();
+    for (int i = 0; i < 3; i++)
+      waiting.push_back(make_frame(3, PORT, 32, 3'b000, CAPTURE_AHEAD, 100 * PERIOD_PS, EXPECT_AUTO));
+    while (last_eop(waiting) < 0)
       @(cycle_done);
     set_offset(PORT, -64'sd20_000_000);
     if (long_frame.eop_cycle >= 0)
       fail("the 4,096-byte frame was in before the offset write ended");
     wait_drain(600);
     far_check(long_frame, model.window_entry(long_frame) + 5, "frame in flight over the step");
+    foreach (waiting[i])
+      far_check(waiting[i], long_frame.start_cycle + (long_frame.line_ps() + longint'(i + 1) * line_time_ps(32)) / PERIOD_PS + 2,
+                "frame waiting for its lane over the step");
 
     // Steps that leave a queued frame 30 cycles under 2^18 ps ahead, where
     // it is due at its new time, and at least 30 cycles over it, where it is
