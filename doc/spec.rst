@@ -558,14 +558,37 @@ of the Design Review that each run covers.
        it fill the FIFO. The model predicts which frames wait, when each
        starts and whether it is late.
      - C8
+   * - core_reset_phases
+     - The core reset falls at 24 points across a core cycle in mid-traffic.
+       ``ingN_ready`` is 0 from the fall and at every edge after it, and
+       every source keeps its beat.
+     - R5
+   * - held_recheck
+     - One-beat frames held by less than a cycle at ``LEAD`` 0, with up to
+       two frames behind them, pass in the first cycle at or below the lead.
+       A held frame followed by up to 300 unmapped frames passes as alone,
+       and at the reset lead leaves on time.
+     -
+   * - window_entry_release
+     - A due frame at the head of a lane is released in the cycle in which
+       an earlier frame enters the window ahead of it, on every lane, with
+       the later frame's eop swept over five cycles.
+     -
+   * - offset_step_back
+     - An offset stepped back 20 us with two frames queued in the lane. The
+       queued frames leave at once and are not counted late, and a pass of
+       100 frames behind them is on time. Also a frame in flight over the
+       step and steps just under and over 2^18 ps.
+     - C2, C8
    * - random
      - A random mix of the cases above, for further seeds.
      -
 
-The bench runs these as 11 simulations: long_frames with reorder,
-sparse_early with offset_halves and short_frames with merged_reclaim share
+The bench runs these as 11 simulations: long_frames with reorder and
+window_entry_release, sparse_early with offset_halves and offset_step_back,
+core_reset with core_reset_phases and short_frames with merged_reclaim share
 one each, and random runs with two seeds. The twelfth runs the cases of the
-``LEAD`` register below.
+``LEAD`` register below, and held_recheck after them.
 
 Release 1.3 adds the cases below for the ``LEAD`` register; release 1.3
 carried them as a patch of the testbench, and from release 1.4 they are part
