@@ -110,7 +110,7 @@ functional mode, with the BUFx4 driver and the derates of the constraints.
 A register range runs from the earliest to the latest arrival over those
 registers, and the pin range covers the clock pins of the eight lanes. The
 figures come from the own clock-skew check on the
-layouts of the release run. SS is 0.63 V and 100 C.
+layouts of the clean run. SS is 0.63 V and 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -122,30 +122,32 @@ layouts of the release run. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 552.3 to 657.3, mean 600.5
-     - 336.9 to 369.9
-     - 190.0 to 395.3
-     - 189.7 to 216.9, mean 203.2
+     - 513.8 to 612.5, mean 561.1
+     - 284.3 to 324.8
+     - 206.8 to 359.4
+     - 192.2 to 219.7, mean 206.0
    * - TT
-     - 390.4 to 469.5, mean 427.3
-     - 239.4 to 261.0
-     - 129.5 to 269.2
-     - 133.8 to 152.8, mean 143.2
+     - 355.5 to 429.7, mean 391.3
+     - 196.9 to 232.6
+     - 144.1 to 249.4
+     - 137.6 to 157.5, mean 147.6
    * - FF
-     - 298.2 to 362.5, mean 328.8
-     - 183.6 to 199.5
-     - 96.1 to 200.4
-     - 101.9 to 116.5, mean 109.1
+     - 266.6 to 325.9, mean 295.4
+     - 147.2 to 180.1
+     - 107.9 to 187.8
+     - 106.3 to 121.7, mean 114.0
 
 The top's tree reaches the lane clock pins earlier than its own registers by
 the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Each lane clock pin has two or three delay buffers
-(BUFx4) ahead of it, as many as its egress ports need for their hold at FF.
-The lanes' mean register arrival is 3.0 ps after the top's at SS, 4.7 ps
-before it at TT and 9.0 ps before it at FF, and the skew of ``core_clk`` over
-the registers of both levels is 236.3 ps, 159.9 ps and 119.2 ps at the three
-corners. Inside each lane the register files are clocked through their own
-clock gates, 28.2 to 102.8 ps after the lane's flops on average at SS.
+clock as the top's. Each lane clock pin has one BUFx4 ahead of it, which the
+tree stage places to move the lane later, and no further delay buffer,
+because on global routes the egress ports of every lane already have 14.0 ps
+or more of hold at FF, above the 10 ps margin. The lanes' mean register
+arrival is 3.9 ps before the top's at SS, 0.6 ps before it at TT and 1.0 ps
+after it at FF, and the skew of ``core_clk`` over the registers of both
+levels is 190.8 ps, 138.8 ps and 110.8 ps at the three corners. Inside each
+lane the register files are clocked through their own clock gates, 31.7 to
+63.8 ps after the lane's flops on average at SS.
 
 4 Resets
 ========
@@ -204,17 +206,24 @@ inside the block, not at the clock pin. The reference register is the top
 register whose clock arrival is nearest the mean arrival over the top's own
 rising-edge registers of that clock, found at each corner. The lanes'
 registers are left out, because the lanes are macros at the top. Flat timing
-of the top with its lanes names the same register. In the release run that
-register's clock arrives 656.5 ps after the clock pin at SS, 461.6 ps at TT
-and 350.4 ps at FF, and the chip's registers on these interfaces must be timed
-against that arrival.
+of the top with its lanes names the same register. In the clean run the clock
+of the ``core_clk`` reference register arrives 563.8 ps after the clock pin
+at SS, 394.4 ps at TT and 298.8 ps at FF, and that of the ``fab_clk``
+reference register 210.8 ps, 151.8 ps and 117.6 ps after its pin. The chip's
+registers on these interfaces must be timed against those arrivals.
 
-The sign-off reads a setup budget against that register's late clock
-arrival, for the launch at an input and the capture at an output. A timer
-that takes its early arrival on the capture side of an output reads the
-outputs stricter. The block's outputs meet their budgets in that reading
-too, by +16.7 ps at SS at the worst, ``scan_out[31]`` from lane 7, and
-+22.6 ps at ``scan_out[24]``.
+The sign-off reads a setup budget against that register's late clock arrival,
+for the launch at an input and the capture at an output, and every output
+meets its budget in that reading. The worst functional output there is
+``ing3_ready``, +122.6 ps at SS. A timer that takes the register's early
+arrival on the capture side of an output reads the outputs stricter. In that
+reading the three worst paths at SS end at scan chain outputs and miss their
+functional-mode budget of 600 ps: ``scan_out[30]`` by 11.6 ps and
+``scan_out[29]`` by 10.1 ps, both from ``u_lane7``, and ``scan_out[25]`` from
+``u_lane6`` by 1.3 ps. The scan chains carry no functional data. In shift
+mode their budget is 3,000 ps of the 10 ns period, and the early reading
+meets every budget of that mode by 6,142.4 ps or more. At FF it meets every
+functional-mode budget, by 186.6 ps at the worst.
 
 6 Power
 =======
@@ -256,18 +265,18 @@ grid 2%, and the boundary between them is at the landing sites. The drop in
 the chip above the bump sites is not included. Each register file is taken
 at 1.5 mW, and the power estimates and local densities are derived in the
 Replay Distributor Specification, section 14.8. The following table gives
-the figures of the release run.
+the figures of the clean run.
 
 =================== ======= ================================================ ==============================
 Figure              Limit   Result                                           Source
 =================== ======= ================================================ ==============================
 lane static drop    1%      0.283% VDD, 0.260% VSS                           lane sign-off
-top static drop     2%      0.812% VDD, 1.072% VSS                           top sign-off
-lane plus top       3%      1.10% VDD, 1.33% VSS                             own check, ir_total
+top static drop     2%      0.762% VDD, 1.042% VSS                           top sign-off
+lane plus top       3%      1.045% VDD, 1.301% VSS                           own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 248.7 mW at TT (557.5 mW in release
-1.3), 215.2 mW of it in the eight lanes at 26.91 mW each (65.49 mW in
+The workload of the power run draws 249.3 mW at TT (557.5 mW in release
+1.3), 214.8 mW of it in the eight lanes at 26.86 mW each (65.49 mW in
 release 1.3). The register files' clock gates cause the drop: each macro's
 clock pins now switch only in the cycles in which it reads or writes, about
 19% of the cycles for the data FIFO and 1% for the descriptor queue in the
@@ -284,22 +293,22 @@ The block has 40 scan chains, which are stitched in the layout. Scan is full,
 except the flops of the reset synchronizers. Chain j of ``u_laneK`` uses index
 4K + j, and each chain runs from ``scan_in`` to ``scan_out`` at the same index.
 The following table gives the chains, with the lengths that the placement
-scan reports of both levels give in the release run.
+scan reports of both levels give in the clean run.
 
-============ ============ ============== ========== ==========================
+============ ============ ============== ========== =========================================
 Level        Chains       Scan indices   Clock      Length (flops)
-============ ============ ============== ========== ==========================
-``u_laneK``  4 each       4K to 4K + 3   core_clk   1,038, and 1,039 on 4K + 3
-replay_top   7            32 to 38       core_clk   1,627
+============ ============ ============== ========== =========================================
+``u_laneK``  4 each       4K to 4K + 3   core_clk   1,042, and 1,043 on 4K + 1 and 4K + 3
+replay_top   7            32 to 38       core_clk   1,663, and 1,664 on 33, 35, 37 and 38
 replay_top   1            39             fab_clk    100
-============ ============ ============== ========== ==========================
+============ ============ ============== ========== =========================================
 
 ``scan_en`` and ``scan_mode`` are 0 in functional mode and 1 in shift mode.
 In shift mode both clock ports carry the tester's shift clock at 100 MHz
 (10 ns). ``scan_en`` also opens the clock gates, and ``scan_mode`` bypasses
 the reset synchronizers. The tester holds ``core_rst_n`` and ``fab_rst_n``
-released while it shifts. The longest chain holds 1,627 flops and takes
-16.27 us to load. The scan shift simulation of the final netlists passed a
+released while it shifts. The longest chain holds 1,664 flops and takes
+16.64 us to load. The scan shift simulation of the final netlists passed a
 pattern through all 40 chains.
 
 8 Memories
@@ -331,13 +340,13 @@ replay_top   24 in the strip  336            48
 Block        176              2,464          352
 ============ ================ ============== ===============================
 
-The lane's spares lie inside the hardened lane, so a change that uses them
-is made on the lane's own routed database and reaches the block through new
-lane views. A change at the top uses the top's own spares, which lie in the
-strip between y = 104.4 and 504.2 um, where its ``core_clk`` registers are.
-The spares add 0.3 points to the lane's utilization, 52.0% without them and
-52.3% with them in the frozen outline. The procedure of a metal-only change
-is given in the Replay Distributor Specification, section 16.1.
+The lane's spares lie inside the hardened lane, so a change that uses them is
+made on the lane's own routed database and reaches the block through new lane
+views. A change at the top uses the top's own spares, which lie in the strip
+between y = 104.45 and 497.96 um, where its ``core_clk`` registers are. The
+spares add 0.3 points to the lane's utilization, 52.7% without them and 53.0%
+with them in the frozen outline. The procedure of a metal-only change is
+given in the Replay Distributor Specification, section 16.1.
 
 10 Known limits
 ===============
@@ -376,11 +385,12 @@ depth).
 =================
 
 Both levels are signed off: SIGNOFF PASS for the lane and the top in the
-clean run of release 1.5 and again under the release bars in its release
-run. The lane meets setup by 67.1 ps at SS and hold by 10.1 ps at FF, the
-top by 27.2 ps and 9.9 ps. Flat timing of the top with its lanes meets every
-budget in both modes at SS and FF, read as the sign-off reads the reference
-register: functional setup +26.3 ps at SS and hold +9.9 ps at FF. The worst
-hold margin is small. The sign-off pending list holds each open item with
-its figure, and the status table of the repository README (Mackay-RPD
-Replay Distributor, section 1) is the reference for the current state.
+clean run of release 1.6. The lane meets setup by 67.7 ps at SS and hold by
+6.5 ps at FF, the top by 6.0 ps and 10.0 ps. Flat timing of the top with its
+lanes meets every budget in both modes at SS and FF, read as the sign-off
+reads the reference register: functional setup +2.6 ps at SS and hold +9.8 ps
+at FF. The early-capture reading misses at scan chain outputs of ``u_lane6``
+and ``u_lane7`` (section 5). The worst setup and hold margins are small. The
+sign-off pending list holds each open item with its figure, and the status
+table of the repository README (Mackay-RPD Replay Distributor, section 1) is
+the reference for the current state.

@@ -135,17 +135,15 @@ pins, with one cycle of read latency.
 ========================
 
 The testbench's workload test prints the latency of each lane as
-``release_latency_lane0`` to ``release_latency_lane7``. The design value comes
-from the stage table of the specification, section 7. The measured values come
-from the release run of release 1.4, the ``make signoff`` of commit 7b31931
-on 2026-12-27 on the build of its clean run, with both levels judged by the
-release bars (releases 1.0 to 1.3 gave the same values, and the register
-files' clock gates leave the pipeline as it was). The RTL column comes
-from the testbench run of the top's sign-off. The final-netlist columns come
-from two gate-level runs, each from all ones and from three random start
-states: the lane's sign-off runs eight copies of the lane's final netlist
-under the top's RTL, and the top's sign-off runs the top's final netlist with
-the lanes' RTL.
+``release_latency_lane0`` to ``release_latency_lane7``. The design value
+comes from the stage table of the specification, section 7. The measured
+values come from the clean run of release 1.6, the ``make signoff`` in a
+fresh clone of commit 9464b1e on 2026-12-28 (releases 1.0 to 1.5 gave the
+same values). The RTL column comes from the testbench run of the top's
+sign-off. The final-netlist columns come from two gate-level runs, each from
+all ones and from three random start states: the lane's sign-off runs eight
+copies of the lane's final netlist under the top's RTL, and the top's
+sign-off runs the top's final netlist with the lanes' RTL.
 
 .. table:: Release-to-pin latency per lane
 
@@ -178,36 +176,38 @@ of the 512 cells after the FIFO's read data or the 64 after the queue's.
 
 From release 1.4 each macro's clock pins sit behind their own clock gates and
 a leaf buffer, which clock the macros later than the flops. At SS the macro
-clock pins arrive +33.1 to +60.6 ps after the mean over the 4,153 flop clock
-pins (release 1.3: +24.2 to +38.6 ps), and at FF +9.7 to +28.4 ps (release
-1.3: +11.1 to +24.4 ps). The later clock gives the paths into the macros
-more setup time and less hold margin, which the hold repair restores, and
-gives the read data less time.
+clock pins arrive +31.7 to +63.8 ps after the mean over the 4,208 flop clock
+pins, the 38 spare flops included (release 1.3: +24.2 to +38.6 ps), and at
+FF +15.1 to +31.8 ps (release 1.3: +11.1 to +24.4 ps). The later clock gives
+the paths into the macros more setup time and less hold margin, which the
+hold repair restores, and gives the read data less time.
 
 The following table gives the worst path of each group at SS, from the own
-checks of the clean run of release 1.4 on its routed lane (its release run
-gave the same), with release 1.3's figure beside it. The report
+checks of the clean run of release 1.6 on its routed lane, with release 1.3's
+figure beside it. The report
 ``build/checks/bank_select/bank_select_paths.rpt`` lists the two worst paths
 of every group.
 
 =========================== ================================== ================================ ========================================= ========= ===========
 Path                        Startpoint                         Bank-select cell                 Endpoint                                  Slack     Release 1.3
 =========================== ================================== ================================ ========================================= ========= ===========
-FIFO address and enable     ``u_read.fifo_read_address_bank0`` the address register             ``u_fifo_b0_s3.u_macro/raddr_in[4]``      +660.5 ps +692.5 ps
-Queue address and enable    ``u_queue.queue_count[7]``         AND2 of the bank-1 enable        ``u_desc_b1.u_macro/ren_in``              +640.9 ps +649.7 ps
-FIFO start bit              ``u_read.select_stream_bank``      AO32 of ``stream_word[205]``     ``u_read.stream_word[205]``               +358.8 ps +357.2 ps
-Queue start bit             ``u_queue.read_bank``              AO33 of ``entry_release[18]``    ``u_queue.entry_release[18]``             +293.6 ps +238.3 ps
-FIFO read data              ``u_fifo_b1_s1`` read data [54]    AO32 of ``first_word[118]``      ``u_read.first_word[118]``                +689.7 ps +722.9 ps
-Queue read data             ``u_desc_b0`` read data [49]       AO32 of ``entry_release[33]``    ``u_queue.entry_release[33]``             +694.7 ps +704.6 ps
+FIFO address and enable     ``u_read.fifo_read_address_bank1`` the address register             ``u_fifo_b1_s0.u_macro/raddr_in[0]``      +702.6 ps +692.5 ps
+Queue address and enable    ``u_queue.queue_count[7]``         AND2 of the bank-0 enable        ``u_desc_b0.u_macro/ren_in``              +696.6 ps +649.7 ps
+FIFO start bit              ``u_read.select_stream_bank``      AO32 of ``stream_word[121]``     ``u_read.stream_word[121]``               +313.0 ps +357.2 ps
+Queue start bit             ``u_queue.read_bank``              AO33 of ``entry_release[33]``    ``u_queue.entry_release[33]``             +237.5 ps +238.3 ps
+FIFO read data              ``u_fifo_b1_s0`` read data [46]    AO32 of ``first_word[46]``       ``u_read.first_word[46]``                 +715.7 ps +722.9 ps
+Queue read data             ``u_desc_b0`` read data [2]        AO32 of ``entry_flags[2]``       ``u_queue.entry_flags[2]``                +660.6 ps +704.6 ps
 =========================== ================================== ================================ ========================================= ========= ===========
 
 The start bits drive 256 and 64 multiplexer gates through several stages of
 buffers and inverters, which makes the queue's start bit the closest
-bank-select path and the bank-select figure (+293.6 ps, release 1.3 +238.3 ps). The read data reaches
-its register with more than 650 ps to spare. The report also lists the paths
-into the start-bit registers, which load on the release decision. Their
-worst, +86.0 ps into ``u_read.stream_bank`` (release 1.3: +89.4 ps), runs through the release comparison of cycle 0 and not
-through a bank select, so it is not the bank-select figure.
+bank-select path and the bank-select figure (+237.5 ps, release
+1.3 +238.3 ps). The read data reaches its register with more than 660 ps to
+spare. The report also lists the paths into the start-bit registers, which
+load on the release decision. Their worst, +192.8 ps into
+``u_read.stream_bank`` (release 1.3: +89.4 ps), runs through the release
+comparison of cycle 0 and not through a bank select, so it is not the
+bank-select figure.
 
 The following table gives the worst hold at FF into the 780 macro input pins
 that have a hold check. The 640 ``wmask_in`` pins are tied high and have
@@ -216,9 +216,9 @@ none.
 =========== ========== ============= =============
 Pins        Count      Worst hold    Release 1.3
 =========== ========== ============= =============
-raddr_in    60         +32.5 ps      +24.7 ps
-ren_in      10         +32.4 ps      +16.5 ps
-waddr_in    60         +20.9 ps      +20.8 ps
-wen_in      10         +18.1 ps      +19.9 ps
-wdata_in    640        +17.8 ps      +20.8 ps
+raddr_in    60         +20.2 ps      +24.7 ps
+ren_in      10         +24.4 ps      +16.5 ps
+waddr_in    60         +20.0 ps      +20.8 ps
+wen_in      10         +17.8 ps      +19.9 ps
+wdata_in    640        +18.8 ps      +20.8 ps
 =========== ========== ============= =============

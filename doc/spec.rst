@@ -27,16 +27,16 @@ The following table gives the planned size of each level beside the sizes
 that were built. The planned figures were estimates until the first
 synthesis, and the ceilings are the specification's limits on synthesized
 cells. The built figures come from the clean ``make signoff`` of commit
-52e6efe (release 1.2): synthesized cells as the sign-off's size check counts them, and
-placed cells with the port, clock, hold and repair buffers, without taps and
-fill.
+9464b1e (release 1.6): synthesized cells as the sign-off's size check counts
+them, and placed cells with the port, clock, hold and repair buffers and the
+spare cells, without taps and fill.
 
 ============ ====== ========= =========== ======== =========== =======
 Level        Copies Planned   Synthesized Placed   SRAM macros Ceiling
 ============ ====== ========= =========== ======== =========== =======
-replay_top   1      18,000    33,493      57,824   0           36,000
-replay_lane  8      19,000    14,554      20,163   10          38,000
-Block               170,000   149,925     219,128  80
+replay_top   1      18,000    35,216      61,268   0           36,000
+replay_lane  8      19,000    15,486      21,234   10          38,000
+Block               170,000   159,104     231,140  80
 ============ ====== ========= =========== ======== =========== =======
 
 The named registers of the top come to about 7,000 flops, so the top may
@@ -1195,7 +1195,7 @@ every macro halo and pin-access channel, and a point with no such place is
 dropped. At the top the clusters keep to the strip, clear of the lane access
 channel and the central region, so none lies in the egress port-buffer
 column or a channel between lanes. They also keep between the southmost and
-northmost of the strip's ``core_clk`` registers (y = 104.4 to 504.2 um),
+northmost of the strip's ``core_clk`` registers (y = 104.45 to 497.96 um),
 because spare flops beyond that span, at the strip's south end and beside
 the ``fab_clk`` logic at its north end, stretched the ``core_clk`` tree by
 over 100 um and made every strip register 40 ps later at SS.
@@ -1216,14 +1216,14 @@ there, in its place and unresized. The following table gives the counts.
 ============ ======== ===== ===== ===========================================
 Level        Clusters Cells Flops Utilization
 ============ ======== ===== ===== ===========================================
-``u_laneK``  19       266   38    52.0% without spares, 52.3% with them
+``u_laneK``  19       266   38    52.7% without spares, 53.0% with them
 replay_top   24       336   48    west strip only
 Block        176      2,464 352   eight lanes and the top
 ============ ======== ===== ===== ===========================================
 
 The lane's utilization is that of its floorplan report, in the frozen
 outline of section 14.1. The spare flops add 38 sinks to the lane's
-``core_clk`` tree, 0.9% of its 4,153 scan flops, and 48 to the top's.
+``core_clk`` tree, 0.9% of its 4,170 scan flops, and 48 to the top's.
 
 16.1 Metal-only change
 ----------------------
@@ -1246,5 +1246,5 @@ signed-off release, as follows.
    and outline. The equivalence of the changed netlist is proved against
    the changed RTL.
 
-Release 1.5 carries no change, so this procedure is written down and not
+Release 1.6 carries no change, so this procedure is written down and not
 applied.
