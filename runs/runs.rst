@@ -7,7 +7,8 @@ Run Table
 ===========
 
 Each row is one run on 2026-12-25 (UTC), on 2026-12-26 from the row at
-00:33 on, or on 2026-12-27 from the row at 00:07 of the cone ECO on, at the
+00:33 on, on 2026-12-27 from the row at 00:07 of the cone ECO on, or on
+2026-12-28 from the row at 00:00 of the interface repairs on, at the
 slow corner (SS, 0.63 V,
 100 C) with 36 ps of setup uncertainty and 5% derates. Slacks before the
 clock tree are with ideal clocks. "Func" slack holds ``scan_en`` and
@@ -128,4 +129,16 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 14:39   replay_top  sign-off  +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, clean run, PASS
 15:04   replay_lane release   +67.1     n/a       +10.1 FF  0        0     21,330   2026-12-27-spare-cells, release 1.5, PASS
 15:48   replay_top  release   +27.2     n/a       +9.9 FF   0        0     57,249   2026-12-27-spare-cells, release 1.5, PASS
+23:11   replay_lane final     +56.3     0         +6.3      0        0     21,234   2026-12-28-interface-repairs, trial
+23:14   replay_top  synthesis -3.5      -0.009    n/a       n/a      n/a   36,367   2026-12-28-interface-repairs, slack against the 5% short target
+23:17   replay_top  final     +4.4      0         +12.0     0        0     59,093   2026-12-28-interface-repairs, trial
+23:26   replay_lane sign-off  +67.7     n/a       +6.5 FF   n/a      n/a   21,234   2026-12-28-interface-repairs, trial, --only logic,timing, PASS
+23:49   replay_top  sign-off  +37.3     n/a       +10.6 FF  n/a      n/a   59,093   2026-12-28-interface-repairs, trial, --only logic,timing, PASS
+23:45   replay_top  synthesis -24.4     n/a       n/a       n/a      n/a   35,947   2026-12-28-interface-repairs, choice off the hold result
+23:48   replay_top  synthesis +3.6      0         n/a       n/a      n/a   35,224   2026-12-28-interface-repairs, checked time registered
+00:00   replay_lane sign-off  +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-interface-repairs, trial, record against release 1.5
+00:03   replay_top  final     +9.0      0         +12.0     0        0     61,268   2026-12-28-interface-repairs, trial
+00:37   replay_top  sign-off  +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, trial, record and levels against release 1.5
+00:48   replay_lane sign-off  +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-interface-repairs, clean run, PASS
+01:21   replay_top  sign-off  +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, clean run, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================

@@ -38,18 +38,18 @@ replay_lane,bench_release_latency_lane7,5
 replay_lane,bench_release_latency_spread,0
 replay_lane,bench_short_run_late_frames,27
 replay_lane,bench_short_run_on_time_frames,639
-replay_lane,cell_area_um2,3207.08
+replay_lane,cell_area_um2,3201.29
 replay_lane,core_area_um2,9592.47
 replay_lane,die_area_um2,10046.2
 replay_lane,excepted_endpoints,0
 replay_lane,exceptions,2
-replay_lane,hold_slack_ns,0.010111
+replay_lane,hold_slack_ns,0.006483
 replay_lane,period_ns,1.205
-replay_lane,power_mw,26.9058
-replay_lane,setup_slack_ns,0.067091
-replay_lane,synth_cells,14729
-replay_lane,timed_endpoints,18862
-replay_lane,wire_length_um,165223
+replay_lane,power_mw,26.8556
+replay_lane,setup_slack_ns,0.067728
+replay_lane,synth_cells,15486
+replay_lane,timed_endpoints,18930
+replay_lane,wire_length_um,164901
 replay_top,bench_back_to_back_on_time_frames,8
 replay_top,bench_behind_cut_late_cycles,73
 replay_top,bench_burst64_gbps,200
@@ -89,19 +89,19 @@ replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
 replay_top,bench_short_run_late_frames,27
 replay_top,bench_short_run_on_time_frames,639
-replay_top,cell_area_um2,8621.07
+replay_top,cell_area_um2,8990.65
 replay_top,core_area_um2,125318
 replay_top,die_area_um2,127052
-replay_top,excepted_endpoints,716
+replay_top,excepted_endpoints,724
 replay_top,exceptions,15
-replay_top,hold_slack_ns,0.009918
+replay_top,hold_slack_ns,0.009982
 replay_top,max_delays_ns,11.205
 replay_top,period_ns,1.205
-replay_top,power_mw,248.724
-replay_top,setup_slack_ns,0.027213
-replay_top,synth_cells,33944
-replay_top,timed_endpoints,56654
-replay_top,wire_length_um,1.03215e+06
+replay_top,power_mw,249.289
+replay_top,setup_slack_ns,0.006039
+replay_top,synth_cells,35216
+replay_top,timed_endpoints,57678
+replay_top,wire_length_um,1.0759e+06
 replay_top_eco,bench_back_to_back_on_time_frames,8
 replay_top_eco,bench_behind_cut_late_cycles,73
 replay_top_eco,bench_burst64_gbps,200
