@@ -17,17 +17,20 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-These notes describe release 1.5. It has the function and RTL of release
-1.4, which carries the ``LEAD`` register (Replay Distributor Interface,
-section 4.2) and gates each register file's clocks by the file's own read
-and write enables, and it adds spare cells to both levels for metal-only
-changes (section 9). Both levels are laid out anew, with the outline, pins,
-power grid and clock structure of release 1.4, so a chip built for release
-1.4 takes release 1.5 without change at the boundary. The figures come from
-the clean ``make signoff`` of commit 8c7ae97 (2026-12-27, 13:27 to 14:52
-UTC), and the hand-off views from ``make handoff`` on the same build. The
-release run on that build judged both levels by the release bars against
-those figures (Mackay-RPD Replay Distributor, section 1).
+These notes describe release 1.6. It has the function of release 1.5, which
+carries the ``LEAD`` register (Replay Distributor Interface, section 4.2),
+register-file clock gates and spare cells for metal-only changes (section
+9), with four repairs at the block's edge: ``ingN_ready`` falls at the
+assertion of ``core_rst_n``, a held frame is checked again in every core
+cycle, a lane releases its head in the cycle in which a new frame enters its
+window ahead of it, and a frame that a step back of the port time leaves
+2^18 ps or more ahead is sent at once (Replay Distributor Interface, sections
+3.2, 3.5, 5 and 6). Both levels are laid out anew, with the outline, pins,
+power grid, clock structure and spare-cell rules of release 1.5, so a chip
+built for release 1.5 takes release 1.6 without change at the boundary. The
+figures come from the clean ``make signoff`` of commit 9464b1e (2026-12-28,
+00:38 to 01:30 UTC), and the hand-off views from ``make handoff`` on the
+same build.
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
