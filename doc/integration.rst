@@ -30,7 +30,8 @@ power grid, clock structure and spare-cell rules of release 1.5, so a chip
 built for release 1.5 takes release 1.6 without change at the boundary. The
 figures come from the clean ``make signoff`` of commit 9464b1e (2026-12-28,
 00:38 to 01:30 UTC), and the hand-off views from ``make handoff`` on the
-same build.
+same build. The release run on that build judged both levels by the release
+bars against those figures (Mackay-RPD Replay Distributor, section 1).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -388,7 +389,8 @@ depth).
 =================
 
 Both levels are signed off: SIGNOFF PASS for the lane and the top in the
-clean run of release 1.6. The lane meets setup by 67.7 ps at SS and hold by
+clean run of release 1.6 and again under the release bars in its release
+run. The lane meets setup by 67.7 ps at SS and hold by
 6.5 ps at FF, the top by 6.0 ps and 10.0 ps. Flat timing of the top with its
 lanes meets every budget in both modes at SS and FF, read as the sign-off
 reads the reference register: functional setup +2.6 ps at SS and hold +9.8 ps

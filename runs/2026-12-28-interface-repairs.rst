@@ -157,6 +157,18 @@ pending list. Four lane mutants survive within the limits (28 of 30, 18 of
 equivalent at every output, because the window reads the register only with
 a pop and no pop comes in the first cycle after reset.
 
+The release run, ``make signoff SIGNOFF_RUN=--release`` on the same build
+with the checkout at commit 4eac297 (01:35 to 02:27), judged both levels by
+the release bars against the recorded figures:
+
+.. code-block:: text
+
+   PASS  record       53 of 53 items passed, 0 s
+   SIGNOFF PASS replay_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       54 of 54 items passed, 0 s
+   SIGNOFF PASS replay_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: FAIL, flat-timing-early
+
 6 Before and after
 ==================
 

@@ -141,4 +141,6 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 00:37   replay_top  sign-off  +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, trial, record and levels against release 1.5
 00:48   replay_lane sign-off  +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-interface-repairs, clean run, PASS
 01:21   replay_top  sign-off  +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, clean run, PASS
+01:45   replay_lane release   +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-interface-repairs, release 1.6, PASS
+02:20   replay_top  release   +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, release 1.6, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
