@@ -169,6 +169,11 @@ the release bars against the recorded figures:
    SIGNOFF PASS replay_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    own-checks: FAIL, flat-timing-early
 
+``make handoff`` on that build (02:27 to 02:28) wrote the 23 hand-off files
+with the withdrawn macro in none of its 22 views, and ``make
+own-checks-bad`` after it (02:28 to 02:33) passed: every own check failed on
+its bad input, the three of the reset-pin check among them.
+
 6 Before and after
 ==================
 
