@@ -24,10 +24,11 @@ register-file clock gates and spare cells for metal-only changes (section
 assertion of ``core_rst_n``, a held frame is checked again in every core
 cycle, a lane releases its head in the cycle in which a new frame enters its
 window ahead of it, and a frame that a step back of the port time leaves
-2^18 ps or more ahead is sent at once (Replay Distributor Interface, sections
-3.2, 3.5, 5 and 6). Both levels are laid out anew, with the outline, pins,
-power grid, clock structure and spare-cell rules of release 1.5, so a chip
-built for release 1.5 takes release 1.6 without change at the boundary. The
+2^18 ps or more ahead is sent at once when the lane finds it so (Replay
+Distributor Interface, sections 3.2, 3.5, 5 and 6). Both levels are laid out
+anew, with the outline, pins, power grid, clock structure and spare-cell
+rules of release 1.5, so a chip built for release 1.5 takes release 1.6
+without change at the boundary. The
 figures come from the clean ``make signoff`` of commit 9464b1e (2026-12-28,
 00:38 to 01:30 UTC), and the hand-off views from ``make handoff`` on the
 same build. The release run on that build judged both levels by the release

@@ -173,9 +173,10 @@ that has passed the hold is not affected by a later write.
 
 The hold bounds the time for which a frame can take FIFO space before it is
 due, so one early frame cannot block the other streams that feed its lane for
-long. Across offset writes the bound is a release time 2^18 ps ahead, just
-above the largest lead, because a frame that a step back of port time puts that
-far ahead is sent at once (3.5). A lead of 150 cycles covers the longest frame
+long. Across offset writes a frame that a step back of port time leaves
+2^18 ps or more ahead is sent at once when the lane finds it so (3.5); a frame
+behind a head that is not that far ahead keeps its FIFO space until it reaches
+the head. A lead of 150 cycles covers the longest frame
 (128 beats at one beat a cycle), the stages from ingress to the lane's window
 and the 5 cycles from release to the pins. A shorter lead suits a recording
 whose frames and bursts are known to be shorter. Below the lead that a
@@ -260,16 +261,18 @@ cycle in which a new frame enters the window ahead of it.
 A frame enters the window when there is room. A frame that waits for room is
 in time for release 5 cycles after the release that made room. If frames
 arrive more than ``WINDOW_DEPTH`` frames out of release order, a frame can be
-due before it enters the window. It is then sent as soon as it reaches the
-head, and counted late.
+due before it enters the window. It is then sent when it reaches the head and
+its line is free, and is late by the rule of 3.4.
 
 A frame whose release time R is far ahead of the port time T of the release
 comparison (3.6), with ``(R - T) mod 2^48`` at least 2^18 ps (262,144 ps) and
 less than 2^47 ps, is sent at once as an immediate frame. It waits only for
 the line, starts with S = T, is counted in ``FRAMES[K]`` and not in
 ``LATE[K]``, and goes ahead of every frame in the window that is not so far
-ahead. Such frames keep their arrival order. The lane tests a frame for this
-when it enters the window and, at the head, in every cycle.
+ahead. A far-ahead head marks every frame in the window, and these keep
+release order. Far-ahead frames leave in the order in which the lane found
+them so. The lane tests a frame for this when it enters the window and, at
+the head, in every cycle.
 
 No frame that has passed the hold is that far ahead, because the largest
 lead is 262,143 ps and the release time is 10,845 ps before the capture time
@@ -441,16 +444,17 @@ Case                                             Outcome
 Two streams with a frame for one lane            round-robin from the stream after the last served
 A stream's head and a lane lock by another       the head waits for that frame's eop
 Two frames of one stream                         kept in order
-More than WINDOW_DEPTH frames out of order       each that is due before it enters is sent late
+More than WINDOW_DEPTH frames out of order       each that is due before it enters is sent when it
+                                                 reaches the head, late by the rule of 3.4
 Two frames due in one cycle on a lane            the earlier release time first, then arrival order
 AHB access during a core reset                   ERROR at once, nothing changed
 AHB write and core update of one register        the write wins for RW registers
 Counter read in the cycle of a count             the old value is read, the count is kept
 Map write during a frame                         the frame keeps the entry read at its sop
 Offset write during traffic                      port time steps once and queued frames are due at the new
-                                                 times, but a frame that the step puts 262,144 ps or more
-                                                 ahead of its port time is sent at once, ahead of the
-                                                 others, as an immediate frame
+                                                 times, but a frame that the lane finds 262,144 ps or
+                                                 more ahead (3.5) is sent at once, ahead of the others,
+                                                 as an immediate frame
 LEAD write and a held frame                      checked against the new value from the next core cycle
 LEAD write and a frame past the hold             the frame is not affected
 IRQ_STATUS clear and an event together           the bit stays set

@@ -217,8 +217,9 @@ The following table lists the lane units in data-flow order.
    * - window
      - ``WINDOW_DEPTH`` descriptors in flops, sorted by release time. A
        descriptor from the queue is inserted in one cycle by comparing it with
-       every entry. Far-ahead descriptors (section 7) lead in arrival order,
-       and behind them the earliest leads, the older of two equal times
+       every entry. Far-ahead descriptors (section 7) lead, in the order in
+       which they were found so; a far-ahead head marks every entry. Behind
+       them the earliest leads, the older of two equal times
        first. The pop comes in the cycle after a release and removes the
        released entry, which is entry 1 when a new entry went in at the head
        in the release cycle, and entry 0 otherwise.
@@ -785,8 +786,8 @@ the modulo range, and the window order and the due test agree.
 A frame that has passed the hold has a release time at most 262,143 -
 10,845 = 251,298 ps ahead of port time, and port time only moves on. Only a
 step back of port time, by an offset write or by ``time_now`` stepping
-back, can leave a queued frame 2^18 ps or more ahead, and the lane then
-sends it at once as an immediate frame (section 7).
+back, can leave a queued frame 2^18 ps or more ahead, and the lane sends it
+at once as an immediate frame when it finds it so (section 7).
 
 14.5 Line rate
 --------------
@@ -826,11 +827,19 @@ cycle, so the longest frame (128 beats) is in the FIFO, and its descriptor in
 the window, with up to 17 cycles to spare for the stages between them. A
 shorter lead makes long frames late (Design Review, row C7). After a step
 back of port time a queued frame keeps its FIFO space, and the space of
-every beat written after it, only while its release time is less than 2^18 ps
-ahead, just above the largest lead, because a frame further ahead is sent at
-once (section 14.4). The hold's bound on the time for which an early frame
-keeps FIFO space (Design Review, rows C2 and C8) therefore also holds across
-offset writes.
+every beat written after it, until it reaches the head of its window, and
+from then only while its release time is less than 2^18 ps ahead, because
+the lane tests the head in every cycle and sends a frame that it finds
+further ahead at once (section 14.4). A head that is less than 2^18 ps ahead
+is due within 218 cycles, the frame before it holds the line for at most
+164,640 ps (128 beats), and the next frame is the head two cycles after the
+release. Across offset writes the hold's bound on the time for which an
+early frame keeps FIFO space (Design Review, rows C2 and C8) is therefore
+replaced, from the last step back, by 220 cycles for each frame that leaves
+ahead of it and 218 cycles once it is the head: 3,520 cycles (4.24 us) for
+the last of ``WINDOW_DEPTH`` = 16 frames when no other frame enters ahead of
+it. A frame that waits for room enters the window as the frames ahead of it
+leave.
 
 On one port the FIFO, not the lead, then limits how far ahead data is held.
 Short frames put the most beats into a given line time. A 65-byte frame puts 3
