@@ -45,22 +45,6 @@ clock_tree_synthesis \
   {*}$clock_tree_options
 
 # ------------------------------------------------------------------------
-# Lane clock delay
-# ------------------------------------------------------------------------
-
-# Balanced to the lanes' views alone, the lanes' egress registers launched
-# so early at FF that the egress ports met hold by 1 ps, under the hold
-# margin, and hold repair put a buffer on each egress net in the strip, far from its pins, which
-# overflowed the 1 um east margin. One buffer ahead of each lane clock pin
-# moves the lanes 40 ps later at SS and 15 ps at FF, which leaves the egress
-# ports 15 ps of hold and the lane inputs 2 ps before repair.
-foreach inst [macros_of_master $lane_master] {
-  set name [$inst getName]
-  insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
-    -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-}
-
-# ------------------------------------------------------------------------
 # Spare flops onto the tree
 # ------------------------------------------------------------------------
 
@@ -102,6 +86,33 @@ foreach inst [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------
+# Lane clock delay
+# ------------------------------------------------------------------------
+
+# Each lane's egress ports take no repair, so their hold at FF rests on the
+# lane's clock pin arriving late enough. A lane short of the hold margin
+# gets one delay buffer ahead of its clock pin at a time, up to the limit,
+# and a lane with its margin gets none. Each buffer moves the lane's
+# registers about 50 ps later at SS, which the lane's outputs lose against
+# the port budgets: with one buffer on every lane, lane 7's scan outputs,
+# 500 um from their pins, missed the early-capture reading of flat timing
+# by up to 11.6 ps.
+foreach inst [macros_of_master $lane_master] {
+  set name [$inst getName]
+  set index [string range $name [string length u_lane] end]
+  set added 0
+  set hold [lane_egress_hold $index]
+  while {$hold < $hold_margin && $added < $lane_delay_limit} {
+    incr added
+    insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    estimate_parasitics -placement
+    set hold [lane_egress_hold $index]
+  }
+  puts [format "Lane clock delay: %s %d buffers, egress hold %.1f ps" $name $added $hold]
+}
 
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 report_clock_skew -digits 1 > $::env(REPORTS_DIR)/4_cts_clock.rpt

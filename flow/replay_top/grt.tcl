@@ -30,11 +30,10 @@ global_route -start_incremental
 # ------------------------------------------------------------------------
 
 # The egress nets take no repair, so a lane's egress hold at FF rests on
-# its clock pin arriving late enough, and the tree builder follows the
-# lane's insertion delay only loosely. Release 1.5's lane has a tree 22 ps
-# shorter at FF than release 1.4's, and the one buffer of the tree stage no
-# longer gives every lane its margin. A lane short of the hold margin gets
-# one more delay buffer ahead of its clock pin at a time, up to the limit.
+# its clock pin arriving late enough. The tree stage gave each lane the
+# delay buffers that its placement estimate asked for; a lane that global
+# routes leave short of the hold margin gets one more at a time, up to the
+# limit.
 foreach inst [macros_of_master $lane_master] {
   set name [$inst getName]
   set index [string range $name [string length u_lane] end]
@@ -43,7 +42,7 @@ foreach inst [macros_of_master $lane_master] {
   while {$hold < $hold_margin && $added < $lane_delay_limit} {
     incr added
     insert_buffer -buffer_cell $lane_clock_delay_cell -load_pins [get_pins $name/$lane_clock_pin] \
-      -buffer_name ${name}_clock_delay_$added -net_name ${name}_clock_delay_$added
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     estimate_parasitics -global_routing
     set hold [lane_egress_hold $index]
   }
