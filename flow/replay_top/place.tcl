@@ -38,6 +38,7 @@ unset_dont_touch [egress_nets]
 buffer_ports -inputs -outputs
 set extra [buffer_input_ports $port_buffer_cell $port_buffer_skip]
 puts "Port buffers: $extra inputs under case analysis buffered one by one"
+puts "Port buffers: [size_scan_out_buffers $scan_out_buffer_cell] scan outputs given $scan_out_buffer_cell"
 puts "Port buffers: [hold_port_buffers $port_buffer_skip] held with dont_touch"
 puts "Port buffers: [place_port_buffers_at_pins $port_buffer_skip] fixed beside their pins"
 hold_egress_nets

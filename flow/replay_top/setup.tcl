@@ -118,6 +118,10 @@ set scan_no_end         {*_sync.stage1*}
 # the root buffers of their trees, and the egress ports the buffers of the
 # column between the lane stack and the east edge.
 set port_buffer_cell    BUFx4_ASAP7_75t_R
+# The scan outputs cross up to 550 um of the strip from the lane pins, and
+# their port buffers are held against repair. The buffer that the port
+# buffering chose (BUFx3) took 60 to 71 ps into the port's load at SS.
+set scan_out_buffer_cell BUFx12f_ASAP7_75t_L
 set port_buffer_skip    {core_clk fab_clk}
 
 # ------------------------------------------------------------------------
@@ -273,6 +277,28 @@ proc buffer_input_ports {buffer_cell skip} {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] \
       -buffer_name $base -net_name ${base}_net
     incr count
+  }
+  return $count
+}
+
+# Gives the buffer that each scan output meets alone the given cell, and
+# returns how many it changed.
+proc size_scan_out_buffers {cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set inst [[lindex $pins 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $cell} {
+      replace_cell [$inst getName] $cell
+      incr count
+    }
   }
   return $count
 }
