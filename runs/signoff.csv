@@ -89,19 +89,19 @@ replay_top,bench_release_latency_lane7,5
 replay_top,bench_release_latency_spread,0
 replay_top,bench_short_run_late_frames,27
 replay_top,bench_short_run_on_time_frames,639
-replay_top,cell_area_um2,8990.65
+replay_top,cell_area_um2,8850.56
 replay_top,core_area_um2,125318
 replay_top,die_area_um2,127052
 replay_top,excepted_endpoints,724
 replay_top,exceptions,15
-replay_top,hold_slack_ns,0.009982
+replay_top,hold_slack_ns,0.00992
 replay_top,max_delays_ns,11.205
 replay_top,period_ns,1.205
-replay_top,power_mw,249.289
-replay_top,setup_slack_ns,0.006039
+replay_top,power_mw,248.515
+replay_top,setup_slack_ns,0.055504
 replay_top,synth_cells,35216
 replay_top,timed_endpoints,57678
-replay_top,wire_length_um,1.0759e+06
+replay_top,wire_length_um,1.06463e+06
 replay_top_eco,bench_back_to_back_on_time_frames,8
 replay_top_eco,bench_behind_cut_late_cycles,73
 replay_top_eco,bench_burst64_gbps,200
