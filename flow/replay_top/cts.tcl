@@ -96,9 +96,8 @@ estimate_parasitics -placement
 # gets one delay buffer ahead of its clock pin at a time, up to the limit,
 # and a lane with its margin gets none. Each buffer moves the lane's
 # registers about 50 ps later at SS, which the lane's outputs lose against
-# the port budgets: with one buffer on every lane, lane 7's scan outputs,
-# 500 um from their pins, missed the early-capture reading of flat timing
-# by up to 11.6 ps.
+# their port budgets, above all the scan outputs of the lanes furthest from
+# the south pins.
 foreach inst [macros_of_master $lane_master] {
   set name [$inst getName]
   set index [string range $name [string length u_lane] end]
