@@ -17,22 +17,26 @@ blocks. The behaviour at the ports and registers is specified in the Replay
 Distributor Interface, and the structure, floorplan and budgets in the Replay
 Distributor Specification.
 
-These notes describe release 1.6. It has the function of release 1.5, which
-carries the ``LEAD`` register (Replay Distributor Interface, section 4.2),
-register-file clock gates and spare cells for metal-only changes (section
-9), with four repairs at the block's edge: ``ingN_ready`` falls at the
-assertion of ``core_rst_n``, a held frame is checked again in every core
-cycle, a lane releases its head in the cycle in which a new frame enters its
-window ahead of it, and a frame that a step back of the port time leaves
-2^18 ps or more ahead is sent at once when the lane finds it so (Replay
-Distributor Interface, sections 3.2, 3.5, 5 and 6). Both levels are laid out
-anew, with the outline, pins, power grid, clock structure and spare-cell
-rules of release 1.5, so a chip built for release 1.5 takes release 1.6
-without change at the boundary. The
-figures come from the clean ``make signoff`` of commit 9464b1e (2026-12-28,
-00:38 to 01:30 UTC), and the hand-off views from ``make handoff`` on the
-same build. The release run on that build judged both levels by the release
-bars against those figures (Mackay-RPD Replay Distributor, section 1).
+These notes describe release 1.7. It is release 1.6 with the top laid out
+anew: the top's layout flow delays each lane's clock pin only as far as the
+lane's egress hold needs, and gives the scan outputs' port buffers the drive
+of the port load (sections 3 and 5). Release 1.6 has the function of release
+1.5, which carries the ``LEAD`` register (Replay Distributor Interface,
+section 4.2), register-file clock gates and spare cells for metal-only
+changes (section 9), with four repairs at the block's edge: ``ingN_ready``
+falls at the assertion of ``core_rst_n``, a held frame is checked again in
+every core cycle, a lane releases its head in the cycle in which a new frame
+enters its window ahead of it, and a frame that a step back of the port time
+leaves 2^18 ps or more ahead is sent at once when the lane finds it so
+(Replay Distributor Interface, sections 3.2, 3.5, 5 and 6). The outline,
+pins, power grid, port budgets and spare-cell rules are those of release
+1.5, and the lane's layout and views are those of release 1.6, so a chip
+built for release 1.5 or 1.6 takes release 1.7 without change at the
+boundary; the clock arrivals of sections 3 and 5 are new. The figures come
+from the clean ``make signoff`` of commit 89c88bd (2026-12-28, 04:55 to
+05:49 UTC), and the hand-off views from ``make handoff`` on the same build.
+The release run on that build judged both levels by the release bars against
+those figures (Mackay-RPD Replay Distributor, section 1).
 
 The following table lists the views that chip integration receives. ``make
 handoff`` takes them from the last layouts of both levels and writes a
@@ -127,32 +131,36 @@ layouts of the clean run. SS is 0.63 V and 100 C.
      - ``core_clk``, lane registers from the lane pin (ps)
      - ``fab_clk``, registers (ps)
    * - SS
-     - 513.8 to 612.5, mean 561.1
-     - 284.3 to 324.8
-     - 206.8 to 359.4
-     - 192.2 to 219.7, mean 206.0
+     - 511.6 to 624.5, mean 571.6
+     - 306.2 to 397.7
+     - 202.9 to 363.7
+     - 184.5 to 211.2, mean 197.8
    * - TT
-     - 355.5 to 429.7, mean 391.3
-     - 196.9 to 232.6
-     - 144.1 to 249.4
-     - 137.6 to 157.5, mean 147.6
+     - 360.2 to 439.0, mean 400.9
+     - 219.1 to 274.4
+     - 141.9 to 251.9
+     - 129.9 to 149.0, mean 139.4
    * - FF
-     - 266.6 to 325.9, mean 295.4
-     - 147.2 to 180.1
-     - 107.9 to 187.8
-     - 106.3 to 121.7, mean 114.0
+     - 271.0 to 338.4, mean 305.3
+     - 169.2 to 205.0
+     - 106.7 to 189.3
+     - 98.5 to 113.4, mean 105.9
 
 The top's tree reaches the lane clock pins earlier than its own registers by
-the lane's insertion delay, and the lanes' registers then see about the same
-clock as the top's. Each lane clock pin has one BUFx4 ahead of it, which the
-tree stage places to move the lane later, and no further delay buffer,
-because on global routes the egress ports of every lane already have 14.0 ps
-or more of hold at FF, above the 10 ps margin. The lanes' mean register
-arrival is 3.9 ps before the top's at SS, 0.6 ps before it at TT and 1.0 ps
-after it at FF, and the skew of ``core_clk`` over the registers of both
-levels is 190.8 ps, 138.8 ps and 110.8 ps at the three corners. Inside each
-lane the register files are clocked through their own clock gates, 31.7 to
-63.8 ps after the lane's flops on average at SS.
+the lane's insertion delay. The egress ports' hold at FF rests on the lane's
+clock arriving late enough, so the layout puts BUFx4 delay buffers ahead of
+a lane's clock pin, one at a time, only while the lane's egress ports have
+less than 10 ps of hold at FF: at the clock tree stage and again on global
+routes. Lanes 0 to 7 have 3, 3, 5, 5, 2, 3, 2 and 1 such buffers, which
+leave every lane's egress ports 13.1 ps or more of hold on global routes.
+Every delay buffer moves a lane's outputs later against their port budgets,
+which counts on the scan outputs of the lanes furthest from the south edge
+(section 5). The lanes' mean register arrival is 32.6 ps after the top's at
+SS, 21.5 ps after it at TT and 14.1 ps after it at FF, and the skew of
+``core_clk`` over the registers of both levels is 249.8 ps, 166.2 ps and
+123.3 ps at the three corners. Inside each lane the register files are
+clocked through their own clock gates, 31.7 to 63.8 ps after the lane's
+flops on average at SS.
 
 4 Resets
 ========
@@ -212,23 +220,28 @@ register whose clock arrival is nearest the mean arrival over the top's own
 rising-edge registers of that clock, found at each corner. The lanes'
 registers are left out, because the lanes are macros at the top. Flat timing
 of the top with its lanes names the same register. In the clean run the clock
-of the ``core_clk`` reference register arrives 563.8 ps after the clock pin
-at SS, 394.4 ps at TT and 298.8 ps at FF, and that of the ``fab_clk``
-reference register 210.8 ps, 151.8 ps and 117.6 ps after its pin. The chip's
+of the ``core_clk`` reference register arrives 581.1 ps after the clock pin
+at SS, 410.7 ps at TT and 314.0 ps at FF, and that of the ``fab_clk``
+reference register 198.8 ps, 140.8 ps and 107.6 ps after its pin. The chip's
 registers on these interfaces must be timed against those arrivals.
 
 The sign-off reads a setup budget against that register's late clock arrival,
 for the launch at an input and the capture at an output, and every output
 meets its budget in that reading. The worst functional output there is
-``ing3_ready``, +122.6 ps at SS. A timer that takes the register's early
-arrival on the capture side of an output reads the outputs stricter. In that
-reading the three worst paths at SS end at scan chain outputs and miss their
-functional-mode budget of 600 ps: ``scan_out[30]`` by 11.6 ps and
-``scan_out[29]`` by 10.1 ps, both from ``u_lane7``, and ``scan_out[25]`` from
-``u_lane6`` by 1.3 ps. The scan chains carry no functional data. In shift
-mode their budget is 3,000 ps of the 10 ns period, and the early reading
-meets every budget of that mode by 6,142.4 ps or more. At FF it meets every
-functional-mode budget, by 186.6 ps at the worst.
+``ing2_ready``, +178.9 ps at SS, and the worst output of all is
+``scan_out[30]`` from ``u_lane7``, +79.6 ps. A timer that takes the
+register's early arrival on the capture side of an output reads the outputs
+stricter. That reading too meets every budget of both modes at SS and FF.
+Its three worst paths at SS end at scan chain outputs of the lanes furthest
+from the south edge, within their functional-mode budget of 600 ps:
+``scan_out[30]`` by 31.7 ps and ``scan_out[28]`` by 37.1 ps from
+``u_lane7``, and ``scan_out[25]`` by 33.4 ps from ``u_lane6``. The scan
+chains carry no functional data. In shift mode their budget is 3,000 ps of
+the 10 ns period, and the early reading meets every budget of that mode by
+6,148.3 ps or more. At FF it meets every functional-mode budget, by 226.0 ps
+at the worst. Each scan output leaves the block through a BUFx12f port
+buffer, and each lane's clock pin has only the delay that its egress hold
+needs (section 3).
 
 6 Power
 =======
@@ -276,11 +289,11 @@ the figures of the clean run.
 Figure              Limit   Result                                           Source
 =================== ======= ================================================ ==============================
 lane static drop    1%      0.283% VDD, 0.260% VSS                           lane sign-off
-top static drop     2%      0.762% VDD, 1.042% VSS                           top sign-off
-lane plus top       3%      1.045% VDD, 1.301% VSS                           own check, ir_total
+top static drop     2%      0.741% VDD, 1.026% VSS                           top sign-off
+lane plus top       3%      1.024% VDD, 1.285% VSS                           own check, ir_total
 =================== ======= ================================================ ==============================
 
-The workload of the power run draws 249.3 mW at TT (557.5 mW in release
+The workload of the power run draws 248.5 mW at TT (557.5 mW in release
 1.3), 214.8 mW of it in the eight lanes at 26.86 mW each (65.49 mW in
 release 1.3). The register files' clock gates cause the drop: each macro's
 clock pins now switch only in the cycles in which it reads or writes, about
@@ -390,13 +403,13 @@ depth).
 =================
 
 Both levels are signed off: SIGNOFF PASS for the lane and the top in the
-clean run of release 1.6 and again under the release bars in its release
-run. The lane meets setup by 67.7 ps at SS and hold by
-6.5 ps at FF, the top by 6.0 ps and 10.0 ps. Flat timing of the top with its
-lanes meets every budget in both modes at SS and FF, read as the sign-off
-reads the reference register: functional setup +2.6 ps at SS and hold +9.8 ps
-at FF. The early-capture reading misses at scan chain outputs of ``u_lane6``
-and ``u_lane7`` (section 5). The worst setup and hold margins are small. The
+clean run of release 1.7 and again under the release bars in its release
+run, and every own check of the project passes. The lane meets setup by
+67.7 ps at SS and hold by 6.5 ps at FF, the top by 55.5 ps and 9.9 ps. Flat
+timing of the top with its lanes meets every budget in both modes at SS and
+FF in both readings of the reference register (section 5): functional setup
++50.9 ps at SS as the sign-off reads it, +31.7 ps in the early-capture
+reading, and hold +9.8 ps at FF. The worst hold margins are small. The
 sign-off pending list holds each open item with its figure, and the status
 table of the repository README (Mackay-RPD Replay Distributor, section 1) is
 the reference for the current state.

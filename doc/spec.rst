@@ -27,16 +27,16 @@ The following table gives the planned size of each level beside the sizes
 that were built. The planned figures were estimates until the first
 synthesis, and the ceilings are the specification's limits on synthesized
 cells. The built figures come from the clean ``make signoff`` of commit
-9464b1e (release 1.6): synthesized cells as the sign-off's size check counts
+89c88bd (release 1.7): synthesized cells as the sign-off's size check counts
 them, and placed cells with the port, clock, hold and repair buffers and the
 spare cells, without taps and fill.
 
 ============ ====== ========= =========== ======== =========== =======
 Level        Copies Planned   Synthesized Placed   SRAM macros Ceiling
 ============ ====== ========= =========== ======== =========== =======
-replay_top   1      18,000    35,216      61,268   0           36,000
+replay_top   1      18,000    35,216      58,932   0           36,000
 replay_lane  8      19,000    15,486      21,234   10          38,000
-Block               170,000   159,104     231,140  80
+Block               170,000   159,104     228,804  80
 ============ ====== ========= =========== ======== =========== =======
 
 The named registers of the top come to about 7,000 flops, so the top may
@@ -388,14 +388,16 @@ feeds the strip's registers and the eight lane clock pins, which sit at the
 middle of each lane's west edge. The tree is built against the lane insertion
 delay that the lane's timing views give, so it reaches a lane pin earlier than
 the strip's registers by that delay, and the launch register and the lane's
-input register of each lane bus see nearly the same clock arrival. A buffer
-(BUFx4) ahead of each lane clock pin then moves each lane about 40 ps later at
-SS and 15 ps at FF, which gives the egress ports their hold at FF. The tree
-builder follows the lanes' insertion delay only loosely, and the egress nets
-take no repair, so from release 1.5 each lane whose egress ports miss the
-10 ps hold margin at FF on global routes gets further BUFx4 ahead of its
-clock pin, one at a time, up to six. A designed
-trunk down the strip was laid out against this tree and did no better. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
+input register of each lane bus see nearly the same clock arrival. The
+egress ports' hold at FF rests on the lane's clock arriving late enough,
+since the egress nets take no repair, and the tree builder follows the
+lanes' insertion delay only loosely. So each lane whose egress ports miss
+the 10 ps hold margin at FF gets delay buffers (BUFx4) ahead of its clock
+pin, one at a time and up to six, at the tree stage on the placement
+estimate and again on global routes. A lane with its margin gets none,
+because each buffer moves the lane about 50 ps later at SS, which its
+outputs lose against their port budgets. A designed trunk down the strip was
+laid out against this tree and did no better. The skew between the two ends of any lane bus is budgeted at 60 ps (5%
 of the period). The cycle of 1,205 ps less 36 ps of uncertainty and the 60 ps
 of skew leaves 1,109 ps for the launch flop, the wire and the capture flop's
 setup.

@@ -143,4 +143,16 @@ Time    Level       Stage     WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC   Cells
 01:21   replay_top  sign-off  +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, clean run, PASS
 01:45   replay_lane release   +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-interface-repairs, release 1.6, PASS
 02:20   replay_top  release   +6.0      n/a       +10.0 FF  0        0     61,268   2026-12-28-interface-repairs, release 1.6, PASS
+04:27   replay_top  final     +33.5     0         +12.0     0        0     63,191   2026-12-28-early-capture, trial B, measured lane delay
+04:28   replay_top  final     +45.9     0         +11.7     0        0     58,667   2026-12-28-early-capture, trial A, scan output buffers, wide rule
+04:28   replay_top  final     +24.7     0         +12.1     0        0     58,912   2026-12-28-early-capture, trial C, A and B
+04:31   replay_top  sign-off  +27.7     n/a       +10.7 FF  n/a      n/a   63,191   2026-12-28-early-capture, trial B, --only slack,electrical, PASS
+04:32   replay_top  sign-off  +45.8     n/a       +8.8 FF   n/a      n/a   58,667   2026-12-28-early-capture, trial A, --only slack,electrical, PASS
+04:32   replay_top  sign-off  +35.8     n/a       +9.4 FF   n/a      n/a   58,912   2026-12-28-early-capture, trial C, --only slack,electrical, PASS
+04:46   replay_top  final     +47.5     0         +11.9     0        0     58,932   2026-12-28-early-capture, trial D, B and scan output buffers
+04:49   replay_top  sign-off  +55.5     n/a       +9.9 FF   n/a      n/a   58,932   2026-12-28-early-capture, trial D, --only slack,electrical, PASS
+04:56   replay_lane final     +56.3     0         +6.3      0        0     21,234   2026-12-28-early-capture, clean run
+05:04   replay_lane sign-off  +67.7     n/a       +6.5 FF   0        0     21,234   2026-12-28-early-capture, clean run, PASS
+05:08   replay_top  final     +47.5     0         +11.9     0        0     58,932   2026-12-28-early-capture, clean run
+05:41   replay_top  sign-off  +55.5     n/a       +9.9 FF   0        0     58,932   2026-12-28-early-capture, clean run, PASS
 ======= =========== ========= ========= ========= ========= ======== ===== ======== ===================================
