@@ -183,7 +183,9 @@ SPEF and GDS were unchanged.
 ``make handoff`` on that build (06:49 to 06:50) wrote the 23 hand-off files
 with the withdrawn macro in none of its 22 views, and ``make
 own-checks-bad`` after it (06:50 to 06:55) passed: every own check failed on
-its bad input.
+its bad input. A dry run of the landing checks (``env HOME= bash .ci/run``)
+in a fresh clone of commit 7400361 with an empty build folder (06:58 to
+07:09) passed.
 
 5 Before and after
 ==================
