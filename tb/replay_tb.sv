@@ -17,6 +17,14 @@ module replay_tb;
   `include "sustained_runs.svh"
   `include "lead_cases.svh"
 
+  // Lags at the first release comparison on each side of the late limit of
+  // one cycle, 1,205 ps (Replay Distributor Interface, section 3.4): up to
+  // 1,204 ps a frame is on time, from 1,205 ps it is late
+  localparam int LATE_LIMIT_COUNT = 8;
+  localparam longint LATE_LIMIT_LAGS [LATE_LIMIT_COUNT] = '{
+    903, 1203, 1204, 1204, 1205, 1205, 1206, 2409
+  };
+
   // ========================================================================
   // Clocks
   // ========================================================================
@@ -1870,9 +1878,43 @@ module replay_tb;
 
   // A frame waits in every window, not yet due, when time_now steps so that
   // it is late by 2^e ps plus less than a cycle at its first comparison. It
-  // must be released in that cycle and sent late.
+  // must be released in that cycle and sent late. Before these, two steps
+  // leave each frame 903 to 2,409 ps behind its scheduled start, on each
+  // side of the late limit of 1,205 ps: released in that cycle, a frame up to
+  // 1,204 ps behind leaves on time in segment 0, and one 1,205 ps or more
+  // behind leaves late in segment 3.
   task automatic late_by_steps();
     localparam longint AHEAD_PS = 100000;
+    for (int round = 0; round < 2; round++) begin
+      frame_item       frames [8];
+      longint          lag [8];
+      longint unsigned start_value;
+      longint          step_cycle;
+      start_value = time_value;
+      for (int k = 0; k < 8; k++) begin
+        lag[k]    = LATE_LIMIT_LAGS[(k + 4 * round) % LATE_LIMIT_COUNT];
+        frames[k] = make_frame(k % 4, k, 64 + random_below(128), 3'(random_below(4)), CAPTURE_ABSOLUTE,
+                               port_time_now(k) + AHEAD_PS - lag[k],
+                               (lag[k] < PERIOD_PS) ? EXPECT_ON_TIME : EXPECT_LATE);
+      end
+      wait_cycles(45);
+      time_set(start_value + AHEAD_PS - PATH_LATENCY_PS);
+      step_cycle = cycle;
+      wait_cycles(24);
+      for (int k = 0; k < 8; k++) begin
+        bit late_expected;
+        late_expected = (lag[k] >= PERIOD_PS);
+        if (!frames[k].started)
+          fail($sformatf("port %0d: frame %0d, %0d ps behind its start after the time step, was not sent",
+                         k, frames[k].id, lag[k]));
+        else if (frames[k].release_cycle != step_cycle + 4 || frames[k].late != late_expected ||
+                 frames[k].start_segment != (late_expected ? 3 : 0))
+          fail($sformatf("port %0d: frame %0d, %0d ps behind its start, released in cycle %0d in segment %0d (late %b), expected cycle %0d in segment %0d (late %b)",
+                         k, frames[k].id, lag[k], frames[k].release_cycle, frames[k].start_segment, frames[k].late,
+                         step_cycle + 4, late_expected ? 3 : 0, late_expected));
+      end
+    end
+    wait_drain(200);
     for (int e = LATE_EXPONENT_FIRST; e <= LATE_EXPONENT_LAST; e++) begin
       frame_item       frames [8];
       longint          extra [8];
