@@ -528,7 +528,12 @@ of the Design Review that each run covers.
      - R4
    * - wrap
      - ``time_now`` started 1 us before a 2^48 ps boundary, a frame 100 s
-       ahead, a lane idle for 150 s and an offset moved back by 60 s.
+       ahead, a lane idle for 150 s and an offset moved back by 60 s. Then
+       steps of ``time_now`` leave a frame waiting in every lane 903 to
+       2,409 ps behind its scheduled start, on each side of the late limit
+       of one cycle, and 2^11 to 2^46 ps late. Each is released in the
+       cycle of the step's first comparison, on time in segment 0 up to
+       1,204 ps and late in segment 3 from 1,205 ps.
      - R6, C1
    * - sparse_early
      - A frame due 1 ms ahead on one stream and frames due every 1 us on
