@@ -113,6 +113,10 @@ Every recorded figure equals release 1.7's, so ``runs/signoff.csv`` is
 unchanged. The layouts were rebuilt from the committed files and are those
 of release 1.7.
 
+The landing checks (``env HOME= bash .ci/run``) on a fresh clone of commit
+820de16 with an empty build folder, 15:36 to 15:45, passed: bench 16 of 16
+items at the top, mutants and coverage of both levels.
+
 5 Open
 ======
 
